@@ -1,0 +1,343 @@
+OLOT-TM interface
+=================
+
+This manual gives what is seen at the ports and registers of OLOT-TM (``olot_tm``) and of its queue-manager
+partition (``qm_slice``). A testbench can be written from it alone. Cycle counts are in ``clk`` cycles unless
+a ``pclk`` cycle is named. Sizes and rates are derived in the plan (OLOT-TM specification).
+
+Terms
+-----
+
+A *segment* is up to 32 bytes of one packet. Every segment of a packet holds 32 bytes except the last, which holds
+1 to 32. A segment moves as one *beat* (1 to 16 bytes) or two (17 to 32 bytes) of 128 bits. A *flow* is named by a
+10-bit flow ID. Its fields are fixed:
+
+=============  =========================================
+bits           meaning
+=============  =========================================
+``flow[9:8]``  slice that stores the flow
+``flow[4:3]``  radio carrier (egress ``TDEST``)
+``flow[2:0]``  class within the carrier
+``flow[4:0]``  class queue (32 in all)
+=============  =========================================
+
+A *turn* is one deficit round robin visit to a flow. It is granted with a byte allowance and a segment budget.
+
+Top-level ports
+---------------
+
+Every input is sampled by a register and every output comes from a register, except the clock, reset and scan
+ports. Bit 0 of a data bus is byte 0 of the stream.
+
+==================  ====  =====  ======  =====================================================================
+port                dir   width  clock   function
+==================  ====  =====  ======  =====================================================================
+``clk``             in    1              core clock, 115 MHz
+``rst_n``           in    1              core reset, active low, asserted asynchronously
+``pclk``            in    1              APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``         in    1              APB reset, active low, asserted asynchronously
+``in_tdata``        in    128    clk     ingress data
+``in_tkeep``        in    16     clk     ingress byte enables
+``in_tuser``        in    10     clk     flow ID, read on the first beat of a packet
+``in_tlast``        in    1      clk     last beat of a packet
+``in_tvalid``       in    1      clk     ingress beat valid
+``in_tready``       out   1      clk     ingress beat accepted when high with ``in_tvalid``
+``dis_valid``       in    1      clk     range delete request
+``dis_flow``        in    10     clk     flow to delete from
+``dis_count``       in    9      clk     number of oldest segments to delete, 1 to 256 (0 is taken as 1)
+``dis_ready``       out   1      clk     request accepted when high with ``dis_valid``
+``eg_tdata``        out   128    clk     egress data
+``eg_tkeep``        out   16     clk     egress byte enables
+``eg_tdest``        out   2      clk     carrier of the beat
+``eg_tlast``        out   1      clk     last beat of a packet
+``eg_tvalid``       out   1      clk     egress beat valid; there is no ready
+``eg_credit``       in    4      clk     one segment of credit returned to carrier c per cycle that bit c is high
+``paddr``           in    16     pclk    APB address, bits 1:0 ignored
+``psel``            in    1      pclk    APB select
+``penable``         in    1      pclk    APB enable
+``pwrite``          in    1      pclk    APB write
+``pwdata``          in    32     pclk    APB write data
+``prdata``          out   32     pclk    APB read data
+``pready``          out   1      pclk    APB ready
+``pslverr``         out   1      pclk    APB error, for an address with no register
+``scan_en``         in    1      both    scan shift enable
+``test_mode``       in    1      both    test mode: bypasses reset synchronisers
+``scan_in``         in    5      both    scan chain inputs; chains 0 to 3 on ``clk``, chain 4 on ``pclk``
+``scan_out``        out   5      both    scan chain outputs
+==================  ====  =====  ======  =====================================================================
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0.
+
+Ingress
+~~~~~~~
+
+Ingress is AXI4-Stream. A beat transfers when ``in_tvalid`` and ``in_tready`` are both high at a rising edge of
+``clk``. ``in_tready`` comes from a register and does not depend on ``in_tvalid`` in the same cycle.
+
+* ``in_tkeep`` must be all ones on every beat but the last, and on the last beat must be contiguous from bit 0 and not
+  zero. A packet that breaks this rule is dropped whole and counted in ``DROP_MALFORMED``.
+* ``in_tuser`` is read on the first beat of a packet and ignored on the others.
+* A packet of more than 2,048 bytes is dropped whole and counted in ``DROP_OVERSIZE``. Its beats are still accepted.
+* A packet is stored whole or not at all. The slice also drops a packet, and counts it in its ``DROP_PACKETS``, when
+  its free list runs out during the packet or when the flow would hold more than ``FLOW_LIMIT`` segments.
+* A dropped packet leaves no trace on egress, and its segments return to the free list.
+* ``in_tready`` is low during reset and initialisation, and while the slice of the packet in progress has no free
+  staging word. At full rate one beat is accepted each cycle.
+
+Discard (range delete)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request transfers when ``dis_valid`` and ``dis_ready`` are both high. It deletes the oldest ``dis_count``
+segments of flow ``dis_flow``, extended to the end of the packet in which the last of them lies, so the flow always
+starts with a whole packet. A request that names more segments than the flow holds deletes every packet that can be
+deleted. The rules at a meeting with other requests:
+
+* A packet of which any segment has been read for egress is never deleted. A delete of a flow in a turn starts at
+  the packet after the one in service, and the packet in service is sent whole.
+* A packet whose last segment is not yet linked to the flow (still arriving) is not part of the flow and is never
+  deleted.
+* A delete and a turn on the same flow are served by the slice in the order in which they reach its flow table.
+  Which one goes first is free. The outcome is always one of the two orders.
+* A delete leaves the flow listed in its class queue, so an emptied flow stays listed until a turn finds it empty.
+* Deleted segments are counted in the slice's ``DEL_SEGMENTS``.
+
+``dis_ready`` is low during reset and initialisation and while the request before is still held.
+
+Egress
+~~~~~~
+
+A beat is sent in each cycle in which ``eg_tvalid`` is high. ``eg_tkeep`` is all ones on every beat but the
+last beat of a packet, which is contiguous from bit 0. ``eg_tlast`` marks the last beat of a packet.
+The rules the framer can rely on:
+
+* Beats of one carrier (one value of ``eg_tdest``) carry whole packets, one after another. Packets of one flow
+  leave in the order in which they arrived.
+* Carriers interleave by segment: the two beats of a segment are sent in consecutive cycles.
+* A segment is only sent to carrier c while the block holds credit for it. The block starts with
+  ``CREDIT_LIMIT[c]`` segments of credit for each carrier (256 at reset) and spends one for each segment sent.
+  The framer returns one with each pulse of ``eg_credit[c]``, only for a segment that it received after the
+  block's reset and has since freed. The block's credit counter never exceeds ``CREDIT_LIMIT[c]``. A pulse that would
+  take it over is ignored and counted in ``CREDIT_OVERFLOW``.
+
+APB
+~~~
+
+APB3 on ``pclk``. Every access takes at least two ``pclk`` cycles after the setup phase. Registers of the core
+are reached through a request and acknowledge handshake across to ``clk``, so an access to them holds ``pready``
+low for about 4 ``pclk`` cycles, and until the core has left reset and finished initialisation. An address with
+no register completes with ``pslverr`` high, reads 0 and writes nothing. Bit fields not named read 0.
+
+Registers
+---------
+
+Top registers
+~~~~~~~~~~~~~
+
+====================  =======  ====  =========  ============================================================
+address               name     acc   reset      function
+====================  =======  ====  =========  ============================================================
+0x0000                ID       RO    0x4F4C0001 identification
+0x0004                STATUS   RO    0          bit 0: initialisation done (1 from the end of initialisation)
+0x0008                DROP_OVERSIZE  RO  0      packets dropped over 2,048 bytes, 16 bits, wraps
+0x000C                DROP_MALFORMED RO  0      packets dropped for a bad ``in_tkeep``, 16 bits, wraps
+0x0010 + 4c           CREDIT_LIMIT     RW  256  framer buffer of carrier c in segments, 10 bits. A write adds
+                                                the difference to the free credit
+0x0020 + 4c           TURN_BUDGET      RW  128  segments reserved for one turn of carrier c, 8 bits; a value
+                                                under 64 is stored as 64
+0x0030 + 4c           CREDIT_FREE      RO  256  free credit of carrier c, 10 bits
+0x0040                CREDIT_OVERFLOW  RO  0    credit pulses ignored, 16 bits, wraps
+0x0100 + 4q           CLASS_QUANTUM    RW  2048 bytes added to class queue q's deficit each round, 12 bits
+0x0180 + 4q           SHAPER_RATE      RW  0    bytes added to class queue q's token bucket every 64 cycles,
+                                                16 bits; 0 turns the shaper off for that queue
+0x0200 + 4q           SHAPER_BURST     RW  4096 largest token count of class queue q, 16 bits
+0x0400                FLOW_SELECT      RW  0    flow ID for the two registers below, 10 bits
+0x0404                FLOW_QUANTUM     RW  128  quantum of the selected flow in 16-byte units, 8 bits (0 is
+                                                taken as 256)
+0x0408                FLOW_DEFICIT     RO  0    deficit of the selected flow in bytes, 14 bits, two's complement
+0x1000 + 0x100s + 4r  slice s register r (below), 16 bits
+====================  =======  ====  =========  ============================================================
+
+c is a carrier (0 to 3) and q a class queue (0 to 31, which is ``flow[4:0]``). Counters and status are read as
+they stand, and a write to a read-only register is ignored without an error.
+``FLOW_QUANTUM`` and ``FLOW_DEFICIT`` are read from and written to the scheduler's flow memory. A write to
+``FLOW_QUANTUM`` takes effect from the flow's next round.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+===  ==============  ===  =====  ===================================================================
+r    name            acc  reset  function
+===  ==============  ===  =====  ===================================================================
+0    FLOW_LIMIT      RW   256    most segments one flow may hold, 9 bits
+1    FREE_SEGMENTS   RO   256    segments on the free list
+2    ENQ_PACKETS     RO   0      packets stored, wraps
+3    DROP_PACKETS    RO   0      packets dropped for lack of space or over ``FLOW_LIMIT``, wraps
+4    DEQ_PACKETS     RO   0      packets sent, wraps
+5    DEL_SEGMENTS    RO   0      segments deleted by range delete, wraps
+===  ==============  ===  =====  ===================================================================
+
+Resets and initialisation
+-------------------------
+
+=============  ====================  =========================================================================
+reset          minimum length        effect
+=============  ====================  =========================================================================
+``rst_n``      4 ``clk`` cycles       resets the whole core: slices, scheduler, merge, segmenter, core
+                                     registers. The APB bridge keeps running; core accesses wait.
+``presetn``    4 ``pclk`` cycles      resets the APB bridge only. The core keeps running with its registers.
+=============  ====================  =========================================================================
+
+Both resets are asserted asynchronously and released through a two-stage synchroniser in their own clock
+domain. After ``rst_n`` is released, the block initialises its memories for 512 cycles (slices write their free
+lists and flow tables in 256 cycles, the scheduler clears its flow memory). Until then ``in_tready`` and
+``dis_ready`` are low, ``eg_tvalid`` is low, ``eg_credit`` is ignored, and ``STATUS`` reads 0. The first beat can be
+accepted in the first cycle after ``STATUS`` bit 0 becomes 1.
+
+``rst_n`` must be shared with the interface logic of the MAC and the framer. The MAC restarts on a packet boundary,
+and the framer restarts its credit count and buffer with the block. A packet partly accepted when ``rst_n``
+is asserted is lost whole.
+
+An APB access to a core register that is in progress when ``rst_n`` is asserted completes after initialisation.
+It may be carried out twice, which no register notices, because every register write is idempotent. An APB access in
+progress when ``presetn`` is asserted is abandoned; a core write that it started may still take effect.
+
+Partition ports
+---------------
+
+``qm_slice`` registers every port next to its pin. The top registers the other end. All ports are on ``clk``.
+The partition has no parameter: ``SEG_FIFO_WORDS`` (staging words) and ``MERGE_WORDS`` (merge input buffer,
+in beats) are constants of the project's package shared by both levels.
+
+==========================  ====  =====  =====  =====================================================
+port                        dir   width  edge   function
+==========================  ====  =====  =====  =====================================================
+``clk``                     in    1      south  core clock
+``rst_n``                   in    1      south  core reset from the top's boundary register
+``scan_en``                 in    1      south  scan shift enable
+``test_mode``               in    1      south  test mode
+``scan_in``                 in    4      south  scan chain inputs
+``scan_out``                out   4      south  scan chain outputs
+``enq_valid``               in    1      north  staging beat valid
+``enq_data``                in    128    north  beat data
+``enq_seg_last``            in    1      north  last beat of a segment, or an abort marker
+``enq_bytes``               in    6      north  bytes in the segment, 1 to 32, with ``enq_seg_last``
+``enq_flow``                in    8      north  flow within the slice (``flow[7:0]``)
+``enq_pkt_first``           in    1      north  the beat belongs to the first segment of a packet
+``enq_pkt_last``            in    1      north  the beat belongs to the last segment of a packet
+``enq_abort``               in    1      north  with ``enq_seg_last``: abort marker, drop the open packet
+``enq_credit``              out   1      north  one staging word freed
+``del_valid``               in    1      north  range delete request
+``del_flow``                in    8      north  flow
+``del_count``               in    9      north  segments, 1 to 256
+``del_ready``               out   1      north  the delete unit is idle
+``csr_valid``               in    1      north  register access request, one cycle
+``csr_write``               in    1      north  write
+``csr_addr``                in    4      north  register r
+``csr_wdata``               in    16     north  write data
+``csr_rvalid``              out   1      north  access done, one cycle
+``csr_rdata``               out   16     north  read data with ``csr_rvalid``
+``deq_valid``               in    1      south  turn grant
+``deq_flow``                in    8      south  flow
+``deq_carrier``             in    2      south  carrier
+``deq_allow``               in    14     south  byte allowance, two's complement, positive
+``deq_budget``              in    8      south  segment budget, 64 to 255
+``seg_go``                  in    4      south  bit c: this slice's oldest turn for carrier c is current
+``seg_valid``               out   1      south  merge word valid
+``seg_data``                out   128    south  beat data
+``seg_keep``                out   16     south  byte enables; 0 for a turn end without data
+``seg_seg_last``            out   1      south  last beat of a segment
+``seg_pkt_last``            out   1      south  last beat of a packet
+``seg_carrier``             out   2      south  carrier
+``seg_turn_last``           out   1      south  last word of the turn; the turn end fields below are valid
+``seg_end_flow``            out   8      south  flow of the turn
+``seg_end_bytes``           out   14     south  bytes sent in the turn
+``seg_end_segments``        out   8      south  segments sent in the turn
+``seg_end_deficit``         out   14     south  remaining allowance, two's complement
+``seg_end_empty``           out   1      south  the flow has no complete packet left
+``seg_end_budget``          out   1      south  the turn ended because its budget could not cover a packet
+``seg_credit``              in    1      south  one merge input word freed
+``evt_valid``               out   1      south  activation
+``evt_flow``                out   8      south  flow that now holds a complete packet and was not listed
+==========================  ====  =====  =====  =====================================================
+
+Staging (``enq_*``)
+~~~~~~~~~~~~~~~~~~~
+
+The segmenter sends a segment as one or two beats in consecutive cycles, the last with ``enq_seg_last`` and
+``enq_bytes``. ``enq_flow``, ``enq_pkt_first`` and ``enq_pkt_last`` are the same on both beats. An abort marker is a
+single beat with ``enq_seg_last`` and ``enq_abort``; it drops the packet that is open in the slice. Packets are not
+interleaved, so a slice has at most one open packet. Each segment and each abort marker takes one staging word, and
+the segmenter sends one only while it holds a credit for that slice. The segmenter's count starts at 0 after reset.
+When initialisation ends the slice sends ``SEG_FIFO_WORDS`` pulses of ``enq_credit``, one a cycle, and then one
+for each word it frees.
+
+Range delete (``del_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``del_valid`` is a one-cycle pulse, sent only while ``del_ready`` was high. After a request the distributor ignores
+``del_ready`` for 4 cycles, which covers the loop through both boundary registers.
+
+Register bus (``csr_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One access at a time. ``csr_valid`` is a one-cycle pulse, and the slice answers with one ``csr_rvalid`` pulse
+for a read or a write, within 8 cycles.
+
+Turns (``deq_*``, ``seg_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant (``deq_valid``, one cycle) opens a turn. The scheduler has at most two turns outstanding for each carrier,
+on different flows, and a slice holds at most two turns for each carrier, served in grant order. While ``seg_go[c]``
+is high the slice sends segments of its oldest turn for carrier c. It starts a packet only while the remaining
+allowance is positive and the remaining budget is at least 64 segments, and it sends that packet whole. The
+allowance falls by the packet's length in bytes and the budget by its segments.
+
+A turn ends when its flow holds no complete packet (``seg_end_empty``), when the allowance is no longer positive,
+or when the budget is under 64 segments while the allowance is still positive (``seg_end_budget``). The turn end
+travels on the turn's last word. A turn that sends nothing ends with a word of ``seg_keep`` 0, which is sent only
+once ``seg_go`` marks the turn current. The merge passes no beat for that word to egress.
+
+The slice sends a word only while it holds a credit for its merge input buffer. Its count starts at
+``MERGE_WORDS`` after reset, and each ``seg_credit`` pulse returns one. Enqueue and dequeue share the data SRAMs in
+two-cycle slots. Enqueue has priority, but once enqueue has taken 64 slots more than dequeue while both were waiting,
+the slots alternate until the lead is back to 0.
+
+Activations (``evt_*``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a packet's last segment is linked to a flow whose listed bit is clear, the slice sets the bit and sends one
+``evt_valid`` pulse. Only a turn end with ``seg_end_empty`` clears it. A flow is therefore in the scheduler's
+lists, or in a turn, exactly while its listed bit is set.
+
+Scheduling
+----------
+
+Each class queue is a list of flows in activation order. Within a carrier the scheduler serves classes by deficit
+round robin with ``CLASS_QUANTUM``. A class with ``SHAPER_RATE`` not 0 is served only while its token bucket is not
+negative. Buckets gain ``SHAPER_RATE`` bytes every 64 cycles up to ``SHAPER_BURST`` and lose the bytes of each turn
+end. A carrier gets a grant only while its free credit covers ``TURN_BUDGET``, which is then reserved. The unused
+part (``TURN_BUDGET`` less ``seg_end_segments``) returns at the turn end.
+
+A flow's turn gets the allowance deficit plus quantum. A flow whose deficit plus quantum is not positive is moved
+to the tail of its queue with the quantum added, without a grant. At a turn end the flow is removed if the end was
+empty (its deficit is cleared), and is otherwise moved to the tail with the remaining deficit. A turn ended by its
+budget keeps the flow at the head of its queue, and the next grant to it gets the remaining deficit alone, with no
+quantum added. An activation for a flow that is in a turn is held, and re-lists the flow at that turn's end.
+
+Where requests meet
+-------------------
+
+==========================================  ===========================================================
+requests                                    outcome
+==========================================  ===========================================================
+enqueue and dequeue on one flow             the dequeue sees only packets linked before its flow table read
+enqueue and delete on one flow              a packet still arriving is never deleted
+dequeue and delete on one flow              order free; the packet in service is never deleted
+SRAM write and read of one entry            the read returns the new value (forwarded)
+activation during a turn of the flow        held, and the flow is listed again at the turn end
+delete that empties a listed flow           the flow stays listed; a later turn ends at once empty
+credit exhausted on a carrier               no grant for it; other carriers go on
+oversize or malformed packet                dropped whole, counted, beats accepted
+APB access during core reset or init        ``pready`` stays low until initialisation ends
+two turns of one carrier on one slice       sent in grant order
+==========================================  ===========================================================
