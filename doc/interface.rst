@@ -133,29 +133,25 @@ Registers
 Top registers
 ~~~~~~~~~~~~~
 
-====================  =======  ====  =========  ============================================================
-address               name     acc   reset      function
-====================  =======  ====  =========  ============================================================
-0x0000                ID       RO    0x4F4C0001 identification
-0x0004                STATUS   RO    0          bit 0: initialisation done (1 from the end of initialisation)
-0x0008                DROP_OVERSIZE  RO  0      packets dropped over 2,048 bytes, 16 bits, wraps
-0x000C                DROP_MALFORMED RO  0      packets dropped for a bad ``in_tkeep``, 16 bits, wraps
-0x0010 + 4c           CREDIT_LIMIT     RW  256  framer buffer of carrier c in segments, 10 bits. A write adds
-                                                the difference to the free credit
-0x0020 + 4c           TURN_BUDGET      RW  128  segments reserved for one turn of carrier c, 8 bits; a value
-                                                under 64 is stored as 64
-0x0030 + 4c           CREDIT_FREE      RO  256  free credit of carrier c, 10 bits
-0x0040                CREDIT_OVERFLOW  RO  0    credit pulses ignored, 16 bits, wraps
-0x0100 + 4q           CLASS_QUANTUM    RW  2048 bytes added to class queue q's deficit each round, 12 bits
-0x0180 + 4q           SHAPER_RATE      RW  0    bytes added to class queue q's token bucket every 64 cycles,
-                                                16 bits; 0 turns the shaper off for that queue
-0x0200 + 4q           SHAPER_BURST     RW  4096 largest token count of class queue q, 16 bits
-0x0400                FLOW_SELECT      RW  0    flow ID for the two registers below, 10 bits
-0x0404                FLOW_QUANTUM     RW  128  quantum of the selected flow in 16-byte units, 8 bits (0 is
-                                                taken as 256)
-0x0408                FLOW_DEFICIT     RO  0    deficit of the selected flow in bytes, 14 bits, two's complement
-0x1000 + 0x100s + 4r  slice s register r (below), 16 bits
-====================  =======  ====  =========  ============================================================
+====================  ===================  ======  ==========  ===============================================================================================
+address               name                 access  reset       function
+====================  ===================  ======  ==========  ===============================================================================================
+0x0000                ID                   RO      0x4F4C0001  identification, answered in the APB domain
+0x0004                STATUS               RO      0           bit 0: initialisation done, answered in the APB domain
+0x0008                DROP_OVERSIZE        RO      0           packets dropped over 2,048 bytes, 16 bits, wraps
+0x000C                DROP_MALFORMED       RO      0           packets dropped for a bad ``in_tkeep``, 16 bits, wraps
+0x0010 + 4c           CREDIT_LIMIT         RW      256         framer buffer of carrier c in segments, 10 bits; a write adds the difference to the free credit
+0x0020 + 4c           TURN_BUDGET          RW      128         segments reserved for one turn of carrier c, 8 bits; a value under 64 is stored as 64
+0x0030 + 4c           CREDIT_FREE          RO      256         free credit of carrier c, 10 bits
+0x0040                CREDIT_OVERFLOW      RO      0           credit pulses ignored, 16 bits, wraps
+0x0100 + 4q           CLASS_QUANTUM        RW      2048        bytes added to class queue q's deficit each round, 12 bits
+0x0180 + 4q           SHAPER_RATE          RW      0           bytes added to class queue q's token bucket every 64 cycles, 16 bits; 0 turns the shaper off
+0x0200 + 4q           SHAPER_BURST         RW      4096        largest token count of class queue q, 16 bits
+0x0400                FLOW_SELECT          RW      0           flow ID for the two registers below, 10 bits
+0x0404                FLOW_QUANTUM         RW      128         quantum of the selected flow in 16-byte units, 8 bits (0 is taken as 256)
+0x0408                FLOW_DEFICIT         RO      0           deficit of the selected flow in bytes, 14 bits, two's complement
+0x1000 + 0x100s + 4r  slice s, register r                      slice registers (below), 16 bits
+====================  ===================  ======  ==========  ===============================================================================================
 
 c is a carrier (0 to 3) and q a class queue (0 to 31, which is ``flow[4:0]``). Counters and status are read as
 they stand, and a write to a read-only register is ignored without an error.
@@ -179,13 +175,12 @@ r    name            acc  reset  function
 Resets and initialisation
 -------------------------
 
-=============  ====================  =========================================================================
-reset          minimum length        effect
-=============  ====================  =========================================================================
-``rst_n``      4 ``clk`` cycles       resets the whole core: slices, scheduler, merge, segmenter, core
-                                     registers. The APB bridge keeps running; core accesses wait.
-``presetn``    4 ``pclk`` cycles      resets the APB bridge only. The core keeps running with its registers.
-=============  ====================  =========================================================================
+=============  =================  ==============================================================================
+reset          minimum length     effect
+=============  =================  ==============================================================================
+``rst_n``      4 ``clk`` cycles   resets the whole core (slices, scheduler, merge, segmenter, core registers)
+``presetn``    4 ``pclk`` cycles  resets the APB bridge only, and the core keeps running with its registers
+=============  =================  ==============================================================================
 
 Both resets are asserted asynchronously and released through a two-stage synchroniser in their own clock
 domain. After ``rst_n`` is released, the block initialises its memories for 512 cycles (slices write their free
@@ -199,7 +194,8 @@ is asserted is lost whole.
 
 An APB access to a core register that is in progress when ``rst_n`` is asserted completes after initialisation.
 It may be carried out twice, which no register notices, because every register write is idempotent. An APB access in
-progress when ``presetn`` is asserted is abandoned; a core write that it started may still take effect.
+progress when ``presetn`` is asserted is abandoned, and a core write that it started may still take effect.
+After ``presetn`` the bridge starts no core access until the acknowledge from the core has fallen.
 
 Partition ports
 ---------------
@@ -292,6 +288,11 @@ is high the slice sends segments of its oldest turn for carrier c. It starts a p
 allowance is positive and the remaining budget is at least 64 segments, and it sends that packet whole. The
 allowance falls by the packet's length in bytes and the budget by its segments.
 
+``seg_go[c]`` falls in the cycle in which the last word of the carrier's oldest turn leaves the merge,
+unless the carrier's next turn is on the same slice. The path from a turn end at the merge to a new grant at a
+slice is at least one register longer than the path of ``seg_go`` to that slice, so a slice never takes a
+``seg_go`` that belonged to an ended turn for a new one. The merge checks this with an assertion.
+
 A turn ends when its flow holds no complete packet (``seg_end_empty``), when the allowance is no longer positive,
 or when the budget is under 64 segments while the allowance is still positive (``seg_end_budget``). The turn end
 travels on the turn's last word. A turn that sends nothing ends with a word of ``seg_keep`` 0, which is sent only
@@ -299,8 +300,10 @@ once ``seg_go`` marks the turn current. The merge passes no beat for that word t
 
 The slice sends a word only while it holds a credit for its merge input buffer. Its count starts at
 ``MERGE_WORDS`` after reset, and each ``seg_credit`` pulse returns one. Enqueue and dequeue share the data SRAMs in
-two-cycle slots. Enqueue has priority, but once enqueue has taken 64 slots more than dequeue while both were waiting,
-the slots alternate until the lead is back to 0.
+two-cycle slots. The slice keeps a lead count, which rises by one for each slot that enqueue
+takes while dequeue waits and falls by one, down to 0, for each slot that dequeue takes. Enqueue wins a slot that
+both want while the lead is under 64, and dequeue wins it otherwise. Under lasting contention the slots therefore
+alternate once the lead has reached 64, and a maximum packet still enters at line rate.
 
 Activations (``evt_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~

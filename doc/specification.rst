@@ -1,0 +1,638 @@
+OLOT-TM specification
+=====================
+
+OLOT-TM is the per-flow packet buffer and traffic manager of a packet-microwave backhaul modem. It stores packets
+from the MAC and classifier in 32-byte segments, one linked list per flow, and sends them to the radio framer on four
+carriers under a three-level deficit round robin. It runs at 115 MHz in IHP SG13G2 and is built as one hardened
+partition, the queue-manager slice ``qm_slice``, placed four times, and the top level ``olot_tm``. What is seen at the
+ports and registers is specified in the OLOT-TM interface manual, whose terms (segment, beat, flow, turn) are used
+here.
+
+Design and data flow
+--------------------
+
+Packets arrive on a 128-bit AXI4-Stream with the flow ID in TUSER. The ingress segmenter cuts each packet into
+segments of 32 bytes, each sent as two beats (the last segment as one or two), and steers each segment to the slice
+named by ``flow[9:8]``. It sends a segment only while it holds a credit for a word in the staging FIFO of that
+slice.
+
+A slice owns 256 flows and 256 segments of buffer (8 KB). It links each packet to its flow when the last segment has
+been written, so a flow holds whole packets only. When a flow that was not listed gets a complete packet, the slice
+sends an activation to the scheduler.
+
+The scheduler keeps 32 class queues, one for each class (``flow[2:0]``) of each carrier (``flow[4:3]``). A class
+queue therefore holds up to 32 flows spread over the four slices. The scheduler grants a turn to a flow with a byte
+allowance and a segment budget, which it reserves from the credit of the carrier. The slice that stores the flow
+sends the packets of the turn to the egress merge, and the merge passes them to the framer with ``eg_tdest`` naming
+the carrier. The last word of each turn carries a turn end back through the merge to the scheduler. The framer
+returns credit one segment at a time on ``eg_credit``.
+
+Range deletes arrive on the discard port and go to the slice that owns the flow. Registers are reached over APB on
+``pclk``, which is asynchronous to the core clock.
+
+Each slice takes one enqueue and one dequeue every four cycles when both are busy. With traffic over at least two
+slices the block moves one segment in and one out every two cycles, which is 14.7 Gb/s each way at 115 MHz.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - unit
+     - level
+     - function
+     - memories
+   * - ingress segmenter
+     - top
+     - forms segments from AXI beats and sends them to the slices against staging credit. Packets over 2,048 bytes
+       or with a bad ``in_tkeep`` are ended with an abort marker.
+     - none
+   * - discard distributor
+     - top
+     - passes each range delete to the owning slice
+     - none
+   * - ``qm_slice`` (4)
+     - partition
+     - staging FIFO, enqueue, dequeue turns, range delete, free list, counters
+     - 2 x 512x64 single-port, 256x16 two-port, 256x32 two-port
+   * - scheduler
+     - top
+     - class lists, flow DRR, class DRR with token-bucket shapers, carrier credit, turn grants
+     - 2 x 512x32 two-port
+   * - egress merge
+     - top
+     - one input buffer per slice, turn order per carrier, ``seg_go``, interleave of carriers by segment, turn ends
+       to the scheduler
+     - none
+   * - APB bridge and registers
+     - top
+     - APB3 slave on ``pclk``, request and acknowledge crossing to ``clk``, core register file
+     - none
+
+The meaning of the flow ID bits is fixed (OLOT-TM interface, Terms), and the classifier upstream assigns flow IDs to
+match.
+
+Slice operation
+---------------
+
+Slots
+~~~~~
+
+The two 512x64 data SRAMs are used together as one 128-bit memory. Segment s occupies words 2s and 2s+1 of both, so
+a segment is written or read in two cycles. Enqueue and dequeue share the data SRAMs in two-cycle slots. Enqueue
+takes a slot whenever its staging FIFO holds a complete segment, and dequeue takes the slots that enqueue leaves.
+With this priority one slice can absorb the full line rate, so a long packet to a slice that is also serving turns
+does not fall to half rate.
+
+The priority is bounded, because a slice receiving at line rate would otherwise never dequeue. The slice keeps a
+lead count, which rises by one for each slot that enqueue takes while dequeue waits and falls by one, down to 0, for
+each slot that dequeue takes. Enqueue wins a contested slot while the lead is under 64, and dequeue wins it
+otherwise. The limit of 64 slots is one packet of 2,048 bytes, so a maximum packet still enters at line rate when
+the lead starts from 0. Under lasting contention the lead stays at 63 or 64 and the slots alternate, which gives
+each side one slot in two, as requirement 2 asks (one enqueue and one dequeue every four cycles). ``in_tready``
+falls once the staging FIFO is full.
+
+Staging FIFO
+~~~~~~~~~~~~
+
+A staging word holds one whole segment, with its flow, byte count and packet marks, or one abort marker. Each credit
+covers one word. The depth is ``SEG_FIFO_WORDS``, 8 words as planned and accepted from 4 to 12.
+
+The credit loop runs from the output register of the segmenter through the input register of the slice into the
+FIFO, and from the release of the word through the ``enq_credit`` register of the slice and an input register at the
+top back to the credit count in the segmenter. It takes about five cycles. At line rate one beat arrives each cycle,
+so the words in use must cover five beats of the loop and up to two cycles that a segment waits for the start of a
+slot, seven beats in all. Four words hold eight beats and cover this with one beat to spare. The peak rate is
+therefore the same at any depth from 4 to 12, and the depth is chosen for area only (Size).
+
+Free list
+~~~~~~~~~
+
+The free segments of a slice are chained through the next pointers of its 256x16 table. After reset the slice chains
+all 256 segments and clears its 256 flow entries, which takes 256 cycles. Enqueue works from a prefetched free
+pointer, so a segment does not wait for a free-list read. Segments freed by dequeue and by dropped packets go back on
+the list, and range delete splices a whole freed chain onto it in one step. ``FREE_SEGMENTS`` holds the count.
+
+Packet linking
+~~~~~~~~~~~~~~
+
+Enqueue writes each segment to the data SRAMs and chains it to the open packet through its 256x16 entry, which holds
+the next pointer (8 bits), the byte count (6 bits) and the end mark. When the last segment of the packet has been
+written, the packet is linked to its flow in one step. The flow entry in the 256x32 table gets the new tail, the new
+head if the flow was empty, and the new count. A packet that is still arriving is therefore not part of its flow and
+can be neither dequeued nor deleted. The segmenter does not interleave packets, so a slice has at most one open
+packet.
+
+Drops
+~~~~~
+
+The open packet is dropped, and its chain returned to the free list, when the free list runs out during the packet,
+when linking it would take the flow over ``FLOW_LIMIT`` segments, or when the segmenter sends an abort marker for an
+oversize or malformed packet. A dropped packet leaves nothing on egress. The counters that record drops are listed
+in OLOT-TM interface, Registers.
+
+Listed bit
+~~~~~~~~~~
+
+Each flow entry has a listed bit. It is set, and one activation is sent, when a packet is linked to a flow whose bit
+is clear. Only a turn end with ``seg_end_empty`` clears it. A flow is therefore in the lists of the scheduler, or in a
+turn, while its bit is set and only then, and it cannot be appended to a class queue twice.
+
+Turns
+~~~~~
+
+A grant carries the flow, its carrier, a byte allowance and a segment budget. A slice holds up to two turns for each
+carrier and serves them in grant order. It sends words of its oldest turn for carrier c only while ``seg_go[c]`` is
+high, and it serves the current turns of different carriers by segment in rotation.
+
+The slice starts a packet only while the allowance is positive and the remaining budget covers a maximum packet (64
+segments), and it then sends the packet whole. The allowance falls by the length of each packet in bytes, so it can
+end negative, and the shortfall is carried into the next turn as deficit. Each dequeue reads the 256x16 entry of the
+segment together with its data. The next pointer is back in a register two cycles later, in time for the next slot,
+so back-to-back segments of one flow need no extra cycle.
+
+A turn ends when the flow has no complete packet left (``seg_end_empty``), when the allowance is no longer positive,
+or when the remaining budget cannot cover a maximum packet while the allowance is still positive
+(``seg_end_budget``). The turn end travels on the last word of the turn. A turn that sends nothing ends with a
+data-less word (``seg_keep`` 0), which is sent only once ``seg_go`` marks the turn current.
+
+The slice sends a word to the merge only while it holds a credit for its merge input buffer. The count starts at
+``MERGE_WORDS`` after reset, and each ``seg_credit`` pulse returns one.
+
+Range delete
+~~~~~~~~~~~~
+
+A range delete removes the oldest N segments of a flow, extended to the end of the packet in which the Nth segment
+lies, so the flow still starts with a whole packet. A packet of which any segment has been read for egress is not
+deleted, and a delete of a flow in a turn starts at the packet after the one in service. The freed chain is spliced
+onto the free list. A delete leaves the listed bit alone, so an emptied flow stays in its class queue until a turn
+finds it empty. The slice takes one delete at a time, and a delete and a turn on the same flow are served in the
+order in which they reach the flow table.
+
+Scheduler and merge
+-------------------
+
+Class lists
+~~~~~~~~~~~
+
+Each class queue is a linked list of flows with a head and a tail register. The link of each flow is kept in the
+scheduler's flow memory beside its deficit and quantum. The memory is two 512x32 macros, one for flows 0 to 511 and
+one for flows 512 to 1023, and the fields are written by bit mask. An activation appends the flow to the tail of its
+class queue.
+
+An activation can arrive while its flow is in a turn. The slice clears the listed bit when it ends a turn empty, and
+the turn end then waits for ``seg_go`` and passes the merge, so an activation sent after it can reach the scheduler
+first. Such an activation is held, and the turn end lists the flow again.
+
+Flow DRR
+~~~~~~~~
+
+The flow at the head of a class queue is granted a turn with an allowance of its deficit plus its quantum
+(``FLOW_QUANTUM``, in 16-byte units). A flow whose deficit plus quantum is not positive is moved to the tail with the
+quantum added, without a grant, so it costs no round trip to a slice. At a turn end with ``seg_end_empty`` the flow
+is removed and its deficit cleared. After any other turn end the flow moves to the tail with the remaining deficit.
+
+Budget-ended turns
+~~~~~~~~~~~~~~~~~~
+
+A turn that ends on its budget with the allowance still positive is flagged by ``seg_end_budget``. The flow stays at
+the head of its class queue, and its next grant gets the remaining deficit alone, with no quantum added. Adding a
+quantum at each such turn would let the deficit of a backlogged flow grow without limit.
+
+Class DRR and shapers
+~~~~~~~~~~~~~~~~~~~~~
+
+Within a carrier the eight classes are served by deficit round robin with ``CLASS_QUANTUM``. A class whose
+``SHAPER_RATE`` is not 0 is served only while its token bucket is not negative. The bucket gains ``SHAPER_RATE``
+bytes every 64 cycles up to ``SHAPER_BURST`` and is charged the bytes of each turn end. The charge comes after the
+turn, so a bucket can fall below zero by up to one turn.
+
+Carrier credit
+~~~~~~~~~~~~~~
+
+Credit is counted in segments for each carrier and starts at ``CREDIT_LIMIT``, a register that holds the framer's
+buffer for the carrier (256 segments at reset). The starting value does not depend on the framer, which restarts
+with the block because the two share ``rst_n``. The framer pulses ``eg_credit`` only for segments that it received
+since the reset and has since freed, and the count is held at ``CREDIT_LIMIT`` at most.
+
+A carrier gets a grant only while its free credit covers ``TURN_BUDGET``. The budget is reserved at the grant, and
+the part not used returns with the turn end. Because a turn holds its credit before it starts, no segment waits for
+credit in the slice or the merge.
+
+Outstanding turns
+~~~~~~~~~~~~~~~~~
+
+A carrier has at most two turns outstanding, on different flows. With one turn per carrier, the round trip from a
+grant to its turn end and on to the next grant is 9 to 11 cycles, which with 64-byte packets would hold two carriers
+to under half the egress rate. The second turn is granted during the first, so the part of the round trip spent in the
+scheduler is hidden.
+
+Turn order
+~~~~~~~~~~
+
+The merge keeps the outstanding turns of each carrier in grant order and raises ``seg_go[c]`` only towards the slice
+that holds the oldest. A word with data goes to egress, and the carriers interleave by segment with the two beats of
+a segment in consecutive cycles. When the last word of the oldest turn has passed, the merge moves to the next turn
+of that carrier and returns the turn end to the scheduler. The packets of each carrier therefore leave whole and
+in order.
+
+The next turn of a carrier starts only when its current turn has ended at the merge. The input buffers of the merge are
+shared by the carriers of a slice and drain in order, and a next turn that sent early could deadlock two slices.
+Slice A's buffer head would hold a segment of carrier X's next turn, waiting for X's current turn on slice B, while
+slice B's buffer head holds a segment of carrier Y's next turn, waiting for Y's current turn on slice A. A buffer for
+each slice and carrier, deep enough to hide the handover, would cost about 9,500 flip-flops. One carrier alone is
+therefore limited by the handover gap, from the end of a turn at the merge through ``seg_go`` to the first word of
+the next. That rate is open and is measured by the bench run ``test=one_carrier``. With turns of two or more carriers
+active, the other carriers fill the gaps of each.
+
+Empty turns
+~~~~~~~~~~~
+
+A turn granted to a flow with no complete packet ends with the data-less turn-end word. The slice sends it only once
+``seg_go`` marks the turn current, and the merge advances the turn order on it without an egress beat. The turn
+order of the carrier therefore moves on even when a turn sends nothing.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The message protocol between the top and the slices (grants, ``seg_go``, turn-end words, activations and credits)
+and the slice pipeline with its tables and forwarding are checked in Murphi by ``make model``, for ownership, data,
+order and deadlock. Their findings, and what the models leave out, are not yet part of this specification.
+
+Memories
+--------
+
+Each macro sits behind a wrapper module. The BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to
+1 as the macro datasheet requires. Read data is registered at the macro with no logic in front of the register. The
+access times below are read from the slow-corner Liberty of the kit (1.08 V, 125 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 14 10 10 24
+
+   * - wrapper
+     - macro
+     - count
+     - outline (um)
+     - access (ns)
+     - left of 8.695 ns
+     - contents
+   * - ``sram_sp_512x64``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 per slice
+     - 784.48 x 191.34
+     - 6.45
+     - 2.25
+     - segment data, low and high 64 bits
+   * - ``sram_tp_256x16``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 1 per slice
+     - 419.95 x 136.97
+     - 5.1
+     - 3.6
+     - next pointer, bytes and end mark of each segment, which also chain the free list
+   * - ``sram_tp_256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1 per slice
+     - 702.83 x 136.97
+     - 5.3
+     - 3.4
+     - head (8), tail (8), count (9) and listed bit of each flow
+   * - ``sram_tp_512x32``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2 at the top
+     - 685.49 x 219.77
+     - 6.6
+     - 2.1
+     - deficit, quantum and class-list link of each flow
+
+The two-port macros write on port A, read on port B and have no collision logic. A write is therefore forwarded
+into each read of the same entry that has been issued and not yet used, over the whole window from the read to its
+use, and into every register that holds a prefetched copy of the entry. The rule holds for the 256x16 and 256x32
+tables of the slices and for the scheduler's flow memory. The single-port data SRAMs need no forwarding, because a
+segment is read only after its packet has been linked, which follows its write.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - clock
+     - func
+     - shift
+     - use
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - core. One tree serves the top and all four partitions.
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - APB bridge. Asynchronous to ``clk``.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+25 MHz. Clock uncertainty is 0.25 ns for setup and 0.05 ns for hold, on both clocks and in both modes. Timing is
+signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast corner.
+
+The APB bridge reaches the core registers through a request and acknowledge handshake. Request and acknowledge each
+pass a two-stage synchroniser, and the address and data are held stable while the handshake is in progress.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and released through a two-stage
+synchroniser in its clock domain. The core reset reaches each partition through one register stage at the
+partition boundary, so the four slices leave reset in the same cycle. In ``test_mode`` the synchronisers are
+bypassed and the reset pins act directly, so that scan test controls the resets.
+
+The minimum length of each reset is four cycles of its clock, with the clock running. For ``rst_n`` this counts
+one cycle for each register stage that the reset passes on its way into a partition (the two synchroniser stages and
+the boundary register) and one cycle of margin for the interface logic of the MAC and the framer, which shares
+``rst_n``. ``presetn`` passes only the two synchroniser stages in front of the APB bridge, so the same four ``pclk``
+cycles leave it two cycles of margin.
+
+A reset of the core alone clears the slices, the scheduler, the merge, the segmenter and the core registers, and
+all stored packets are lost. The APB bridge keeps running and holds core accesses until initialisation has ended. An
+access that was in progress when ``rst_n`` was asserted completes after initialisation and may be carried out twice,
+which is harmless because register writes are idempotent. Configuration registers return to their reset values
+and must be written again.
+
+A reset of the APB domain alone clears the bridge. The core keeps running with its registers and traffic. An access
+in progress is abandoned, and a core write that it had already started may still take effect.
+
+Initialisation
+~~~~~~~~~~~~~~
+
+After ``rst_n`` is released the block initialises its memories for 512 cycles. The slices write their free lists and
+flow tables in 256 cycles, and the scheduler clears its flow memory in 512. Until initialisation has ended,
+``in_tready`` and ``dis_ready`` are low, ``eg_tvalid`` is low, ``eg_credit`` is ignored and APB accesses to core
+registers hold ``pready`` low. When it ends each slice issues its ``SEG_FIFO_WORDS`` staging credits, and the first
+beat can be accepted in the cycle after ``STATUS`` bit 0 becomes 1. The port behaviour is specified in OLOT-TM
+interface, Resets and initialisation.
+
+Timing plan
+-----------
+
+The scheduler grant reaches the first egress beat in 8 cycles when nothing contends, against the bound of 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - register
+     - place
+   * - 0
+     - grant
+     - scheduler, centre column
+   * - 1
+     - slice input register
+     - partition, about 3 mm away
+   * - 2
+     - flow table read issued for the head pointer
+     - partition
+   * - 3
+     - head pointer registered, data and link reads issued
+     - partition
+   * - 5
+     - first beat registered at the data SRAM
+     - partition
+   * - 6
+     - slice output register
+     - partition
+   * - 7
+     - merge input buffer
+     - centre column
+   * - 8
+     - egress output register, beat on ``eg_tdata``
+     - centre column
+
+The spare cycle is kept as margin, and the wires between the top and a slice carry no extra register stage in either
+direction, which their delay allows. A repeated wire costs about 0.4 ns/mm on Metal3 and 0.22 ns/mm on Metal5 at the
+slow corner, so the 3 mm run to the farthest slice takes about 1.2 ns on Metal3 and 0.7 ns on Metal5.
+
+Every partition port is registered next to its pin, so one constraint set serves all four instances. The starting
+budget gives 60% of the clock period, 5.22 ns, to the path outside the partition on inputs and on outputs, and
+3.48 ns inside. The outside share holds the 3 mm wire with the top register and the clock uncertainty. After the
+first flat timing with extracted parasitics across both levels, the budgets are set once more and then kept. In
+``shift`` each port has 10 ns outside, of the 40 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - partition ports
+     - outside at start
+     - outside after rebudget
+     - worst instance, flat slack
+   * - north inputs (``enq_*``, ``del_*``, ``csr_*``)
+     - 5.22 ns
+     - not yet run
+     - not yet run
+   * - north outputs (``enq_credit``, ``del_ready``, ``csr_rvalid``, ``csr_rdata``)
+     - 5.22 ns
+     - not yet run
+     - not yet run
+   * - south inputs (``deq_*``, ``seg_go``, ``seg_credit``)
+     - 5.22 ns
+     - not yet run
+     - not yet run
+   * - south outputs (``seg_*``, ``evt_*``)
+     - 5.22 ns
+     - not yet run
+     - not yet run
+
+The last two columns come from the first flat timing.
+
+Floorplan
+---------
+
+The block is a strip about 1,400 um high, set by its neighbours, with the MAC to the north and the framer to the
+south, and about 4.5:1 in aspect. Slices 0 and 1 lie west of a top-level centre column of about 750 um, and slices
+2 and 3 east of it, so the farthest slice is about half the strip from the scheduler. Channels between neighbouring
+partitions are 40 um.
+
+Over a partition the top has only TopMetal1, which runs north and south, so the top routes east and west in two
+bands. The north band, about 130 um high, carries the segment bus, the deletes and the register bus to the north
+edge of each slice, and the APB bus from the west edge. The south band, about 200 um high, carries the segment
+streams, the turn grants and the activations between the south edges of the slices and the centre column, and the
+clock trunk. Each band is sized from its net count so that Metal3 and Metal5 are at most 70% used (Derived sizes and
+margins). The partition is about 1,050 um high, between the bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - contents
+   * - centre column
+     - segmenter and discard logic at the north pins, the two scheduler SRAMs facing each other across the scheduler
+       logic, egress merge at the south pins
+   * - partition
+     - 512x64 (R0) over a data channel and 512x64 (MX) under it, then the 256x32 and 256x16 side by side (R0) facing
+       the south logic. Staging FIFO and enqueue north of the SRAMs, turn engines and output registers south of them.
+       A vertical corridor of at least 170 um beside each SRAM row.
+
+Macros are placed in R0 or MX only. Metal1 to Metal4 are blocked over the SRAMs, so the corridors carry the nets
+that cross a partition from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - edge
+     - top level
+     - partition
+   * - north
+     - ingress, discard
+     - ``enq_*``, ``del_*``, ``csr_*``
+   * - south
+     - egress, ``eg_credit``
+     - ``deq_*``, ``seg_*``, ``evt_*``, clock, reset, scan
+   * - west
+     - APB, clocks, resets, scan
+     - none
+
+A partition routes on Metal1 to Metal5. Its power grid is on Metal5 and TopMetal1, with Metal5 straps crossing the
+supply pins of the SRAMs, and its supply pins are on TopMetal1. The top routes up to TopMetal1 and owns TopMetal2
+for power, which is joined to the TopMetal1 pins of the partitions by a macro grid. Top IR drop is judged with feeds
+at both ends of every TopMetal2 strap. Because the drops of the two levels add, the static IR-drop limit of 3% per
+rail is shared as 1.5% in the partition and 1.5% at the top.
+
+Clock gating and scan
+---------------------
+
+Registers that load under a common enable are clocked through ``sg13g2_slgcp_1``, behind the clock-gate wrapper,
+with its test enable on ``scan_en`` so that the gates are open during shift.
+
+Scan flops replace all flops after the floorplan, and the chains are stitched by location after the first global
+placement. Each partition has four chains on ``clk``. The top has five chains, on ``scan_in[4:0]`` and
+``scan_out[4:0]`` at its west edge. Chains 0 to 3 hold the ``clk`` flops of the top, and top chain i passes through
+chain i of each partition. Chain 4 holds the ``pclk`` flops alone, so no chain crosses between the clocks. No chain
+ends on the first stage of a synchroniser, so that stage drives no scan output and keeps its short path to the
+second stage. The chain lengths come from the stitching and are not measured yet.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 10 20 35
+
+   * - level
+     - cells (estimate)
+     - SRAMs
+     - macro area
+     - sizing
+   * - ``qm_slice``
+     - about 14,000
+     - 4
+     - 0.454 mm²
+     - ``SEG_FIFO_WORDS``
+   * - ``olot_tm`` top logic
+     - about 14,000
+     - 2
+     - 0.301 mm²
+     - none
+   * - whole block
+     - about 70,000
+     - 18
+     - 2.117 mm²
+     -
+
+Area scales mainly with the staging FIFO of each slice. ``SEG_FIFO_WORDS`` is 8 until the first synthesis, and it is
+then set within 4 to 12 so that the partition comes nearest its estimate of 14,000 placed cells. The peak rate does
+not change across that range (Staging FIFO).
+
+The measured figures below are filled in from the runs that give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - figure
+     - run
+     - value
+   * - ``qm_slice`` synthesized cells, and ``SEG_FIFO_WORDS`` chosen
+     - first synthesis
+     - not yet measured
+   * - ``olot_tm`` synthesized cells without the partitions
+     - first synthesis
+     - not yet measured
+   * - ``qm_slice`` width and placed cells at 52% utilisation
+     - first placement of the partition
+     - not yet measured
+   * - strip width and aspect
+     - first placement of the top
+     - not yet measured
+   * - use of Metal3 and Metal5 in the bands
+     - global route of the top
+     - not yet measured
+
+Derived sizes and margins
+-------------------------
+
+Routing bands
+~~~~~~~~~~~~~
+
+Metal3 and Metal5 both run east and west at a pitch of 0.42 um, so a band offers 4.76 tracks per um of height, or
+3.33 nets per um at 70% use. The count is taken where a band is fullest, at the edge of the centre column, which all
+nets of the two slices on that side cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 10 15 15
+
+   * - band
+     - nets at the column edge
+     - nets
+     - needed at 70%
+     - planned, use
+   * - north
+     - segment bus 146, delete fields 17, register write fields 21, per-slice signals 2 x 22, APB 85
+     - 313
+     - 94 um
+     - 130 um, 51%
+   * - south
+     - all south ports of two slices, 2 x 255, clock included
+     - 510
+     - 153 um
+     - 200 um, 54%
+
+The north count takes the segment, delete and register write fields as one bus tapped by all four slices, as the
+band is planned. With a separate copy for each slice the north band would carry about 497 nets and need about
+150 um. The south count takes each port separately and has no such condition.
+
+Partition height and width
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two bands leave 1,070 um of the 1,400 um strip, and the partition is planned at about 1,050 um. Its
+width W follows from the first synthesis at 52% utilisation, counted as standard cells plus macros over the core.
+With the partition height H and the standard-cell area A, W = (A + 0.454 mm²) / (0.52 x H). The lowest SRAM row
+holds 702.83 + 419.95 = 1,122.78 um of macros, so a corridor of 170 um sets a least width of about 1,293 um.
+
+Strip width
+~~~~~~~~~~~
+
+The strip is the centre column, four partitions and a 40 um channel between the two partitions on each side, about
+750 + 4 W + 80 um. The planning estimate of about 6,500 um (4.6:1) corresponds to W of about 1,420 um, or about
+0.32 mm² of standard cells in each partition. The first placement replaces it (Size).
+
+Merge input buffer
+~~~~~~~~~~~~~~~~~~
+
+The credit loop between a slice and the merge runs through the output register of the slice, the merge input buffer,
+the read of that buffer with its ``seg_credit`` register, the ``seg_credit`` input register of the slice and the
+credit count in the slice, about five cycles. A slice with all slots on dequeue sends one beat a cycle, so the loop
+holds five beats. ``MERGE_WORDS`` is 8 beats for each slice, which covers the loop with three beats to spare.
+
+Other margins
+~~~~~~~~~~~~~
+
+The staging FIFO covers its loop with four of its planned eight words (Staging FIFO). The grant reaches egress in 8
+of the 9 cycles allowed (Timing plan). The slowest SRAM leaves 2.1 ns of the period for the read register and the
+clock uncertainty (Memories).
