@@ -1,0 +1,118 @@
+module apb_bridge (
+  input  logic        pclk,
+  input  logic        presetn,
+
+  input  logic [15:2] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [15:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  output logic        request,
+  output logic        request_write,
+  output logic [13:0] request_addr,
+  output logic [15:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RETURN,
+    WAIT,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic        psel_q;
+  logic        penable_q;
+  logic        pwrite_q;
+  logic [15:2] paddr_q;
+  logic [15:0] pwdata_q;
+  logic        acknowledge_sync;
+  logic        setup;
+
+  sync_2ff u_acknowledge_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (acknowledge),
+    .q    (acknowledge_sync)
+  );
+
+  // port registers
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      psel_q <= 1'b0;
+      penable_q <= 1'b0;
+    end else begin
+      psel_q <= psel;
+      penable_q <= penable;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    pwrite_q <= pwrite;
+    paddr_q <= paddr;
+    pwdata_q <= pwdata;
+  end
+
+  assign setup = psel_q && !penable_q;
+
+  // four-phase handshake: a new request waits until the last acknowledge has fallen
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      state <= IDLE;
+      request <= 1'b0;
+      request_write <= 1'b0;
+      request_addr <= 14'd0;
+      request_wdata <= 16'd0;
+      prdata <= 32'd0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (setup) begin
+            request_write <= pwrite_q;
+            request_addr <= paddr_q;
+            request_wdata <= pwdata_q;
+            if (acknowledge_sync) begin
+              state <= RETURN;
+            end else begin
+              request <= 1'b1;
+              state <= WAIT;
+            end
+          end
+        end
+        RETURN: begin
+          if (!acknowledge_sync) begin
+            request <= 1'b1;
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            prdata <= response_rdata;
+            pslverr <= response_error;
+            pready <= 1'b1;
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          pready <= 1'b0;
+          pslverr <= 1'b0;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
