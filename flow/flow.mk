@@ -1,0 +1,109 @@
+# partition qm_slice
+SLICE_BUILD ?= $(CURDIR)/build/qm_slice
+SLICE_RESULTS := $(SLICE_BUILD)/results/ihp-sg13g2/qm_slice/base
+SLICE_LOGS := $(SLICE_BUILD)/logs/ihp-sg13g2/qm_slice/base
+SLICE_THREADS ?= 8
+SLICE_RTL ?= rtl/olot_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
+SLICE_SDC := constraints/qm_slice.sdc
+SLICE_CONFIG := flow/qm_slice/config.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLICE_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SLICE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) PROJECT_DIR=$(CURDIR) WORK_HOME=$(SLICE_BUILD) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(SLICE_THREADS) \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+SLICE_CHECK = CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(SLICE_SLOW_LIBS)" CHECK_LOGS=$(SLICE_LOGS) \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route
+.PHONY: slice-place-def slice-place-report slice-check slice-floorplan-check slice-ci
+
+# synthesis
+slice-synth: $(SLICE_BUILD)/synth/synth.v
+
+$(SLICE_BUILD)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(SLICE_BUILD)
+	SYNTH_TOP=qm_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_RESETS=rst_n \
+	SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SLICE_SLOW_LIBS)" SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
+	SYNTH_OUT_DIR=$(SLICE_BUILD)/synth SYNTH_THREADS=$(SLICE_THREADS) \
+	$(SYNTH_CMD) > $(SLICE_BUILD)/synth.log 2>&1 || (tail -20 $(SLICE_BUILD)/synth.log; exit 1)
+
+# layout stages
+# Each stage keeps its database and reruns only when its inputs change. The settings feed every stage, so a
+# change to them restarts from the floorplan.
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth/synth.v
+	mkdir -p $(SLICE_RESULTS)
+	cp $< $@
+
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+	mkdir -p $(SLICE_RESULTS)
+	cp $< $@
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth
+
+$(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_CONFIG) flow/common/outline.tcl \
+  flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/qm_slice/pins.tcl
+	$(SLICE_FLOW) do-2_1_floorplan
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_1_floorplan.odb flow/qm_slice/macros.tcl \
+  flow/common/rows.tcl flow/qm_slice/pdn.tcl
+	$(SLICE_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(SLICE_RESULTS)/3_1_place_gp_skip_io.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl
+	$(SLICE_FLOW) do-3_1_place_gp_skip_io
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
+	$(SLICE_FLOW) do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/common/cts_repair.tcl
+	$(SLICE_FLOW) do-4_1_cts do-4_cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+# placed views and reports
+slice-place-def: $(SLICE_BUILD)/placed.def
+
+$(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
+	CHECK_DB=$< DEF_FILE=$@ $(PNR_CMD) flow/common/write_def.tcl
+
+slice-place-report: $(SLICE_BUILD)/placed_timing.txt
+
+$(SLICE_BUILD)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/common/placed_report.tcl
+	$(SLICE_CHECK) CHECK_DB=$< REPORT_PATHS=20 REPORT_FILE=$@ \
+	  $(PNR_CMD) -threads $(SLICE_THREADS) flow/common/placed_report.tcl
+	head -8 $@
+
+# landing checks
+# The global placement must hold its constraints, macros and supplies, and the placed partition its floorplan
+# and scan targets.
+slice-check: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_CHECK) CHECK_DB=$< $(PNR_CMD) -threads $(SLICE_THREADS) flow/common/placed_check.tcl
+
+slice-floorplan-check: $(SLICE_BUILD)/placed.def
+	python3 tests/floorplan_check.py --def $< --settings $(SLICE_CONFIG) $(foreach lef,$(SLICE_LEFS),--lef $(lef))
+
+slice-ci: slice-check slice-floorplan-check
