@@ -120,6 +120,8 @@ module register_file
   assign write_access = start && request_write;
 
   // class registers, one clock gate each
+  // the gates stay open during reset, so that the reset also reaches these
+  // registers in a two-state simulation that starts with the reset already low
   for (genvar q = 0; q < 32; q++) begin : g_class
     logic [2:0]  gated_clk;
     logic [11:0] quantum;
@@ -128,21 +130,21 @@ module register_file
 
     clock_gate u_quantum_gate (
       .clk      (clk),
-      .enable   (write_access && hit_quantum && (queue_index == 5'(q))),
+      .enable   ((write_access && hit_quantum && (queue_index == 5'(q))) || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(gated_clk[0])
     );
 
     clock_gate u_rate_gate (
       .clk      (clk),
-      .enable   (write_access && hit_rate && (queue_index == 5'(q))),
+      .enable   ((write_access && hit_rate && (queue_index == 5'(q))) || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(gated_clk[1])
     );
 
     clock_gate u_burst_gate (
       .clk      (clk),
-      .enable   (write_access && hit_burst && (queue_index == 5'(q))),
+      .enable   ((write_access && hit_burst && (queue_index == 5'(q))) || !rst_n),
       .scan_en  (scan_en),
       .gated_clk(gated_clk[2])
     );
