@@ -107,3 +107,32 @@ slice-floorplan-check: $(SLICE_BUILD)/placed.def
 	python3 tests/floorplan_check.py --def $< --settings $(SLICE_CONFIG) $(foreach lef,$(SLICE_LEFS),--lef $(lef))
 
 slice-ci: slice-check slice-floorplan-check
+
+# equivalence of the placed netlist with the RTL
+# The RTL ties the scan outputs low until the chains are stitched, so the reference and the netlist's copy both
+# leave them out, and scan_en is held low.
+SLICE_EQUIV_DB ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_EQUIV_DIR := $(SLICE_BUILD)/equivalence
+SLICE_EQUIV_THREADS := 4
+SLICE_EQUIV_SCRIPT := tools/equivalence.sh
+SLICE_EQUIV = EQUIV_TOP=qm_slice EQUIV_FILES="$(SLICE_RTL)" EQUIV_LIBS="$(SLICE_SLOW_LIBS)" \
+  EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
+  EQUIV_HINTS=$(SLICE_BUILD)/synth/stages EQUIV_THREADS=$(SLICE_EQUIV_THREADS) EQUIV_WALL_S=1200 \
+  bash $(SLICE_EQUIV_SCRIPT)
+
+.PHONY: slice-equivalence slice-equivalence-bad
+
+$(SLICE_EQUIV_DIR)/placed.v $(SLICE_EQUIV_DIR)/placed_no_scan.v &: $(SLICE_EQUIV_DB) flow/common/write_netlist.tcl
+	mkdir -p $(SLICE_EQUIV_DIR)
+	CHECK_DB=$< NETLIST_FILE=$(SLICE_EQUIV_DIR)/placed.v NETLIST_COPY_FILE=$(SLICE_EQUIV_DIR)/placed_no_scan.v \
+	NETLIST_REMOVE_PORTS="scan_out*" $(PNR_CMD) -threads $(SLICE_EQUIV_THREADS) flow/common/write_netlist.tcl
+
+slice-equivalence: $(SLICE_EQUIV_DIR)/placed_no_scan.v $(SLICE_BUILD)/synth/synth.v $(SLICE_RTL) $(SLICE_EQUIV_SCRIPT)
+	EQUIV_NETLIST=$< EQUIV_RUN=$(SLICE_EQUIV_DIR)/placed EQUIV_EXPECT=equivalent $(SLICE_EQUIV)
+
+# the same check must find one changed gate
+slice-equivalence-bad: $(SLICE_EQUIV_DIR)/placed_no_scan.v $(SLICE_BUILD)/synth/synth.v $(SLICE_RTL) \
+  $(SLICE_EQUIV_SCRIPT) tests/cases/equivalence_bad_gate.py
+	python3 tests/cases/equivalence_bad_gate.py $< $(SLICE_EQUIV_DIR)/placed_bad_gate.v
+	EQUIV_NETLIST=$(SLICE_EQUIV_DIR)/placed_bad_gate.v EQUIV_RUN=$(SLICE_EQUIV_DIR)/bad_gate EQUIV_EXPECT=different \
+	  $(SLICE_EQUIV)
