@@ -1,7 +1,7 @@
 package olot_pkg;
 
   // staging and merge buffers
-  localparam int SEG_FIFO_WORDS = 8;
+  localparam int SEG_FIFO_WORDS = 4;
   localparam int MERGE_WORDS = 8;
 
   // flows and segments
