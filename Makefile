@@ -1,7 +1,10 @@
 # olot_tm implementation
 
+.DEFAULT_GOAL := test
+
 include tools/tools.mk
 include flow/flow.mk
+include flow/olot_tm/olot_tm.mk
 
 .PHONY: test model
 

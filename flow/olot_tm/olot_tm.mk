@@ -1,0 +1,98 @@
+# top level olot_tm, placed from the partition's abstract
+TOP_BUILD := $(CURDIR)/build/olot_tm
+TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/olot_tm/base
+TOP_THREADS ?= 4
+TOP_RTL ?= rtl/olot_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+TOP_SDC ?= constraints/olot_tm.sdc
+TOP_CONFIG := flow/olot_tm/config.mk
+TOP_SCRIPTS := $(wildcard flow/common/*.tcl) $(wildcard flow/olot_tm/*.tcl) $(TOP_CONFIG)
+TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# partition abstract
+SLICE_ABSTRACT := $(CURDIR)/build/qm_slice/abstract
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CELL_LIB_slow := sg13g2_stdcell_slow_1p08V_125C
+CELL_LIB_typ := sg13g2_stdcell_typ_1p20V_25C
+CELL_LIB_fast := sg13g2_stdcell_fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) PROJECT_DIR=$(CURDIR) WORK_HOME=$(TOP_BUILD) \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: slice-abstract top-synth top-floorplan top-place
+
+# partition views, each corner in a session of its own, from constraints without the driving cell
+slice-abstract: $(SLICE_ABSTRACT)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_ABSTRACT)/qm_slice_$(c).lib)
+
+$(SLICE_ABSTRACT)/qm_slice_views.sdc: constraints/qm_slice.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_ABSTRACT)/qm_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT)/qm_slice_views.sdc flow/olot_tm/abstract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=$* ABSTRACT_ODB=$(SLICE_ABSTRACT_SOURCE) \
+	ABSTRACT_SDC=$(SLICE_ABSTRACT)/qm_slice_views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT) \
+	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SLICE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
+	ABSTRACT_LIBS="$(PLATFORM_DIR)/lib/$(CELL_LIB_$*).lib $(foreach m,$(SLICE_SRAMS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$*).lib)" \
+	$(if $(filter slow,$*),ABSTRACT_LEF_OUT=$(SLICE_ABSTRACT)/qm_slice.lef) \
+	$(PNR_CMD) -threads $(TOP_THREADS) flow/olot_tm/abstract.tcl > $(SLICE_ABSTRACT)/abstract_$*.log 2>&1 \
+	  || (tail -20 $(SLICE_ABSTRACT)/abstract_$*.log; exit 1)
+
+$(SLICE_ABSTRACT)/qm_slice.lef: $(SLICE_ABSTRACT)/qm_slice_slow.lib
+
+# synthesis, with the partition as a cell of its slow view
+top-synth: $(TOP_BUILD)/synth/synth.v
+
+$(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(SLICE_ABSTRACT)/qm_slice_slow.lib
+	mkdir -p $(@D)
+	SYNTH_TOP=olot_tm SYNTH_OUT_DIR=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(PLATFORM_DIR)/lib/$(CELL_LIB_slow).lib $(SRAM_DIR)/lib/$(TOP_SRAM)_$(SRAM_CORNER_slow).lib $(SLICE_ABSTRACT)/qm_slice_slow.lib" \
+	SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SYNTH_RESETS="rst_n presetn" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
+	$(SYNTH_CMD) > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; exit 1)
+
+# stages, each kept in its own database and rerun only when its inputs change
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+  $(SLICE_ABSTRACT)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_ABSTRACT)/qm_slice_$(c).lib)
+	$(TOP_FLOW) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SCRIPTS)
+	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc
+
+# placed layout as DEF for the early sign-off, with its timing in each mode and a picture
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb flow/olot_tm/report_placed.tcl $(TOP_SDC)
+	for mode in func shift flow; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_MASTER=qm_slice PLACED_MODE=$$mode PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) \
+	  PLACED_REPORT=$(TOP_BUILD)/placed_$$mode.rpt PLACED_DEF=$@ \
+	  PLACED_LIBS="$(PLATFORM_DIR)/lib/$(CELL_LIB_slow).lib $(SRAM_DIR)/lib/$(TOP_SRAM)_$(SRAM_CORNER_slow).lib $(SLICE_ABSTRACT)/qm_slice_slow.lib" \
+	  $(PNR_CMD) -threads $(TOP_THREADS) flow/olot_tm/report_placed.tcl > $(TOP_BUILD)/placed_$$mode.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/placed_$$mode.log; exit 1; }; \
+	done
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/olot_tm/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(SLICE_ABSTRACT)/qm_slice.lef" \
+	openroad -no_splash -exit flow/olot_tm/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
