@@ -88,10 +88,10 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb flow/olot_tm/report_placed.t
 	    || { tail -20 $(TOP_BUILD)/placed_$$mode.log; exit 1; }; \
 	done
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/olot_tm/picture.tcl
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(SLICE_ABSTRACT)/qm_slice.lef" \
-	openroad -no_splash -exit flow/olot_tm/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	openroad -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
