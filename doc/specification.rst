@@ -259,7 +259,29 @@ Model checking
 
 The message protocol between the top and the slices (grants, ``seg_go``, turn-end words, activations and credits)
 and the slice pipeline with its tables and forwarding are checked in Murphi by ``make model``, for ownership, data,
-order and deadlock. Their findings, and what the models leave out, are not yet part of this specification.
+order and deadlock. The message model runs with two slices, one or two carriers and three flows, and the pipeline
+model with four segments and two flows. The message model leaves out class DRR, shapers, drops, register writes and
+resets. The pipeline model leaves out drops and aborts, ``FLOW_LIMIT``, the lead count, byte counts, ``seg_go`` and
+merge credit, and serves one turn at a time.
+
+The models settled these points, which hold for the RTL too:
+
+* ``seg_go`` is safe as a level only because its path from the merge to a slice is shorter than the path from a
+  turn end through the scheduler to a new grant at that slice. With that order broken, a slice sends a word of a
+  turn that is not yet current (counterexample C2). The merge asserts the order.
+* A slice decides whether a turn goes on as the last word of a packet is read. From then on the next packet is in
+  service, so a delete cannot take it. A delete and a turn on one flow are served one after the other.
+* A flow in a turn stays in its class queue, as its head or as the flow after the head. A carrier's second turn
+  goes to the flow after the head, and a flow whose turn ended on its budget keeps its place.
+* A held activation lists the flow again at the tail with a deficit of 0.
+* The data-less turn-end word takes a merge credit like a data word.
+* The free list takes freed chains at its tail and keeps one segment in reserve that is never allocated.
+* The slice's ports to its tables are served in the order enqueue, dequeue, delete.
+
+With forwarding switched off, each model finds the fault that the review predicted: a stale prefetched list link
+loses a flow (C1, review finding R4), a turn's stale flow-table copy loses a packet (C3, R6), a delete's stale link
+copy loses a packet linked behind the tail (C4), and a stale next-free pointer breaks allocation (C5). The design
+review table names the bench run that repeats each counterexample.
 
 Memories
 --------
