@@ -1,4 +1,6 @@
 # partition qm_slice
+include flow/common/content.mk
+
 SLICE_BUILD ?= $(CURDIR)/build/qm_slice
 SLICE_RESULTS := $(SLICE_BUILD)/results/ihp-sg13g2/qm_slice/base
 SLICE_LOGS := $(SLICE_BUILD)/logs/ihp-sg13g2/qm_slice/base
@@ -29,7 +31,7 @@ SLICE_CHECK = CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(SLICE_SLOW_LIBS)" CHECK_LOGS=
 # synthesis
 slice-synth: $(SLICE_BUILD)/synth/synth.v
 
-$(SLICE_BUILD)/synth/synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
+$(SLICE_BUILD)/synth/synth.v: $(call content,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT))
 	mkdir -p $(SLICE_BUILD)
 	SYNTH_TOP=qm_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_RESETS=rst_n \
 	SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIR=/opt/signoff \
@@ -45,22 +47,22 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth/synth.v
 	mkdir -p $(SLICE_RESULTS)
 	cp $< $@
 
-$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC)
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(call content,$(SLICE_SDC))
 	mkdir -p $(SLICE_RESULTS)
-	cp $< $@
+	cp $(SLICE_SDC) $@
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth
 
-$(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_CONFIG) flow/common/outline.tcl \
-  flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/qm_slice/pins.tcl
+$(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(call content,$(SLICE_CONFIG) flow/common/outline.tcl \
+  flow/common/scan_swap.tcl flow/common/tracks.tcl flow/common/fastroute.tcl flow/qm_slice/pins.tcl)
 	$(SLICE_FLOW) do-2_1_floorplan
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_1_floorplan.odb flow/qm_slice/macros.tcl \
-  flow/common/rows.tcl flow/qm_slice/pdn.tcl
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_1_floorplan.odb $(call content,flow/qm_slice/macros.tcl \
+  flow/common/rows.tcl flow/qm_slice/pdn.tcl)
 	$(SLICE_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(SLICE_RESULTS)/3_1_place_gp_skip_io.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/common/scan_stitch.tcl
+$(SLICE_RESULTS)/3_1_place_gp_skip_io.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call content,flow/common/scan_stitch.tcl)
 	$(SLICE_FLOW) do-3_1_place_gp_skip_io
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
@@ -69,7 +71,7 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/common/cts_repair.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,flow/common/cts_repair.tcl)
 	$(SLICE_FLOW) do-4_1_cts do-4_cts
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
@@ -92,7 +94,7 @@ $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
 
 slice-place-report: $(SLICE_BUILD)/placed_timing.txt
 
-$(SLICE_BUILD)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/common/placed_report.tcl
+$(SLICE_BUILD)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb $(call content,$(SLICE_SDC) flow/common/placed_report.tcl)
 	$(SLICE_CHECK) CHECK_DB=$< REPORT_PATHS=20 REPORT_FILE=$@ \
 	  $(PNR_CMD) -threads $(SLICE_THREADS) flow/common/placed_report.tcl
 	head -8 $@
@@ -122,17 +124,17 @@ SLICE_EQUIV = EQUIV_TOP=qm_slice EQUIV_FILES="$(SLICE_RTL)" EQUIV_LIBS="$(SLICE_
 
 .PHONY: slice-equivalence slice-equivalence-bad
 
-$(SLICE_EQUIV_DIR)/placed.v $(SLICE_EQUIV_DIR)/placed_no_scan.v &: $(SLICE_EQUIV_DB) flow/common/write_netlist.tcl
+$(SLICE_EQUIV_DIR)/placed.v $(SLICE_EQUIV_DIR)/placed_no_scan.v &: $(SLICE_EQUIV_DB) $(call content,flow/common/write_netlist.tcl)
 	mkdir -p $(SLICE_EQUIV_DIR)
 	CHECK_DB=$< NETLIST_FILE=$(SLICE_EQUIV_DIR)/placed.v NETLIST_COPY_FILE=$(SLICE_EQUIV_DIR)/placed_no_scan.v \
 	NETLIST_REMOVE_PORTS="scan_out*" $(PNR_CMD) -threads $(SLICE_EQUIV_THREADS) flow/common/write_netlist.tcl
 
-slice-equivalence: $(SLICE_EQUIV_DIR)/placed_no_scan.v $(SLICE_BUILD)/synth/synth.v $(SLICE_RTL) $(SLICE_EQUIV_SCRIPT)
+slice-equivalence: $(SLICE_EQUIV_DIR)/placed_no_scan.v $(SLICE_BUILD)/synth/synth.v $(call content,$(SLICE_RTL) $(SLICE_EQUIV_SCRIPT))
 	EQUIV_NETLIST=$< EQUIV_RUN=$(SLICE_EQUIV_DIR)/placed EQUIV_EXPECT=equivalent $(SLICE_EQUIV)
 
 # the same check must find one changed gate
-slice-equivalence-bad: $(SLICE_EQUIV_DIR)/placed_no_scan.v $(SLICE_BUILD)/synth/synth.v $(SLICE_RTL) \
-  $(SLICE_EQUIV_SCRIPT) tests/cases/equivalence_bad_gate.py
+slice-equivalence-bad: $(SLICE_EQUIV_DIR)/placed_no_scan.v $(SLICE_BUILD)/synth/synth.v $(call content,$(SLICE_RTL) \
+  $(SLICE_EQUIV_SCRIPT) tests/cases/equivalence_bad_gate.py)
 	python3 tests/cases/equivalence_bad_gate.py $< $(SLICE_EQUIV_DIR)/placed_bad_gate.v
 	EQUIV_NETLIST=$(SLICE_EQUIV_DIR)/placed_bad_gate.v EQUIV_RUN=$(SLICE_EQUIV_DIR)/bad_gate EQUIV_EXPECT=different \
 	  $(SLICE_EQUIV)

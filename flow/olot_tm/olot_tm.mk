@@ -30,11 +30,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # partition views, each corner in a session of its own, from constraints without the driving cell
 slice-abstract: $(SLICE_ABSTRACT)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_ABSTRACT)/qm_slice_$(c).lib)
 
-$(SLICE_ABSTRACT)/qm_slice_views.sdc: constraints/qm_slice.sdc
+$(SLICE_ABSTRACT)/qm_slice_views.sdc: $(call content,constraints/qm_slice.sdc)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/qm_slice.sdc > $@
 
-$(SLICE_ABSTRACT)/qm_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT)/qm_slice_views.sdc flow/olot_tm/abstract.tcl
+$(SLICE_ABSTRACT)/qm_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT)/qm_slice_views.sdc $(call content,flow/olot_tm/abstract.tcl)
 	PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_CORNER=$* ABSTRACT_ODB=$(SLICE_ABSTRACT_SOURCE) \
 	ABSTRACT_SDC=$(SLICE_ABSTRACT)/qm_slice_views.sdc ABSTRACT_DIR=$(SLICE_ABSTRACT) \
 	ABSTRACT_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SLICE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
@@ -48,7 +48,7 @@ $(SLICE_ABSTRACT)/qm_slice.lef: $(SLICE_ABSTRACT)/qm_slice_slow.lib
 # synthesis, with the partition as a cell of its slow view
 top-synth: $(TOP_BUILD)/synth/synth.v
 
-$(TOP_BUILD)/synth/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(SLICE_ABSTRACT)/qm_slice_slow.lib
+$(TOP_BUILD)/synth/synth.v: $(call content,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)) $(SLICE_ABSTRACT)/qm_slice_slow.lib
 	mkdir -p $(@D)
 	SYNTH_TOP=olot_tm SYNTH_OUT_DIR=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
@@ -62,15 +62,15 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(call content,$(TOP_SDC))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_SDC) $@
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
   $(SLICE_ABSTRACT)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_ABSTRACT)/qm_slice_$(c).lib)
 	$(TOP_FLOW) do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content,$(TOP_SCRIPTS))
 	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 
@@ -79,7 +79,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 
 # placed layout as DEF for the early sign-off, with its timing in each mode and a picture
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb flow/olot_tm/report_placed.tcl $(TOP_SDC)
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb $(call content,flow/olot_tm/report_placed.tcl $(TOP_SDC))
 	for mode in func shift flow; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_MASTER=qm_slice PLACED_MODE=$$mode PLACED_ODB=$< PLACED_SDC=$(TOP_SDC) \
 	  PLACED_REPORT=$(TOP_BUILD)/placed_$$mode.rpt PLACED_DEF=$@ \
@@ -88,7 +88,7 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_place.odb flow/olot_tm/report_placed.t
 	    || { tail -20 $(TOP_BUILD)/placed_$$mode.log; exit 1; }; \
 	done
 
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def flow/common/picture.tcl
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(call content,flow/common/picture.tcl)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(SLICE_ABSTRACT)/qm_slice.lef" \
 	openroad -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
