@@ -1,0 +1,79 @@
+{
+  "top": "qm_slice",
+  "files": [
+    "rtl/olot_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_sp_512x64.sv",
+    "rtl/common/sram_tp_256x16.sv",
+    "rtl/common/sram_tp_256x32.sv",
+    "rtl/common/sram_tp_512x32.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/slice/qm_data_path.sv",
+    "rtl/slice/qm_delete.sv",
+    "rtl/slice/qm_enqueue.sv",
+    "rtl/slice/qm_flow_table.sv",
+    "rtl/slice/qm_free_list.sv",
+    "rtl/slice/qm_link_table.sv",
+    "rtl/slice/qm_registers.sv",
+    "rtl/slice/qm_slice.sv",
+    "rtl/slice/qm_stage_fifo.sv",
+    "rtl/slice/qm_turn_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "olot_tm_tb",
+    "files": [
+      "rtl/top/apb_bridge.sv",
+      "rtl/top/discard_distributor.sv",
+      "rtl/top/egress_merge.sv",
+      "rtl/top/ingress_segmenter.sv",
+      "rtl/top/olot_tm.sv",
+      "rtl/top/reg_fifo.sv",
+      "rtl/top/register_file.sv",
+      "rtl/top/scheduler.sv",
+      "tb/olot_tm_model.sv",
+      "tb/olot_tm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/olot_tm_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/qm_slice/config.mk",
+    "sdc": [
+      "constraints/qm_slice.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

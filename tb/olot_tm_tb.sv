@@ -1,0 +1,1872 @@
+`timescale 1ns / 1ps
+
+module olot_tm_tb;
+  import olot_tm_model_pkg::*;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_DROP_OVERSIZE = 16'h0008;
+  localparam logic [15:0] REG_DROP_MALFORMED = 16'h000C;
+  localparam logic [15:0] REG_CREDIT_LIMIT = 16'h0010;
+  localparam logic [15:0] REG_TURN_BUDGET = 16'h0020;
+  localparam logic [15:0] REG_CREDIT_FREE = 16'h0030;
+  localparam logic [15:0] REG_CREDIT_OVERFLOW = 16'h0040;
+  localparam logic [15:0] REG_CLASS_QUANTUM = 16'h0100;
+  localparam logic [15:0] REG_SHAPER_RATE = 16'h0180;
+  localparam logic [15:0] REG_SHAPER_BURST = 16'h0200;
+  localparam logic [15:0] REG_FLOW_SELECT = 16'h0400;
+  localparam logic [15:0] REG_FLOW_QUANTUM = 16'h0404;
+  localparam logic [15:0] REG_FLOW_DEFICIT = 16'h0408;
+  localparam logic [15:0] REG_SLICE = 16'h1000;
+  localparam int FLOW_LIMIT = 0;
+  localparam int FREE_SEGMENTS = 1;
+  localparam int ENQ_PACKETS = 2;
+  localparam int DROP_PACKETS = 3;
+  localparam int DEQ_PACKETS = 4;
+  localparam int DEL_SEGMENTS = 5;
+
+  localparam int INIT_CYCLES = 512;
+
+  // clocks and resets
+  real clk_period_ns = 8.695;
+  real pclk_period_ns = 20.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // ingress
+  logic [127:0] in_tdata = '0;
+  logic [15:0] in_tkeep = '0;
+  logic [9:0] in_tuser = '0;
+  logic in_tlast = 1'b0;
+  logic in_tvalid = 1'b0;
+  wire in_tready;
+
+  // discard
+  logic dis_valid = 1'b0;
+  logic [9:0] dis_flow = '0;
+  logic [8:0] dis_count = '0;
+  wire dis_ready;
+
+  // egress
+  wire [127:0] eg_tdata;
+  wire [15:0] eg_tkeep;
+  wire [1:0] eg_tdest;
+  wire eg_tlast;
+  wire eg_tvalid;
+  logic [3:0] eg_credit = '0;
+
+  // apb
+  logic [15:0] paddr = '0;
+  logic apb_select = 1'b0;
+  logic apb_enable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  wire psel = apb_select & presetn;
+  wire penable = apb_enable & presetn;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+
+  // scan, held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [4:0] scan_in = '0;
+  wire [4:0] scan_out;
+
+  olot_tm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .in_tdata(in_tdata),
+    .in_tkeep(in_tkeep),
+    .in_tuser(in_tuser),
+    .in_tlast(in_tlast),
+    .in_tvalid(in_tvalid),
+    .in_tready(in_tready),
+    .dis_valid(dis_valid),
+    .dis_flow(dis_flow),
+    .dis_count(dis_count),
+    .dis_ready(dis_ready),
+    .eg_tdata(eg_tdata),
+    .eg_tkeep(eg_tkeep),
+    .eg_tdest(eg_tdest),
+    .eg_tlast(eg_tlast),
+    .eg_tvalid(eg_tvalid),
+    .eg_credit(eg_credit),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  olot_model model;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int scale = 100;
+  longint cycle = 0;
+  bit finished = 1'b0;
+
+  // clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    #1.3;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(2.0 + (phase_seed % 17) * 0.53);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // cycles since the core reset was released
+
+  int init_count = 0;
+  int core_resets = 0;
+  bit ready_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) init_count <= 0;
+    else if (init_count < 1000000) init_count <= init_count + 1;
+  end
+
+  // ports stay closed during reset and initialisation, judged from the second edge of a reset
+  int reset_edges = 0;
+  always @(posedge clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
+
+  always @(posedge clk) begin
+    if (model != null && !finished) begin
+      if ((!rst_n && reset_edges >= 1) || (rst_n && init_count < INIT_CYCLES)) begin
+        if (in_tready === 1'b1) model.error($sformatf("in_tready high %0d cycles after the core reset", init_count));
+        if (dis_ready === 1'b1) model.error($sformatf("dis_ready high %0d cycles after the core reset", init_count));
+        if (eg_tvalid === 1'b1) model.error($sformatf("eg_tvalid high %0d cycles after the core reset", init_count));
+      end
+      if (!rst_n) ready_seen <= 1'b0;
+      else if (in_tready === 1'b1) ready_seen <= 1'b1;
+      if (rst_n && init_count == INIT_CYCLES + 100 && !ready_seen)
+        model.error("in_tready still low 100 cycles after initialisation");
+      if (in_tvalid !== 1'b1 && in_tvalid !== 1'b0) model.error("bench drove in_tvalid unknown");
+      if (^{in_tready, dis_ready, eg_tvalid} === 1'bx && rst_n && init_count > 4)
+        model.error("a control output of the core is unknown");
+      if (model.errors > model.error_limit) begin
+        $display("BENCH FAIL %s: stopped after %0d errors", test_name, model.errors);
+        $finish;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (model != null && !finished) begin
+      if (!presetn && pready === 1'b1) model.error("pready high during the APB reset");
+      if (presetn && (pready === 1'bx || pslverr === 1'bx) && psel) model.error("pready or pslverr unknown");
+    end
+  end
+
+  // ingress driver (MAC model)
+
+  int mac_queue[$];
+  int mac_id = -1;
+  int mac_beat = 0;
+  int mac_beats = 0;
+  int mac_gap_percent = 0;
+  longint ingress_beats = 0;
+  longint ingress_segments = 0;
+  longint mac_first_accept = 0;
+  longint ingress_held_cycles = 0;
+  longint ingress_idle_cycles = 0;
+  longint mac_last_accept = 0;
+
+  function automatic void mac_flush();
+    if (mac_id >= 0) begin
+      model.packet_lost(mac_id);
+      model.release_now(mac_id);
+    end
+    foreach (mac_queue[i]) begin
+      model.packet_lost(mac_queue[i]);
+      model.release_now(mac_queue[i]);
+    end
+    mac_queue.delete();
+    mac_id = -1;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_tvalid <= 1'b0;
+      if (model != null) mac_flush();
+    end else if (model != null) begin
+      bit moved;
+      moved = in_tvalid && in_tready;
+      if (in_tvalid && !in_tready) ingress_held_cycles++;
+      if (!in_tvalid) ingress_idle_cycles++;
+      if (moved) begin
+        ingress_beats++;
+        if (mac_beat % 2 == 1 || mac_beat == mac_beats - 1) ingress_segments++;
+        if (mac_beat == 0) mac_first_accept = cycle;
+        mac_last_accept = cycle;
+        if (mac_beat == mac_beats - 1) begin
+          model.packet_done(mac_id, cycle);
+          mac_id = -1;
+        end else begin
+          mac_beat++;
+        end
+      end
+      if (!in_tvalid || moved) begin
+        if (mac_id < 0 && mac_queue.size() > 0 && !model.chance(mac_gap_percent)) begin
+          mac_id = mac_queue.pop_front();
+          mac_beat = 0;
+          mac_beats = model.packet_beats(mac_id);
+        end
+        if (mac_id >= 0 && (mac_beat == 0 || !model.chance(mac_gap_percent))) begin
+          in_tvalid <= 1'b1;
+          in_tdata <= model.beat_data(mac_id, mac_beat);
+          in_tkeep <= model.beat_keep(mac_id, mac_beat);
+          in_tlast <= (mac_beat == mac_beats - 1);
+          in_tuser <= (mac_beat == 0) ? 10'(model.pkt_flow[mac_id]) : 10'(model.random());
+        end else begin
+          in_tvalid <= 1'b0;
+          in_tdata <= {model.random(), model.random(), model.random(), model.random()};
+          in_tkeep <= 16'(model.random());
+          in_tlast <= model.random() % 2 == 1;
+          in_tuser <= 10'(model.random());
+        end
+      end
+    end
+  end
+
+  function automatic int send(int flow, int bytes, pkt_kind_t kind = PKT_GOOD, bit expect_drop = 0);
+    int id;
+    id = model.new_packet(flow, bytes, kind, expect_drop);
+    mac_queue.push_back(id);
+    return id;
+  endfunction
+
+  function automatic bit mac_idle();
+    return mac_queue.size() == 0 && mac_id < 0;
+  endfunction
+
+  // traffic generator
+
+  typedef enum int {SIZE_UNIFORM, SIZE_MIXED, SIZE_FIXED} size_mode_t;
+
+  bit gen_on = 1'b0;
+  int gen_flows[$];
+  size_mode_t gen_size_mode = SIZE_MIXED;
+  int gen_min_bytes = 1;
+  int gen_max_bytes = MAX_PACKET_BYTES;
+  int gen_flow_bytes[int];
+  int gen_slice_limit = SLICE_SEGMENTS;
+  int gen_carrier_limit[CARRIERS] = '{default: 1000000};
+  int gen_ahead = 2;
+  int gen_delete_permille = 0;
+  longint gen_paused_until[int];
+
+  function automatic int gen_size(int flow);
+    int pick;
+    if (gen_flow_bytes.exists(flow)) return gen_flow_bytes[flow];
+    case (gen_size_mode)
+      SIZE_FIXED: return gen_max_bytes;
+      SIZE_UNIFORM: return model.range(gen_min_bytes, gen_max_bytes);
+      default: begin
+        pick = model.range(0, 99);
+        if (pick < 5) return gen_min_bytes;
+        if (pick < 10) return gen_max_bytes;
+        if (pick < 30) return model.range(gen_min_bytes, 64);
+        if (pick < 50) return model.range(65, 1024);
+        return model.range(1025, gen_max_bytes);
+      end
+    endcase
+  endfunction
+
+  function automatic void gen_one();
+    int flow;
+    int bytes;
+    int segments;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      flow = gen_flows[model.range(0, gen_flows.size() - 1)];
+      bytes = gen_size(flow);
+      segments = segments_of(bytes);
+      if (!(gen_paused_until.exists(flow) && cycle < gen_paused_until[flow]) &&
+          model.occupancy[flow_slice(flow)] + segments <= gen_slice_limit &&
+          model.carrier_backlog[flow_carrier(flow)] + segments <= gen_carrier_limit[flow_carrier(flow)]) begin
+        void'(send(flow, bytes));
+        return;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (model != null) begin
+      model.tick(cycle);
+      if (gen_on && rst_n && init_count > 8 && gen_flows.size() > 0) begin
+        if (mac_queue.size() < gen_ahead) gen_one();
+        // a deleted flow gets no new packet while the delete may still act
+        if (gen_delete_permille > 0 && model.range(0, 999) < gen_delete_permille && dis_queue_flow.size() == 0) begin
+          int flow;
+          flow = gen_flows[model.range(0, gen_flows.size() - 1)];
+          request_delete(flow, model.range(0, 300), 1'b0);
+          gen_paused_until[flow] = cycle + model.delete_window + 100;
+        end
+      end
+    end
+  end
+
+  // range delete driver
+
+  int dis_queue_flow[$];
+  int dis_queue_count[$];
+  bit dis_queue_exact[$];
+  int dis_current_flow;
+  int dis_current_count;
+  bit dis_current_exact;
+  int dis_accepted = 0;
+  longint dis_accept_cycle = 0;
+
+  function automatic void request_delete(int flow, int count, bit exact);
+    dis_queue_flow.push_back(flow);
+    dis_queue_count.push_back(count);
+    dis_queue_exact.push_back(exact);
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dis_valid <= 1'b0;
+      dis_queue_flow.delete();
+      dis_queue_count.delete();
+      dis_queue_exact.delete();
+    end else if (model != null) begin
+      bit moved;
+      moved = dis_valid && dis_ready;
+      if (moved) begin
+        void'(model.delete_accepted(dis_current_flow, dis_current_count % 512, cycle, dis_current_exact));
+        dis_accepted++;
+        dis_accept_cycle = cycle;
+      end
+      if (!dis_valid || moved) begin
+        if (dis_queue_flow.size() > 0) begin
+          dis_current_flow = dis_queue_flow.pop_front();
+          dis_current_count = dis_queue_count.pop_front();
+          dis_current_exact = dis_queue_exact.pop_front();
+          dis_valid <= 1'b1;
+          dis_flow <= 10'(dis_current_flow);
+          dis_count <= 9'(dis_current_count);
+        end else begin
+          dis_valid <= 1'b0;
+          dis_flow <= 10'(model.random());
+          dis_count <= 9'(model.random());
+        end
+      end
+    end
+  end
+
+  // framer model with egress checks, buffer and credit return
+
+  logic [127:0] eg_beats[CARRIERS][$];
+  int eg_bytes[CARRIERS];
+  int eg_packet_beat[CARRIERS];
+  int second_beat_carrier = -1;
+  int framer_occupancy[CARRIERS];
+  int framer_limit[CARRIERS] = '{default: 256};
+  longint framer_due[CARRIERS][$];
+  longint framer_last_due[CARRIERS];
+  int framer_latency[CARRIERS] = '{default: 12};
+  int framer_interval[CARRIERS] = '{default: 1};
+  bit framer_hold[CARRIERS] = '{default: 1'b0};
+  int framer_extra[CARRIERS] = '{default: 0};
+  int framer_init_pulses = 0;
+  longint egress_beats = 0;
+  longint egress_segments = 0;
+  longint egress_segments_carrier[CARRIERS];
+  longint egress_first_beats[CARRIERS];
+  longint last_egress_cycle = 0;
+  longint longest_egress_gap = 0;
+  bit gap_tracking = 1'b0;
+
+  function automatic void framer_reset();
+    for (int c = 0; c < CARRIERS; c++) begin
+      eg_beats[c].delete();
+      eg_bytes[c] = 0;
+      eg_packet_beat[c] = 0;
+      framer_occupancy[c] = 0;
+      framer_due[c].delete();
+      framer_last_due[c] = 0;
+      framer_extra[c] = 0;
+    end
+    second_beat_carrier = -1;
+  endfunction
+
+  function automatic bit keep_contiguous(logic [15:0] keep);
+    return keep != 16'h0000 && ((keep + 16'h0001) & keep) == 16'h0000;
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eg_credit <= '0;
+      framer_reset();
+    end else if (model != null) begin
+      logic [3:0] pulses;
+      if (second_beat_carrier >= 0 && !(eg_tvalid === 1'b1 && int'(eg_tdest) == second_beat_carrier))
+        model.error($sformatf("carrier %0d: second beat of a segment not in the next cycle", second_beat_carrier));
+      second_beat_carrier = -1;
+      if (eg_tvalid === 1'b1) begin
+        int c;
+        c = int'(eg_tdest);
+        egress_beats++;
+        if (gap_tracking && cycle - last_egress_cycle > longest_egress_gap)
+          longest_egress_gap = cycle - last_egress_cycle;
+        last_egress_cycle = cycle;
+        if (eg_tlast !== 1'b1 && eg_tkeep !== 16'hFFFF)
+          model.error($sformatf("carrier %0d: eg_tkeep %h on a beat that is not the last", c, eg_tkeep));
+        if (eg_tlast === 1'b1 && !keep_contiguous(eg_tkeep))
+          model.error($sformatf("carrier %0d: eg_tkeep %h on the last beat", c, eg_tkeep));
+        if (eg_packet_beat[c] % 2 == 0) begin
+          if (framer_occupancy[c] >= framer_limit[c])
+            model.error($sformatf("carrier %0d: segment sent with %0d segments in the framer's buffer of %0d",
+                                  c, framer_occupancy[c], framer_limit[c]));
+          framer_occupancy[c]++;
+          framer_last_due[c] = (cycle + framer_latency[c] > framer_last_due[c] + framer_interval[c]) ?
+              cycle + framer_latency[c] : framer_last_due[c] + framer_interval[c];
+          framer_due[c].push_back(framer_last_due[c]);
+        end
+        if (eg_packet_beat[c] == 0) egress_first_beats[c]++;
+        eg_beats[c].push_back(eg_tdata);
+        eg_bytes[c] += $countones(eg_tkeep);
+        if (eg_packet_beat[c] % 2 == 1 || eg_tlast === 1'b1) begin
+          egress_segments++;
+          egress_segments_carrier[c]++;
+        end else begin
+          second_beat_carrier = c;
+        end
+        if (eg_tlast === 1'b1) begin
+          if (eg_beats[c].size() > 128)
+            model.error($sformatf("carrier %0d: packet of %0d beats", c, eg_beats[c].size()));
+          model.packet_out(c, eg_beats[c], eg_bytes[c], cycle);
+          eg_beats[c].delete();
+          eg_bytes[c] = 0;
+          eg_packet_beat[c] = 0;
+        end else begin
+          eg_packet_beat[c]++;
+        end
+      end
+      for (int c = 0; c < CARRIERS; c++) begin
+        pulses[c] = 1'b0;
+        if (!framer_hold[c] && framer_due[c].size() > 0 && framer_due[c][0] <= cycle) begin
+          void'(framer_due[c].pop_front());
+          framer_occupancy[c]--;
+          pulses[c] = 1'b1;
+        end else if (framer_extra[c] > 0) begin
+          framer_extra[c]--;
+          pulses[c] = 1'b1;
+        end
+      end
+      if (framer_init_pulses > 0 && init_count < INIT_CYCLES - 20) begin
+        framer_init_pulses--;
+        pulses = 4'hF;
+      end
+      eg_credit <= pulses;
+    end
+  end
+
+  function automatic bit framer_empty();
+    for (int c = 0; c < CARRIERS; c++)
+      if (framer_occupancy[c] != 0 || eg_beats[c].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void framer_speed(int latency, int interval);
+    for (int c = 0; c < CARRIERS; c++) begin
+      framer_latency[c] = latency;
+      framer_interval[c] = interval;
+    end
+  endfunction
+
+  // APB master
+
+  int apb_timeout = 2000;
+  real drive_delay_ns = 0.5;
+  int apb_last_wait = 0;
+  realtime apb_last_done = 0;
+
+  // inputs change a little after the edge, because Verilator runs a task's nonblocking assignments at once
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted);
+    int waited;
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    @(posedge pclk);
+    #(drive_delay_ns);
+    paddr = address;
+    pwrite = write;
+    pwdata = data;
+    apb_select = 1'b1;
+    apb_enable = 1'b0;
+    @(posedge pclk);
+    if (!presetn) begin
+      #(drive_delay_ns);
+      apb_select = 1'b0;
+      aborted = 1'b1;
+      return;
+    end
+    #(drive_delay_ns);
+    apb_enable = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        #(drive_delay_ns);
+        apb_select = 1'b0;
+        apb_enable = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      waited++;
+      if (pready === 1'b1) break;
+      if (waited > apb_timeout) begin
+        model.error($sformatf("APB access to %h: no pready after %0d pclk cycles", address, waited));
+        #(drive_delay_ns);
+        apb_select = 1'b0;
+        apb_enable = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+    end
+    read_data = prdata;
+    error = pslverr;
+    apb_last_wait = waited;
+    apb_last_done = $realtime;
+    if (waited < 2) model.error($sformatf("APB access to %h completed %0d cycle after its setup phase", address, waited));
+    #(drive_delay_ns);
+    apb_select = 1'b0;
+    apb_enable = 1'b0;
+    pwdata = model.random();
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1'b1, address, data, unused, error, aborted);
+    if (!aborted && error !== expect_error)
+      model.error($sformatf("APB write %h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, address, '0, data, error, aborted);
+    if (!aborted && error !== expect_error)
+      model.error($sformatf("APB read %h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected) model.error($sformatf("%s (%h) reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  function automatic logic [15:0] slice_reg(int slice, int register);
+    return REG_SLICE + 16'(slice * 16'h100) + 16'(register * 4);
+  endfunction
+
+  // resets
+
+  int credit_limit[CARRIERS] = '{default: 256};
+  int turn_budget[CARRIERS] = '{default: 128};
+  int credit_overflow_expected = 0;
+  realtime core_release_time = 0;
+
+  function automatic void shadow_reset();
+    for (int c = 0; c < CARRIERS; c++) begin
+      credit_limit[c] = 256;
+      turn_budget[c] = 128;
+      framer_limit[c] = 256;
+    end
+    credit_overflow_expected = 0;
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_resets++;
+    gen_on = 1'b0;
+    model.core_reset();
+    mac_flush();
+    shadow_reset();
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  // rst_n alone at its minimum length, asserted offset_ns after a clk edge
+  task automatic core_reset_pulse(real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    core_reset_assert();
+    #(4.0 * clk_period_ns);
+    core_reset_release();
+  endtask
+
+  // presetn alone at its minimum length
+  task automatic apb_reset_pulse();
+    presetn = 1'b0;
+    #(4.0 * pclk_period_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (status[0] === 1'b1 && init_count < INIT_CYCLES)
+        model.error($sformatf("STATUS reads done %0d cycles after the core reset", init_count));
+    end while (status[0] !== 1'b1 && polls < 400);
+    if (status[0] !== 1'b1) model.error("STATUS never read initialisation done");
+  endtask
+
+  // helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic int scaled(int count);
+    return count * scale / 100;
+  endfunction
+
+  function automatic int make_flow(int slice, int upper, int carrier, int class_index);
+    return (slice << 8) | (upper << 5) | (carrier << 3) | class_index;
+  endfunction
+
+  task automatic wait_mac_idle(int timeout = 100000);
+    int waited;
+    waited = 0;
+    while (!mac_idle() && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!mac_idle()) model.error("ingress did not take its packets");
+  endtask
+
+  task automatic wait_ingress_done(int ids[$], int timeout = 50000);
+    int waited;
+    bit pending;
+    waited = 0;
+    do begin
+      pending = 1'b0;
+      foreach (ids[i]) if (model.pkt_state[ids[i]] == PKT_PENDING) pending = 1'b1;
+      if (pending) @(posedge clk);
+      waited++;
+    end while (pending && waited < timeout);
+    if (pending) model.error("ingress did not take the test's packets");
+  endtask
+
+  // every packet owed has left and the framer has returned all credit
+  task automatic wait_quiet(int timeout = 20000, int quiet_cycles = 300);
+    int waited;
+    waited = 0;
+    gen_on = 1'b0;
+    wait_mac_idle(timeout);
+    while (waited < timeout) begin
+      wait_cycles(32);
+      waited += 32;
+      if (mac_idle() && dis_queue_flow.size() == 0 && !dis_valid && model.outstanding() == 0 && framer_empty() &&
+          cycle - last_egress_cycle > quiet_cycles)
+        break;
+    end
+    if (waited >= timeout) begin
+      model.error($sformatf("not drained after %0d cycles: %0d packets owed", timeout, model.outstanding()));
+      model.report_outstanding(8);
+    end
+    for (int c = 0; c < CARRIERS; c++) begin
+      waited = 0;
+      while ((framer_due[c].size() > 0 || framer_occupancy[c] != 0) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  task automatic drain(int timeout = 30000);
+    wait_quiet(timeout);
+    model.finish_drain();
+  endtask
+
+  task automatic set_credit_limit(int carrier, int value);
+    if (value > framer_limit[carrier]) framer_limit[carrier] = value;
+    apb_write(REG_CREDIT_LIMIT + 16'(4 * carrier), value);
+    credit_limit[carrier] = value;
+    wait_cycles(24);
+    framer_limit[carrier] = value;
+  endtask
+
+  // a free credit under TURN_BUDGET holds every grant of the carrier
+  task automatic block_carrier(int carrier);
+    set_credit_limit(carrier, 100);
+  endtask
+
+  task automatic unblock_carrier(int carrier);
+    set_credit_limit(carrier, 256);
+  endtask
+
+  task automatic set_flow_quantum(int flow, int quantum);
+    apb_write(REG_FLOW_SELECT, flow);
+    apb_write(REG_FLOW_QUANTUM, quantum);
+  endtask
+
+  task automatic check_counters(string where);
+    logic [31:0] value;
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(slice_reg(s, ENQ_PACKETS), model.enq_packets[s] % 65536, $sformatf("%s: slice %0d ENQ_PACKETS", where, s));
+      apb_expect(slice_reg(s, DEQ_PACKETS), model.deq_packets[s] % 65536, $sformatf("%s: slice %0d DEQ_PACKETS", where, s));
+      apb_expect(slice_reg(s, DROP_PACKETS), model.drop_packets[s] % 65536, $sformatf("%s: slice %0d DROP_PACKETS", where, s));
+      apb_expect(slice_reg(s, DEL_SEGMENTS), model.del_segments[s] % 65536, $sformatf("%s: slice %0d DEL_SEGMENTS", where, s));
+      apb_expect(slice_reg(s, FREE_SEGMENTS), 256, $sformatf("%s: slice %0d FREE_SEGMENTS", where, s));
+    end
+    apb_expect(REG_DROP_OVERSIZE, model.drop_oversize % 65536, $sformatf("%s: DROP_OVERSIZE", where));
+    apb_expect(REG_DROP_MALFORMED, model.drop_malformed % 65536, $sformatf("%s: DROP_MALFORMED", where));
+    apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected % 65536, $sformatf("%s: CREDIT_OVERFLOW", where));
+    for (int c = 0; c < CARRIERS; c++)
+      apb_expect(REG_CREDIT_FREE + 16'(4 * c), credit_limit[c], $sformatf("%s: CREDIT_FREE of carrier %0d", where, c));
+  endtask
+
+  task automatic measure_window(input int window, output real ingress_per_segment, output real egress_per_segment,
+                                output longint start_cycle, output realtime start_time, output realtime end_time);
+    longint ingress_start;
+    longint egress_start;
+    ingress_start = ingress_segments;
+    egress_start = egress_segments;
+    start_cycle = cycle;
+    start_time = $realtime;
+    wait_cycles(window);
+    end_time = $realtime;
+    ingress_per_segment = (ingress_segments == ingress_start) ? 1.0e6 : real'(window) / real'(ingress_segments - ingress_start);
+    egress_per_segment = (egress_segments == egress_start) ? 1.0e6 : real'(window) / real'(egress_segments - egress_start);
+  endtask
+
+  function automatic bit listed(int list[$], int value);
+    foreach (list[i]) if (list[i] == value) return 1;
+    return 0;
+  endfunction
+
+  function automatic void workload_flows(int per_slice_carrier);
+    int flow;
+    gen_flows.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < CARRIERS; c++)
+        for (int k = 0; k < per_slice_carrier; k++) begin
+          do flow = make_flow(s, model.range(0, 7), c, model.range(0, 7));
+          while (listed(gen_flows, flow));
+          gen_flows.push_back(flow);
+        end
+  endfunction
+
+  function automatic void gen_defaults();
+    gen_on = 1'b0;
+    gen_flows.delete();
+    gen_flow_bytes.delete();
+    gen_size_mode = SIZE_MIXED;
+    gen_min_bytes = 1;
+    gen_max_bytes = MAX_PACKET_BYTES;
+    gen_slice_limit = SLICE_SEGMENTS;
+    for (int c = 0; c < CARRIERS; c++) gen_carrier_limit[c] = 1000000;
+    gen_delete_permille = 0;
+    gen_paused_until.delete();
+    gen_ahead = 2;
+    mac_gap_percent = 0;
+    framer_speed(12, 1);
+  endfunction
+
+  // 1. sustained workload
+
+  task automatic test_workload();
+    real ingress_per_segment;
+    real egress_per_segment;
+    longint start_cycle;
+    realtime start_time;
+    realtime end_time;
+    longint held;
+    longint idle;
+    gen_defaults();
+    workload_flows(2);
+    gen_on = 1'b1;
+    wait_cycles(scaled(3000));
+    held = ingress_held_cycles;
+    idle = ingress_idle_cycles;
+    measure_window(scaled(24000), ingress_per_segment, egress_per_segment, start_cycle, start_time, end_time);
+    $display("workload ingress: in_tready low for %0d cycles, held back by full buffers for %0d cycles",
+             ingress_held_cycles - held, ingress_idle_cycles - idle);
+    $display("workload window: cycles %0d to %0d", start_cycle, start_cycle + scaled(24000));
+    $display("FIGURE workload_window_start_ns %0.1f", start_time);
+    $display("FIGURE workload_window_end_ns %0.1f", end_time);
+    $display("FIGURE ingress_cycles_per_segment %0.3f", ingress_per_segment);
+    $display("FIGURE egress_cycles_per_segment %0.3f", egress_per_segment);
+    for (int c = 0; c < CARRIERS; c++)
+      $display("workload carrier %0d: %0d segments, %0d bytes", c, egress_segments_carrier[c], model.carrier_sent_bytes[c]);
+    drain();
+    check_counters("workload");
+  endtask
+
+  // 2. core reset alone in mid-traffic
+
+  task automatic test_reset_core();
+    for (int round = 0; round < 3; round++) begin
+      int quiet_flow;
+      gen_defaults();
+      workload_flows(1);
+      apb_write(REG_CLASS_QUANTUM + 16'(4 * 5), 32'h123);
+      apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h345);
+      apb_write(REG_TURN_BUDGET + 16'(4 * 2), 200);
+      gen_on = 1'b1;
+      wait_cycles(model.range(1500, 2500));
+
+      // round 0 cuts an ingress packet, round 1 an egress packet
+      for (int waited = 0; waited < 20000; waited++) begin
+        if (round == 0 && mac_id >= 0 && mac_beat > 2 && mac_beat < mac_beats - 2) break;
+        if (round == 1 && eg_beats[0].size() + eg_beats[1].size() + eg_beats[2].size() + eg_beats[3].size() > 2)
+          break;
+        if (round == 2) break;
+        @(posedge clk);
+      end
+
+      // an APB access in progress when rst_n falls completes after initialisation
+      access_done = 1'b0;
+      fork
+        begin
+          logic [31:0] data;
+          if (round == 2) begin
+            apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h567);
+          end else begin
+            apb_read(REG_CLASS_QUANTUM + 16'(4 * 5), data);
+            if (data !== 32'd2048)
+              model.error($sformatf("read in progress at the core reset returned %h, expected the reset value 800", data));
+          end
+          access_done_time = $realtime;
+          access_done = 1'b1;
+        end
+      join_none
+      repeat (1 + round) @(posedge pclk);
+      core_reset_pulse(model.range(1, 7) * clk_period_ns / 8.0);
+
+      // ports are held from the first cycle after release
+      quiet_flow = make_flow(3, 7, 3, 7);
+      void'(send(gen_flows[0], model.range(17, 200)));
+      void'(send(gen_flows[1], model.range(1, 16)));
+      request_delete(quiet_flow, 5, 1'b1);
+      framer_init_pulses = 40;
+      wait (access_done);
+      if (access_done_time < core_release_time + INIT_CYCLES * clk_period_ns)
+        model.error($sformatf("APB access in progress at the core reset completed %0.1f ns after release",
+                              access_done_time - core_release_time));
+      wait_core_ready();
+      apb_expect(REG_TURN_BUDGET + 16'(4 * 2), 128, "TURN_BUDGET after core reset");
+      apb_expect(REG_CLASS_QUANTUM + 16'(4 * 6), round == 2 ? 32'h567 : 32'd2048,
+                 round == 2 ? "CLASS_QUANTUM written during core reset" : "CLASS_QUANTUM after core reset");
+      apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW after credit pulses during initialisation");
+      for (int c = 0; c < CARRIERS; c++)
+        apb_expect(REG_CREDIT_FREE + 16'(4 * c), 256, "CREDIT_FREE after credit pulses during initialisation");
+      gen_on = 1'b1;
+      wait_cycles(scaled(2500));
+      drain();
+      check_counters($sformatf("reset_core round %0d", round));
+    end
+  endtask
+
+  // 3. APB reset alone in each pclk cycle of a core access
+
+  logic [31:0] quantum_shadow[32];
+  bit access_done = 1'b0;
+  realtime access_done_time = 0;
+
+  task automatic test_reset_apb();
+    int duration;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    realtime start;
+    gen_defaults();
+    workload_flows(1);
+    mac_gap_percent = 20;
+    gen_on = 1'b1;
+    for (int q = 0; q < 32; q++) begin
+      quantum_shadow[q] = 32'd2048;
+    end
+
+    // length of an undisturbed core access
+    @(posedge pclk);
+    start = $realtime;
+    apb_write(REG_CLASS_QUANTUM, 32'd2048);
+    duration = int'(($realtime - start) / pclk_period_ns);
+    $display("reset_apb: a core register access takes %0d pclk cycles", duration);
+
+    for (int offset = 0; offset <= duration + 1; offset++) begin
+      for (int operation = 0; operation < 2; operation++) begin
+        int target;
+        int other;
+        logic [31:0] written;
+        target = (2 * offset + operation) % 32;
+        other = (target + 7) % 32;
+        written = 32'(model.range(1, 4095));
+        access_done = 1'b0;
+        fork
+          begin
+            logic [31:0] data;
+            bit access_error;
+            bit access_aborted;
+            apb_access(operation == 0, REG_CLASS_QUANTUM + 16'(4 * target), written, data, access_error, access_aborted);
+            if (!access_aborted && operation == 1 && data !== quantum_shadow[target])
+              model.error($sformatf("read completed before the APB reset returned %h, expected %h", data,
+                                    quantum_shadow[target]));
+            access_done = 1'b1;
+          end
+        join_none
+        @(posedge pclk);
+        repeat (offset) @(posedge pclk);
+        #(model.range(1, 9) * pclk_period_ns / 10.0);
+        presetn = 1'b0;
+        #(4.0 * pclk_period_ns);
+        presetn = 1'b1;
+        if (model.verbose > 0)
+          $display("reset_apb: presetn low in cycle %0d of an access, released at %0.1f ns", offset, $realtime);
+        wait (access_done);
+
+        // a write in the first cycle after release, then reads that would show stale data
+        quantum_shadow[other] = 32'(model.range(1, 4095));
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * other), quantum_shadow[other]);
+        apb_expect(REG_CLASS_QUANTUM + 16'(4 * other), quantum_shadow[other], "CLASS_QUANTUM written just after the APB reset");
+        apb_read(REG_CLASS_QUANTUM + 16'(4 * target), value);
+        if (operation == 0) begin
+          if (value !== quantum_shadow[target] && value !== written)
+            model.error($sformatf("abandoned write to CLASS_QUANTUM %0d left %h, expected %h or %h", target, value,
+                                  quantum_shadow[target], written));
+        end else if (value !== quantum_shadow[target]) begin
+          model.error($sformatf("CLASS_QUANTUM %0d reads %h after an abandoned read, expected %h", target, value,
+                                quantum_shadow[target]));
+        end
+        quantum_shadow[target] = value;
+        apb_write(REG_SHAPER_BURST + 16'(4 * target), 32'(1000 + offset));
+        apb_expect(REG_SHAPER_BURST + 16'(4 * target), 32'(1000 + offset), "SHAPER_BURST after the APB reset");
+        apb_expect(REG_CLASS_QUANTUM + 16'(4 * other), quantum_shadow[other], "CLASS_QUANTUM after the APB reset");
+        apb_expect(REG_ID, 32'h4F4C_0001, "ID after the APB reset");
+      end
+    end
+    for (int q = 0; q < 32; q++) apb_write(REG_SHAPER_BURST + 16'(4 * q), 4096);
+    drain();
+    check_counters("reset_apb");
+  endtask
+
+  // 4. both resets together from a random state
+
+  task automatic test_reset_both();
+    for (int round = 0; round < 4; round++) begin
+      realtime apb_start;
+      bit access_done;
+      gen_defaults();
+      workload_flows(1);
+      gen_size_mode = (round % 2 == 0) ? SIZE_MIXED : SIZE_UNIFORM;
+      mac_gap_percent = model.range(0, 30);
+      gen_delete_permille = model.range(0, 3);
+      framer_speed(model.range(4, 60), model.range(1, 4));
+      gen_on = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * model.range(0, 31)), model.range(64, 4095));
+        set_flow_quantum(gen_flows[model.range(0, gen_flows.size() - 1)], model.range(1, 255));
+      end
+      wait_cycles(model.range(300, scaled(2500)));
+
+      // both together, at a phase of each clock that changes from round to round
+      @(posedge clk);
+      #(clk_period_ns * (0.1 + 0.2 * round));
+      core_reset_assert();
+      presetn = 1'b0;
+      fork
+        begin
+          #(4.0 * clk_period_ns);
+          core_reset_release();
+        end
+        begin
+          #(4.0 * pclk_period_ns);
+          presetn = 1'b1;
+        end
+      join
+
+      // MAC and APB start at once
+      gen_defaults();
+      workload_flows(1);
+      void'(send(gen_flows[0], model.range(1, 2048)));
+      apb_start = $realtime;
+      apb_expect(REG_CLASS_QUANTUM + 16'(4 * 31), 2048, "CLASS_QUANTUM read in the first cycle after both resets");
+      wait_core_ready();
+      apb_expect(REG_CREDIT_LIMIT + 16'(4 * round), 256, "CREDIT_LIMIT after both resets");
+      apb_expect(REG_SHAPER_RATE + 16'(4 * round), 0, "SHAPER_RATE after both resets");
+      apb_write(REG_FLOW_SELECT, gen_flows[1]);
+      apb_expect(REG_FLOW_QUANTUM, 128, "FLOW_QUANTUM after both resets");
+      apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after both resets");
+      for (int s = 0; s < SLICES; s++) apb_expect(slice_reg(s, FLOW_LIMIT), 256, "FLOW_LIMIT after both resets");
+      gen_on = 1'b1;
+      wait_cycles(scaled(1500));
+      drain();
+      check_counters($sformatf("reset_both round %0d", round));
+    end
+  endtask
+
+  // 5. carrier order with a carrier short of credit, and an emptied flow's turn
+
+  task automatic test_carrier_order();
+    int flow_g;
+    int flow_f;
+    gen_defaults();
+    gen_flows = '{make_flow(0, 0, 0, 2), make_flow(0, 7, 0, 0), make_flow(1, 0, 0, 5), make_flow(1, 3, 0, 1),
+                  make_flow(0, 0, 1, 4), make_flow(0, 5, 1, 7)};
+    set_credit_limit(1, 130);
+    framer_latency[1] = 40;
+    framer_interval[1] = 24;
+    gen_carrier_limit[1] = 160;
+    gen_on = 1'b1;
+    wait_cycles(scaled(9000));
+    wait_quiet();
+    set_credit_limit(1, 256);
+    framer_speed(12, 1);
+
+    // a turn granted to a flow emptied by delete while the carrier has another turn
+    // the slice is otherwise idle, so the delete acts within 100 cycles
+    model.delete_window = 100;
+    flow_g = make_flow(2, 0, 2, 2);
+    for (int round = 0; round < 16; round++) begin
+      flow_f = (round % 2 == 0) ? make_flow(3, 1, 2, 4) : make_flow(2, 6, 2, 4);
+      block_carrier(2);
+      void'(send(flow_g, 2048));
+      void'(send(flow_g, 2048));
+      void'(send(flow_f, 256));
+      void'(send(flow_f, 200));
+      wait_mac_idle();
+      wait_cycles(200);
+      unblock_carrier(2);
+      wait_cycles(round * 5);
+      request_delete(flow_f, 256, 1'b0);
+      wait_cycles(150);
+      void'(send(flow_f, 128));
+      void'(send(flow_g, 96));
+      wait_quiet(6000);
+    end
+    model.delete_window = 1000;
+    drain();
+    check_counters("carrier_order");
+  endtask
+
+  // 6. line rate into one slice
+
+  task automatic test_line_rate();
+    real per_beat[2];
+    gen_defaults();
+
+    // into an idle slice
+    for (int round = 0; round < 2; round++) begin
+      int flow;
+      longint beats_before;
+      longint first;
+      flow = make_flow(round == 0 ? 0 : 3, 2, round, 3);
+      block_carrier(round);
+      beats_before = ingress_beats;
+      void'(send(flow, 2048));
+      void'(send(flow, 2048));
+      void'(send(flow, 2048));
+      for (int waited = 0; waited < 5000 && ingress_beats == beats_before; waited++) @(posedge clk);
+      first = mac_first_accept;
+      wait_mac_idle();
+      per_beat[round] = real'(mac_last_accept - first + 1) / 384.0;
+      $display("line_rate: slice %0d took %0d cycles for 384 beats", flow_slice(flow), mac_last_accept - first + 1);
+      unblock_carrier(round);
+      wait_quiet();
+    end
+    $display("FIGURE line_rate_idle_cycles_per_beat %0.3f", per_beat[0] > per_beat[1] ? per_beat[0] : per_beat[1]);
+
+    // into each slice in turn while that slice has backlogged turns
+    begin
+      longint window_total;
+      longint ingress_total;
+      longint egress_total;
+      longint worst_gap;
+      window_total = 0;
+      ingress_total = 0;
+      egress_total = 0;
+      worst_gap = 0;
+      gen_size_mode = SIZE_FIXED;
+      gen_max_bytes = 2048;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        longint ingress_start;
+        longint egress_start;
+        gen_flows = '{make_flow(slice, 0, 0, 1), make_flow(slice, 1, 1, 2), make_flow(slice, 2, 2, 3),
+                      make_flow(slice, 3, 3, 4), make_flow(slice, 4, 0, 5)};
+        gen_on = 1'b1;
+        wait_cycles(scaled(800));
+        longest_egress_gap = 0;
+        last_egress_cycle = cycle;
+        gap_tracking = 1'b1;
+        ingress_start = ingress_segments;
+        egress_start = egress_segments;
+        wait_cycles(scaled(2500));
+        gap_tracking = 1'b0;
+        window_total += scaled(2500);
+        ingress_total += ingress_segments - ingress_start;
+        egress_total += egress_segments - egress_start;
+        if (longest_egress_gap > worst_gap) worst_gap = longest_egress_gap;
+        if (longest_egress_gap > 300)
+          model.error($sformatf("dequeue of receiving slice %0d stalled for %0d cycles", slice, longest_egress_gap));
+        wait_quiet();
+      end
+      $display("FIGURE line_rate_backlog_ingress_cycles_per_segment %0.3f", real'(window_total) / real'(ingress_total));
+      $display("FIGURE line_rate_backlog_egress_cycles_per_segment %0.3f", real'(window_total) / real'(egress_total));
+      $display("FIGURE line_rate_backlog_longest_egress_gap %0d", worst_gap);
+    end
+    drain();
+    check_counters("line_rate");
+  endtask
+
+  // 7. small packets, small quanta, two carriers
+
+  task automatic test_small_packets();
+    real ingress_per_segment;
+    real egress_per_segment;
+    longint start_cycle;
+    realtime start_time;
+    realtime end_time;
+    gen_defaults();
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < 2; c++)
+        for (int k = 0; k < 2; k++) gen_flows.push_back(make_flow(s, k + 2 * c, c, model.range(0, 7)));
+    foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 4);
+    gen_size_mode = SIZE_FIXED;
+    gen_max_bytes = 64;
+    gen_ahead = 4;
+    gen_on = 1'b1;
+    wait_cycles(scaled(2000));
+    measure_window(scaled(10000), ingress_per_segment, egress_per_segment, start_cycle, start_time, end_time);
+    $display("FIGURE small_packets_ingress_cycles_per_segment %0.3f", ingress_per_segment);
+    $display("FIGURE small_packets_egress_cycles_per_segment %0.3f", egress_per_segment);
+    gen_ahead = 2;
+    drain();
+    check_counters("small_packets");
+  endtask
+
+  // 8. activation during a one-flow class's turn, and enqueue with dequeue on one flow
+
+  task automatic test_list_race();
+    int flow_f;
+    int flow_x;
+    gen_defaults();
+    flow_f = make_flow(0, 0, 1, 5);
+    flow_x = make_flow(1, 1, 1, 5);
+    for (int delay = 0; delay < 48; delay++) begin
+      longint first_beats;
+      int waited;
+      first_beats = egress_first_beats[1];
+      void'(send(flow_f, 320));
+      waited = 0;
+      while (egress_first_beats[1] == first_beats && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(delay);
+      void'(send(delay % 2 == 0 ? flow_x : flow_f, model.range(1, 96)));
+      wait_quiet(4000, 40);
+    end
+
+    // back-to-back enqueue and dequeue on one flow
+    gen_flows = '{make_flow(2, 5, 0, 1)};
+    set_flow_quantum(gen_flows[0], 1);
+    gen_size_mode = SIZE_UNIFORM;
+    gen_min_bytes = 1;
+    gen_max_bytes = 64;
+    gen_on = 1'b1;
+    wait_cycles(scaled(3000));
+    set_flow_quantum(gen_flows[0], 128);
+    gen_flows.push_back(make_flow(2, 7, 0, 1));
+    gen_max_bytes = 160;
+    wait_cycles(scaled(3000));
+    drain();
+    check_counters("list_race");
+  endtask
+
+  // 9. range delete
+
+  task automatic test_delete();
+    int flow_x;
+    int flow_f;
+    int flow_y;
+    int flow_p;
+    logic [31:0] value;
+    gen_defaults();
+    flow_x = make_flow(0, 0, 2, 0);
+    flow_f = make_flow(1, 0, 2, 0);
+    flow_y = make_flow(2, 0, 2, 0);
+
+    // a listed flow emptied by delete, then given a packet again, while other carriers flow
+    for (int round = 0; round < 2; round++) begin
+      int ids[$];
+      block_carrier(2);
+      gen_flows = '{make_flow(0, 5, 0, 2), make_flow(1, 6, 1, 3), make_flow(2, 7, 3, 4), make_flow(3, 1, 0, 6)};
+      gen_on = 1'b1;
+      ids = '{send(flow_x, 300), send(flow_f, 500), send(flow_y, 100), send(flow_x, 64), send(flow_f, 1000),
+              send(flow_y, 2048)};
+      wait_ingress_done(ids);
+      wait_cycles(300);
+      request_delete(flow_f, 256, 1'b1);
+      wait_cycles(40);
+      if (round == 0) begin
+        ids = '{send(flow_f, 700)};
+        wait_ingress_done(ids);
+      end
+      wait_cycles(100);
+      unblock_carrier(2);
+      wait_cycles(1500);
+      wait_quiet();
+      if (round == 1) begin
+        void'(send(flow_f, 77));
+        wait_quiet();
+      end
+    end
+    gen_flows.delete();
+
+    // a delete covers the oldest segments up to the end of their packet
+    flow_p = make_flow(3, 2, 3, 6);
+    for (int round = 0; round < 4; round++) begin
+      int counts[4];
+      counts = '{4, 0, 11, 300};
+      block_carrier(3);
+      void'(send(flow_p, 96));
+      void'(send(flow_p, 160));
+      void'(send(flow_p, 64));
+      void'(send(flow_p, 128));
+      void'(send(flow_p, 33));
+      wait_mac_idle();
+      wait_cycles(300);
+      request_delete(flow_p, counts[round], 1'b1);
+      wait_cycles(60);
+      apb_read(slice_reg(3, FREE_SEGMENTS), value);
+      if (value !== 256 - model.flow_segments(flow_p))
+        model.error($sformatf("FREE_SEGMENTS %0d after a delete of %0d, expected %0d", value, counts[round],
+                              256 - model.flow_segments(flow_p)));
+      unblock_carrier(3);
+      wait_quiet();
+    end
+
+    // a packet still arriving is not part of the flow
+    for (int round = 0; round < 3; round++) begin
+      int ids[$];
+      block_carrier(3);
+      ids = '{send(flow_p, 300), send(flow_p, 64)};
+      wait_ingress_done(ids);
+      wait_cycles(200);
+      void'(send(flow_p, 2048));
+      for (int waited = 0; waited < 2000 && !(mac_id >= 0 && mac_beat == 8 + 40 * round); waited++) @(posedge clk);
+      request_delete(flow_p, 256, 1'b1);
+      wait_mac_idle();
+      wait_cycles(100);
+      unblock_carrier(3);
+      wait_quiet();
+    end
+
+    // delete of a flow in a turn
+    for (int round = 0; round < 12; round++) begin
+      longint first_beats;
+      block_carrier(3);
+      for (int k = 0; k < 4; k++) void'(send(flow_p, 1024 - 100 * (round % 3)));
+      wait_mac_idle();
+      wait_cycles(200);
+      first_beats = egress_first_beats[3];
+      unblock_carrier(3);
+      for (int waited = 0; waited < 5000 && egress_first_beats[3] == first_beats; waited++) @(posedge clk);
+      if (egress_first_beats[3] == first_beats) model.error("no egress after the carrier was released");
+      wait_cycles(round * 6);
+      request_delete(flow_p, (round % 4 == 0) ? 20 : 256, 1'b0);
+      wait_quiet();
+    end
+
+    // deletes under traffic
+    workload_flows(1);
+    gen_delete_permille = 4;
+    gen_on = 1'b1;
+    wait_cycles(scaled(6000));
+    drain();
+    check_counters("delete");
+  endtask
+
+  // 10. oversize and malformed packets, drops in the slice, a starved carrier, credit overflow
+
+  task automatic test_oversize();
+    int flow_a;
+    int flow_b;
+    int held;
+    int limit_sizes[6];
+    int held_carriers[2];
+    logic [31:0] value;
+    limit_sizes = '{8, 8, 8, 4, 2, 1};
+    held_carriers = '{1, 3};
+    gen_defaults();
+
+    // dropped by the segmenter, in every slice, between good packets of the same slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      flow_a = make_flow(slice, 1, slice, 1);
+      flow_b = make_flow(slice, 2, (slice + 1) % CARRIERS, 2);
+      void'(send(flow_a, 2048));
+      void'(send(flow_b, 2049, PKT_OVERSIZE));
+      void'(send(flow_a, 100));
+      void'(send(flow_b, 3000, PKT_OVERSIZE));
+      void'(send(flow_a, 2047));
+      void'(send(flow_b, 80, PKT_BAD_MIDDLE_KEEP));
+      void'(send(flow_a, 1));
+      void'(send(flow_b, 33, PKT_BAD_LAST_GAP));
+      void'(send(flow_b, 16, PKT_BAD_LAST_GAP));
+      void'(send(flow_a, 48));
+      void'(send(flow_b, 1, PKT_BAD_LAST_ZERO));
+      void'(send(flow_b, 500, PKT_BAD_LAST_ZERO));
+      void'(send(flow_b, 1500, PKT_BAD_MIDDLE_KEEP));
+      void'(send(flow_a, 17));
+      void'(send(flow_b, 2064, PKT_OVERSIZE));
+      void'(send(flow_b, 40, PKT_BAD_MIDDLE_KEEP));
+      void'(send(flow_a, 2048));
+    end
+    wait_quiet();
+    apb_expect(REG_DROP_OVERSIZE, model.drop_oversize, "DROP_OVERSIZE");
+    apb_expect(REG_DROP_MALFORMED, model.drop_malformed, "DROP_MALFORMED");
+
+    // over FLOW_LIMIT, then out of free segments, in every slice, with the carrier held so that nothing leaves
+    block_carrier(1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int used;
+      int sizes[7];
+      apb_write(slice_reg(slice, FLOW_LIMIT), 20);
+      held = 0;
+      foreach (limit_sizes[i]) begin
+        void'(send(make_flow(slice, 0, 1, 2), 32 * limit_sizes[i], PKT_GOOD, held + limit_sizes[i] > 20));
+        if (held + limit_sizes[i] <= 20) held += limit_sizes[i];
+      end
+      wait_mac_idle();
+      wait_cycles(150);
+      apb_expect(slice_reg(slice, FREE_SEGMENTS), 256 - held, "FREE_SEGMENTS with a flow at FLOW_LIMIT");
+      apb_write(slice_reg(slice, FLOW_LIMIT), 256);
+
+      // the fourth packet runs out of segments part way through
+      used = held;
+      sizes = '{64, 64, 64, 64, 30, 14, 1};
+      foreach (sizes[k]) begin
+        void'(send(make_flow(slice, 1 + k % 3, 1, 3 + k % 4), 32 * sizes[k] - k, PKT_GOOD, used + sizes[k] > 256));
+        if (used + sizes[k] <= 256) used += sizes[k];
+      end
+      wait_mac_idle();
+      wait_cycles(150);
+      apb_expect(slice_reg(slice, FREE_SEGMENTS), 256 - used, "FREE_SEGMENTS with the free list exhausted");
+    end
+    unblock_carrier(1);
+    wait_quiet();
+
+    // one carrier starved of credit while the others flow
+    workload_flows(1);
+    gen_carrier_limit[0] = 200;
+    framer_hold[0] = 1'b1;
+    gen_on = 1'b1;
+    wait_cycles(scaled(3000));
+    begin
+      longint sent_before[CARRIERS];
+      for (int c = 0; c < CARRIERS; c++) sent_before[c] = egress_segments_carrier[c];
+      wait_cycles(scaled(3000));
+      if (framer_occupancy[0] < 128)
+        model.error($sformatf("carrier 0 sent only %0d segments before its credit ran out", framer_occupancy[0]));
+      for (int c = 1; c < CARRIERS; c++)
+        if (egress_segments_carrier[c] - sent_before[c] < scaled(3000) / 40)
+          model.error($sformatf("carrier %0d sent %0d segments while carrier 0 was starved", c,
+                                egress_segments_carrier[c] - sent_before[c]));
+    end
+    gen_on = 1'b0;
+    wait_mac_idle();
+    wait_cycles(300);
+    apb_read(REG_CREDIT_FREE, value);
+    if (value + framer_occupancy[0] > 256)
+      model.error($sformatf("carrier 0: CREDIT_FREE %0d with %0d segments unreturned", value, framer_occupancy[0]));
+    framer_hold[0] = 1'b0;
+    wait_quiet();
+
+    // credit pulses over CREDIT_LIMIT
+    framer_extra[1] = 5;
+    framer_extra[3] = 3;
+    credit_overflow_expected += 8;
+    wait_cycles(40);
+    apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected, "CREDIT_OVERFLOW after credit pulses at the limit");
+    apb_expect(REG_CREDIT_FREE + 16'(4 * 1), 256, "CREDIT_FREE of carrier 1 after pulses at the limit");
+    framer_hold[1] = 1'b1;
+    framer_hold[3] = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      void'(send(make_flow(k % 2, 4, 1, k % 8), 2048));
+      void'(send(make_flow(2 + k % 2, 4, 3, k % 8), 2048));
+    end
+    wait_mac_idle();
+    wait_cycles(2000);
+    foreach (held_carriers[i]) begin
+      int c;
+      c = held_carriers[i];
+      apb_read(REG_CREDIT_FREE + 16'(4 * c), value);
+      if (value + framer_occupancy[c] != 256)
+        model.error($sformatf("carrier %0d: CREDIT_FREE %0d with %0d segments unreturned, limit 256", c, value,
+                              framer_occupancy[c]));
+    end
+    framer_hold[1] = 1'b0;
+    framer_hold[3] = 1'b0;
+    drain();
+    check_counters("oversize");
+  endtask
+
+  // 11. register map
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int unmapped[$];
+    int flow_f;
+    longint a_bytes;
+    longint b_bytes;
+    int some_flows[5];
+    logic [31:0] budgets[7];
+    logic [15:0] read_only[8];
+    some_flows = '{0, 1, 511, 512, 1023};
+    budgets = '{10, 63, 64, 200, 255, 32'hFFFF_FF0A, 32'h140};
+    read_only = '{REG_ID, REG_STATUS, REG_DROP_OVERSIZE, REG_DROP_MALFORMED, REG_CREDIT_FREE, REG_CREDIT_FREE + 16'hC,
+                  REG_CREDIT_OVERFLOW, REG_FLOW_DEFICIT};
+    gen_defaults();
+
+    // reset values
+    apb_expect(REG_ID, 32'h4F4C_0001, "ID");
+    apb_expect(REG_STATUS, 1, "STATUS");
+    apb_expect(REG_DROP_OVERSIZE, 0, "DROP_OVERSIZE");
+    apb_expect(REG_DROP_MALFORMED, 0, "DROP_MALFORMED");
+    apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW");
+    for (int c = 0; c < CARRIERS; c++) begin
+      apb_expect(REG_CREDIT_LIMIT + 16'(4 * c), 256, "CREDIT_LIMIT");
+      apb_expect(REG_TURN_BUDGET + 16'(4 * c), 128, "TURN_BUDGET");
+      apb_expect(REG_CREDIT_FREE + 16'(4 * c), 256, "CREDIT_FREE");
+    end
+    for (int q = 0; q < 32; q++) begin
+      apb_expect(REG_CLASS_QUANTUM + 16'(4 * q), 2048, "CLASS_QUANTUM");
+      apb_expect(REG_SHAPER_RATE + 16'(4 * q), 0, "SHAPER_RATE");
+      apb_expect(REG_SHAPER_BURST + 16'(4 * q), 4096, "SHAPER_BURST");
+    end
+    apb_expect(REG_FLOW_SELECT, 0, "FLOW_SELECT");
+    foreach (some_flows[i]) begin
+      apb_write(REG_FLOW_SELECT, some_flows[i]);
+      apb_expect(REG_FLOW_QUANTUM, 128, "FLOW_QUANTUM");
+      apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT");
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(slice_reg(s, FLOW_LIMIT), 256, "FLOW_LIMIT");
+      apb_expect(slice_reg(s, FREE_SEGMENTS), 256, "FREE_SEGMENTS");
+      for (int r = ENQ_PACKETS; r <= DEL_SEGMENTS; r++) apb_expect(slice_reg(s, r), 0, "slice counter");
+    end
+
+    // widths of read-write fields, and bits 1:0 of the address
+    apb_write(REG_CLASS_QUANTUM + 16'h0C + 16'h3, 32'hFFFF_FFFF);
+    apb_expect(REG_CLASS_QUANTUM + 16'h0C, 32'hFFF, "CLASS_QUANTUM written as all ones");
+    apb_write(REG_SHAPER_RATE + 16'h10, 32'hFFFF_FFFF);
+    apb_expect(REG_SHAPER_RATE + 16'h10 + 16'h2, 32'hFFFF, "SHAPER_RATE written as all ones");
+    apb_write(REG_SHAPER_BURST + 16'h7C, 32'h0001_2345);
+    apb_expect(REG_SHAPER_BURST + 16'h7C, 32'h2345, "SHAPER_BURST written with bit 16");
+    apb_write(REG_FLOW_SELECT, 32'hFFFF_FFFF);
+    apb_expect(REG_FLOW_SELECT, 32'h3FF, "FLOW_SELECT written as all ones");
+    apb_write(REG_FLOW_QUANTUM, 32'hFFFF_FF00);
+    apb_expect(REG_FLOW_QUANTUM, 32'h0, "FLOW_QUANTUM written with 0");
+    apb_write(REG_FLOW_QUANTUM, 32'h0000_01FF);
+    apb_expect(REG_FLOW_QUANTUM, 32'hFF, "FLOW_QUANTUM written as all ones");
+    for (int k = 0; k < 8; k++) begin
+      apb_write(REG_FLOW_SELECT, 100 * k + 3);
+      apb_write(REG_FLOW_QUANTUM, 10 + k);
+    end
+    for (int k = 7; k >= 0; k--) begin
+      apb_write(REG_FLOW_SELECT, 100 * k + 3);
+      apb_expect(REG_FLOW_QUANTUM, 10 + k, "FLOW_QUANTUM of the selected flow");
+    end
+    for (int k = 0; k < 8; k++) set_flow_quantum(100 * k + 3, 128);
+    for (int s = 0; s < SLICES; s++) apb_write(slice_reg(s, FLOW_LIMIT), 32'hFFFF_0000 | (100 + 37 * s));
+    for (int s = 0; s < SLICES; s++) apb_expect(slice_reg(s, FLOW_LIMIT), 100 + 37 * s, "FLOW_LIMIT of each slice");
+    apb_write(slice_reg(1, FLOW_LIMIT), 32'hFFFF);
+    apb_expect(slice_reg(1, FLOW_LIMIT), 32'h1FF, "FLOW_LIMIT written as all ones");
+    for (int s = 0; s < SLICES; s++) apb_write(slice_reg(s, FLOW_LIMIT), 256);
+    for (int q = 0; q < 32; q += 5) begin
+      apb_write(REG_CLASS_QUANTUM + 16'(4 * q), 32'(q * 97 + 1));
+      apb_write(REG_SHAPER_BURST + 16'(4 * q), 32'(q * 1031 + 7));
+    end
+    for (int q = 0; q < 32; q += 5) begin
+      apb_expect(REG_CLASS_QUANTUM + 16'(4 * q), 32'(q * 97 + 1), "CLASS_QUANTUM");
+      apb_expect(REG_SHAPER_BURST + 16'(4 * q), 32'(q * 1031 + 7), "SHAPER_BURST");
+    end
+    apb_write(REG_CLASS_QUANTUM + 16'h0C, 2048);
+    apb_write(REG_SHAPER_RATE + 16'h10, 0);
+    apb_write(REG_SHAPER_BURST + 16'h7C, 4096);
+    for (int q = 0; q < 32; q += 5) begin
+      apb_write(REG_CLASS_QUANTUM + 16'(4 * q), 2048);
+      apb_write(REG_SHAPER_BURST + 16'(4 * q), 4096);
+    end
+
+    // CREDIT_LIMIT moves the free credit
+    apb_write(REG_CREDIT_LIMIT + 16'h4, 32'hFFFF_FFFF);
+    apb_expect(REG_CREDIT_LIMIT + 16'h4, 1023, "CREDIT_LIMIT written as all ones");
+    apb_expect(REG_CREDIT_FREE + 16'h4, 1023, "CREDIT_FREE after CREDIT_LIMIT 1023");
+    apb_write(REG_CREDIT_LIMIT + 16'h4, 0);
+    apb_expect(REG_CREDIT_FREE + 16'h4, 0, "CREDIT_FREE after CREDIT_LIMIT 0");
+    apb_write(REG_CREDIT_LIMIT + 16'h4, 256);
+    apb_expect(REG_CREDIT_FREE + 16'h4, 256, "CREDIT_FREE after CREDIT_LIMIT 256");
+
+    // TURN_BUDGET floor
+    foreach (budgets[i]) begin
+      logic [31:0] written;
+      logic [31:0] expected;
+      written = budgets[i];
+      expected = (written[7:0] < 64) ? 64 : written[7:0];
+      apb_write(REG_TURN_BUDGET + 16'h8, written);
+      apb_expect(REG_TURN_BUDGET + 16'h8, expected, $sformatf("TURN_BUDGET written with %h", written));
+    end
+    apb_write(REG_TURN_BUDGET + 16'h8, 10);
+    void'(send(make_flow(0, 3, 2, 1), 2048));
+    void'(send(make_flow(1, 3, 2, 1), 2048));
+    wait_quiet(20000);
+    apb_write(REG_TURN_BUDGET + 16'h8, 128);
+
+    // read-only registers ignore writes
+    foreach (read_only[i]) apb_write(read_only[i], 32'h5A5A_1234);
+    for (int s = 0; s < SLICES; s++)
+      for (int r = FREE_SEGMENTS; r <= DEL_SEGMENTS; r++) apb_write(slice_reg(s, r), 32'h0000_7777);
+    apb_expect(REG_ID, 32'h4F4C_0001, "ID after a write");
+    apb_expect(REG_STATUS, 1, "STATUS after a write");
+    apb_expect(REG_DROP_OVERSIZE, 0, "DROP_OVERSIZE after a write");
+    apb_expect(REG_DROP_MALFORMED, 0, "DROP_MALFORMED after a write");
+    apb_expect(REG_CREDIT_FREE, 256, "CREDIT_FREE after a write");
+    apb_expect(REG_CREDIT_FREE + 16'hC, 256, "CREDIT_FREE after a write");
+    apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW after a write");
+    apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after a write");
+    for (int s = 0; s < SLICES; s++) begin
+      apb_expect(slice_reg(s, FREE_SEGMENTS), 256, "FREE_SEGMENTS after a write");
+      for (int r = ENQ_PACKETS; r <= DEL_SEGMENTS; r++)
+        apb_expect(slice_reg(s, r), r == DEQ_PACKETS ? model.deq_packets[s] : r == ENQ_PACKETS ?
+                   model.enq_packets[s] : 0, "slice counter after a write");
+    end
+
+    // addresses with no register
+    unmapped = '{16'h0044, 16'h0048, 16'h0050, 16'h00FC, 16'h0280, 16'h0300, 16'h03FC, 16'h040C, 16'h0410,
+                 16'h0800, 16'h0FFC, 16'h1018, 16'h101C, 16'h10FC, 16'h1118, 16'h1318, 16'h1400, 16'h1F00,
+                 16'h2000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      apb_write(16'(unmapped[i]), 32'hFFFF_FFFF, 1'b1);
+      apb_read(16'(unmapped[i]), value, 1'b1);
+      if (value !== 0) model.error($sformatf("address %h with no register reads %h", unmapped[i], value));
+    end
+    apb_expect(REG_CREDIT_LIMIT, 256, "CREDIT_LIMIT after writes to addresses with no register");
+    apb_expect(REG_TURN_BUDGET, 128, "TURN_BUDGET after writes to addresses with no register");
+    apb_expect(REG_CLASS_QUANTUM, 2048, "CLASS_QUANTUM after writes to addresses with no register");
+    apb_expect(REG_FLOW_SELECT, 7 * 100 + 3, "FLOW_SELECT after writes to addresses with no register");
+    for (int s = 0; s < SLICES; s++) apb_expect(slice_reg(s, FLOW_LIMIT), 256, "FLOW_LIMIT after stray writes");
+
+    // FLOW_DEFICIT after a turn that overspent its allowance
+    flow_f = make_flow(1, 2, 1, 3);
+    block_carrier(1);
+    apb_write(REG_TURN_BUDGET + 16'h4, 255);
+    set_flow_quantum(flow_f, 1);
+    void'(send(flow_f, 100));
+    void'(send(flow_f, 100));
+    wait_mac_idle();
+    wait_cycles(200);
+    framer_hold[1] = 1'b1;
+    set_credit_limit(1, 256);
+    wait_cycles(600);
+    apb_write(REG_FLOW_SELECT, flow_f);
+    apb_read(REG_FLOW_DEFICIT, value);
+    begin
+      int deficit;
+      deficit = int'({{18{value[13]}}, value[13:0]});
+      if (value[31:14] != 0 || deficit > 0 || deficit < -84 || (deficit + 84) % 16 != 0)
+        model.error($sformatf("FLOW_DEFICIT %h after a 100-byte packet on a quantum of 16 bytes", value));
+      if (model.flow_sent_bytes[flow_f] != 100)
+        model.error($sformatf("flow sent %0d bytes on one grant, expected 100", model.flow_sent_bytes[flow_f]));
+      $display("registers: FLOW_DEFICIT %0d after the first turn", deficit);
+    end
+    framer_hold[1] = 1'b0;
+    wait_quiet();
+    apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after the flow emptied");
+    apb_write(REG_TURN_BUDGET + 16'h4, 128);
+    set_flow_quantum(flow_f, 128);
+
+    // FLOW_QUANTUM sets the share between flows of a class, while the other carriers are busy
+    begin
+      int flow_p;
+      int flow_q;
+      longint p_bytes;
+      longint q_bytes;
+      real ratio;
+      flow_p = make_flow(1, 3, 2, 4);
+      flow_q = make_flow(2, 3, 2, 4);
+      set_flow_quantum(flow_p, 32);
+      set_flow_quantum(flow_q, 96);
+      gen_flows = '{flow_p, flow_q, flow_p, flow_q, make_flow(0, 6, 0, 1), make_flow(1, 6, 1, 2),
+                    make_flow(3, 6, 3, 3), make_flow(2, 6, 1, 5)};
+      gen_size_mode = SIZE_UNIFORM;
+      gen_min_bytes = 64;
+      gen_max_bytes = 512;
+      framer_latency[2] = 8;
+      framer_interval[2] = 5;
+      gen_on = 1'b1;
+      wait_cycles(scaled(2000));
+      p_bytes = model.flow_sent_bytes[flow_p];
+      q_bytes = model.flow_sent_bytes[flow_q];
+      wait_cycles(scaled(8000));
+      p_bytes = model.flow_sent_bytes[flow_p] - p_bytes;
+      q_bytes = model.flow_sent_bytes[flow_q] - q_bytes;
+      ratio = (p_bytes == 0) ? 1000.0 : real'(q_bytes) / real'(p_bytes);
+      $display("registers: flow of quantum 512 sent %0d bytes, flow of quantum 1536 sent %0d bytes", p_bytes, q_bytes);
+      $display("FIGURE flow_share_ratio %0.3f", ratio);
+      if (ratio < 2.4 || ratio > 3.6)
+        model.error($sformatf("bytes of flow quantum 1536 to flow quantum 512 came to %0.3f, expected about 3", ratio));
+      wait_quiet();
+      set_flow_quantum(flow_p, 128);
+      set_flow_quantum(flow_q, 128);
+      gen_defaults();
+    end
+
+    // shaper limits a class's share
+    begin
+      int flow_a;
+      int flow_b;
+      int rate;
+      int window;
+      longint expected;
+      flow_a = make_flow(0, 1, 2, 6);
+      flow_b = make_flow(1, 1, 2, 7);
+      rate = 128;
+      apb_write(REG_SHAPER_RATE + 16'(4 * (flow_a & 31)), rate);
+      apb_write(REG_SHAPER_BURST + 16'(4 * (flow_a & 31)), 1024);
+      set_flow_quantum(flow_a, 16);
+      set_flow_quantum(flow_b, 16);
+      gen_flows = '{flow_a, flow_b};
+      gen_flow_bytes[flow_a] = 256;
+      gen_flow_bytes[flow_b] = 256;
+      gen_ahead = 4;
+      gen_on = 1'b1;
+      wait_cycles(2000);
+      a_bytes = model.flow_sent_bytes[flow_a];
+      b_bytes = model.flow_sent_bytes[flow_b];
+      window = scaled(10000);
+      wait_cycles(window);
+      a_bytes = model.flow_sent_bytes[flow_a] - a_bytes;
+      b_bytes = model.flow_sent_bytes[flow_b] - b_bytes;
+      expected = longint'(rate) * window / 64;
+      $display("registers: shaped class sent %0d bytes in %0d cycles (rate allows %0d), unshaped class %0d",
+               a_bytes, window, expected, b_bytes);
+      $display("FIGURE shaped_class_share_of_rate %0.3f", real'(a_bytes) / real'(expected));
+      if (a_bytes > expected + 1024 + 2 * 256 + 2 * rate || a_bytes < expected / 2)
+        model.error($sformatf("shaped class sent %0d bytes, the rate allows %0d", a_bytes, expected));
+      if (b_bytes < 2 * a_bytes) model.error($sformatf("unshaped class sent only %0d bytes", b_bytes));
+      gen_ahead = 2;
+      drain();
+      set_flow_quantum(flow_b, 128);
+      apb_write(REG_SHAPER_RATE + 16'(4 * (flow_a & 31)), 0);
+      apb_write(REG_SHAPER_BURST + 16'(4 * (flow_a & 31)), 4096);
+      set_flow_quantum(flow_a, 128);
+    end
+    check_counters("registers");
+  endtask
+
+  // 12. one carrier over four slices, and a small-packet flow with a large quantum
+
+  task automatic test_one_carrier();
+    real ingress_per_segment;
+    real egress_per_segment;
+    longint start_cycle;
+    realtime start_time;
+    realtime end_time;
+    int flow_a;
+    int flow_b;
+    longint a_bytes;
+    longint b_bytes;
+    real ratio;
+    gen_defaults();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 2; k++) gen_flows.push_back(make_flow(s, k, 0, model.range(0, 7)));
+    gen_on = 1'b1;
+    wait_cycles(scaled(2000));
+    measure_window(scaled(10000), ingress_per_segment, egress_per_segment, start_cycle, start_time, end_time);
+    $display("FIGURE egress_one_carrier_cycles_per_segment %0.3f", egress_per_segment);
+    wait_quiet();
+
+    // turns ended by budget keep the flow's share, on carriers 0 and 3 at once
+    begin
+      int small_flow[2];
+      int large_flow[2];
+      longint small_bytes[2];
+      longint large_bytes[2];
+      int carriers[2];
+      int starved_samples;
+      carriers = '{0, 3};
+      gen_flows.delete();
+      // each flow has a slice of its own, and the small-packet flows are drawn more often, so all four stay backlogged
+      for (int k = 0; k < 2; k++) begin
+        small_flow[k] = make_flow(k, 0, carriers[k], 3);
+        large_flow[k] = make_flow(2 + k, 1, carriers[k], 3);
+        set_flow_quantum(small_flow[k], 255);
+        set_flow_quantum(large_flow[k], 128);
+        repeat (6) gen_flows.push_back(small_flow[k]);
+        gen_flows.push_back(large_flow[k]);
+        gen_flow_bytes[small_flow[k]] = 64;
+        gen_flow_bytes[large_flow[k]] = 2048;
+        framer_latency[carriers[k]] = 8;
+        framer_interval[carriers[k]] = 8;
+      end
+      gen_ahead = 4;
+      gen_on = 1'b1;
+      wait_cycles(scaled(3000));
+      for (int k = 0; k < 2; k++) begin
+        small_bytes[k] = model.flow_sent_bytes[small_flow[k]];
+        large_bytes[k] = model.flow_sent_bytes[large_flow[k]];
+      end
+
+      // the deficit of a flow whose turns end by budget stays within one quantum
+      starved_samples = 0;
+      for (int sample = 0; sample < 40; sample++) begin
+        logic [31:0] value;
+        int deficit;
+        wait_cycles(scaled(14000) / 40);
+        for (int k = 0; k < 2; k++)
+          if (model.flow_segments(small_flow[k]) < 128 || model.flow_segments(large_flow[k]) < 64) starved_samples++;
+        apb_write(REG_FLOW_SELECT, small_flow[sample % 2]);
+        apb_read(REG_FLOW_DEFICIT, value);
+        deficit = int'({{18{value[13]}}, value[13:0]});
+        if (deficit > 4080 || deficit < -64)
+          model.error($sformatf("FLOW_DEFICIT %0d of flow %03h, whose quantum is 4080 and packets 64 bytes", deficit,
+                                small_flow[sample % 2]));
+      end
+
+      // One quantum a round for each flow gives 1.99. A second turn of the large-packet flow while the other
+      // works through its budget gives 1.0.
+      $display("one_carrier: a flow held less than a turn in %0d of 80 samples", starved_samples);
+      if (starved_samples > 8) model.error("the flows of the budget case were not kept backlogged");
+      for (int k = 0; k < 2; k++) begin
+        small_bytes[k] = model.flow_sent_bytes[small_flow[k]] - small_bytes[k];
+        large_bytes[k] = model.flow_sent_bytes[large_flow[k]] - large_bytes[k];
+        ratio = (large_bytes[k] == 0) ? 1000.0 : real'(small_bytes[k]) / real'(large_bytes[k]);
+        $display("one_carrier: carrier %0d, small-packet flow %0d bytes, large-packet flow %0d bytes", carriers[k],
+                 small_bytes[k], large_bytes[k]);
+        if (k == 0) $display("FIGURE one_carrier_share_ratio %0.3f", ratio);
+        if (ratio < 0.9 || ratio > 2.2)
+          model.error($sformatf("carrier %0d: bytes of quantum 4080 to quantum 2048 came to %0.3f, expected 1.0 to 2.0",
+                                carriers[k], ratio));
+      end
+      wait_quiet();
+      for (int k = 0; k < 2; k++) begin
+        set_flow_quantum(small_flow[k], 128);
+        set_flow_quantum(large_flow[k], 128);
+      end
+    end
+
+    // CLASS_QUANTUM sets the share between classes of a carrier
+    gen_defaults();
+    flow_a = make_flow(0, 2, 3, 1);
+    flow_b = make_flow(3, 2, 3, 5);
+    apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_a & 31)), 2048);
+    apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_b & 31)), 4095);
+    gen_flows = '{flow_a, flow_b, make_flow(1, 2, 3, 5)};
+    foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 16);
+    gen_size_mode = SIZE_UNIFORM;
+    gen_min_bytes = 64;
+    gen_max_bytes = 256;
+    gen_ahead = 4;
+    framer_latency[3] = 8;
+    framer_interval[3] = 3;
+    gen_on = 1'b1;
+    wait_cycles(scaled(2000));
+    a_bytes = model.flow_sent_bytes[flow_a];
+    b_bytes = model.flow_sent_bytes[flow_b] + model.flow_sent_bytes[make_flow(1, 2, 3, 5)];
+    wait_cycles(scaled(12000));
+    a_bytes = model.flow_sent_bytes[flow_a] - a_bytes;
+    b_bytes = model.flow_sent_bytes[flow_b] + model.flow_sent_bytes[make_flow(1, 2, 3, 5)] - b_bytes;
+    ratio = (a_bytes == 0) ? 1000.0 : real'(b_bytes) / real'(a_bytes);
+    $display("one_carrier: class of quantum 2048 sent %0d bytes, class of quantum 4095 sent %0d bytes", a_bytes, b_bytes);
+    $display("FIGURE class_share_ratio %0.3f", ratio);
+    if (ratio < 1.5 || ratio > 2.6)
+      model.error($sformatf("bytes of class quantum 4095 to class quantum 2048 came to %0.3f, expected about 2", ratio));
+    gen_ahead = 2;
+    drain();
+    foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 128);
+    apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_a & 31)), 2048);
+    apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_b & 31)), 2048);
+    check_counters("one_carrier");
+  endtask
+
+  // run
+
+  initial begin
+    real watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("scale=%d", scale));
+    model = new(64'(seed) ^ 64'(test_name.len()) << 40 ^ 64'(test_name[0]) << 48);
+    void'($value$plusargs("error_limit=%d", model.error_limit));
+    void'($value$plusargs("verbose=%d", model.verbose));
+    watchdog_ns = 1.5e6 * scale / 100;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL %s: watchdog at %0.1f ns", test_name, $realtime);
+        $finish;
+      end
+    join_none
+
+    // power-on reset, falling after time 0 so that asynchronous resets see an edge
+    #0.5;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(5.0 * pclk_period_ns + 0.37);
+    presetn = 1'b1;
+    #(3.3 * clk_period_ns);
+    core_reset_release();
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "carrier_order": test_carrier_order();
+      "line_rate": test_line_rate();
+      "small_packets": test_small_packets();
+      "list_race": test_list_race();
+      "delete": test_delete();
+      "oversize": test_oversize();
+      "registers": test_registers();
+      "one_carrier": test_one_carrier();
+      default: model.error($sformatf("no test named %s", test_name));
+    endcase
+
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d packets sent, %0d errors", test_name, model.packets_sent, model.errors);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
+    $finish;
+  end
+
+endmodule
