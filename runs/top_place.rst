@@ -25,12 +25,12 @@ about 4.5 to 1. This is an open item.
 Results
 -------
 
-=============  =============  ==========  ==============  ===========  ===================
-run            func WNS (ns)  TNS (ns)    hold (ns)       cells        core
-=============  =============  ==========  ==============  ===========  ===================
-top-w8-place   +0.047         0           -0.247          47,302       8,162 x 1,383 um
-top-w4-place   +0.649         0           -0.285          46,901       7,502 x 1,383 um
-=============  =============  ==========  ==============  ===========  ===================
+=============  =============  ==========  ==============  ===========  ======================
+run            func WNS (ns)  TNS (ns)    hold (ns)       cells        outline
+=============  =============  ==========  ==============  ===========  ======================
+top-w8-place   +0.047         0           -0.247          47,302       die 8,202 x 1,399 um
+top-w4-place   +0.649         0           -0.285          46,901       core 7,502 x 1,383 um
+=============  =============  ==========  ==============  ===========  ======================
 
 Hold is before the clock tree and before hold repair. Shift mode has +22 ns of setup slack. The flow's own
 constraints (``scan_en`` and ``test_mode`` left free) missed by 1.36 ns in top-w8-place, only on the static test
