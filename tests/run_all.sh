@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# every check of a landing; prints one line a check and a closing count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${OLOT_JOBS:-8}"
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_names=""
+
+check() {
+  local name="$1"
+  shift
+  local start
+  start=$(date +%s)
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failed_names="$failed_names $name"
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# a check that must reject its bad input
+fails() {
+  ! "$@"
+}
+
+signoff_verdict() {
+  local out="$1"
+  shift
+  signoff run "$@" --out "$out" -j "$jobs" || return 1
+  grep -q '"verdict"' "$out/report.json" || return 1
+}
+
+check lock signoff lock
+check function_qm_slice signoff_verdict build/ci/function_qm_slice signoff/qm_slice.toml --only lock,design,bench,mutants
+check function_olot_tm signoff_verdict build/ci/function_olot_tm signoff/olot_tm.toml --only lock,design,bench,mutants
+check latency python3 tests/latency/check_latency.py
+check latency_rejects_over_bound fails python3 tests/latency/check_latency.py --log tests/cases/latency_over_bound.log
+check slice_placement make slice-place SLICE_THREADS="$jobs"
+check slice_landing make slice-check
+check slice_floorplan make slice-floorplan-check
+check floorplan_rejects_bad_input fails python3 tests/floorplan_check.py --def tests/cases/floorplan_bad.def --settings tests/cases/floorplan_bad.mk
+check slice_equivalence make slice-equivalence
+check slice_equivalence_finds_fault make slice-equivalence-bad
+check early_qm_slice signoff_verdict build/ci/early_qm_slice signoff/qm_slice.toml --early build/qm_slice/placed.def
+check top_placement make top-place TOP_THREADS=4
+check early_olot_tm signoff_verdict build/ci/early_olot_tm signoff/olot_tm.toml --early build/olot_tm/placed.def
+
+echo "failed:${failed_names:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
