@@ -10,6 +10,7 @@ module qm_enqueue (
   input  logic        head_pkt_last,
   input  logic        head_abort,
   output logic        head_pop,
+  output logic        head_release,
 
   // free pointers
   input  logic [8:0]  free_count,
@@ -128,6 +129,10 @@ module qm_enqueue (
   assign slot_ptr = prefetch_first;
   assign packet_first = (open_q && !head_pkt_first) ? first_q : prefetch_first;
   assign packet_count = (open_q && !head_pkt_first) ? count_q + 7'd1 : 7'd1;
+
+  // a word that a slot reads is released at the grant, a cycle ahead of its pop, since no
+  // word written on the credit can reach the FIFO before the slot has read its second beat
+  assign head_release = take_slot | (head_pop & ~slot_busy_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

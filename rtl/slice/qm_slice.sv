@@ -180,6 +180,7 @@ module qm_slice
   logic         head_pkt_last;
   logic         head_abort;
   logic         head_pop;
+  logic         head_release;
 
   qm_stage_fifo u_stage (
     .clk           (clk),
@@ -216,10 +217,10 @@ module qm_slice
       enq_credit_q <= 1'b0;
     end else begin
       init_done_q <= init_done;
-      enq_credit_q <= head_pop | (credit_owed_q != '0);
+      enq_credit_q <= head_release | (credit_owed_q != '0);
       if (init_done && !init_done_q) begin
         credit_owed_q <= CreditBits'(SEG_FIFO_WORDS);
-      end else if (credit_owed_q != '0 && !head_pop) begin
+      end else if (credit_owed_q != '0 && !head_release) begin
         credit_owed_q <= credit_owed_q - CreditBits'(1);
       end
     end
@@ -371,6 +372,7 @@ module qm_slice
     .head_pkt_last  (head_pkt_last),
     .head_abort     (head_abort),
     .head_pop       (head_pop),
+    .head_release   (head_release),
     .free_count     (free_count),
     .prefetch_count (prefetch_count),
     .prefetch_first (prefetch_first),
@@ -578,6 +580,7 @@ module qm_slice
     .tag_data         (tag_data),
     .data_addr        (link_data_addr),
     .data_fwd         (link_data_fwd),
+    .data_next_raw    (link_next_raw),
     .snoop_valid      (snoop_valid),
     .snoop_addr       (snoop_addr),
     .snoop_next       (snoop_next),

@@ -55,6 +55,7 @@ module qm_turn_engine
   input  logic [1:0]   tag_data,
   input  logic [7:0]   data_addr,
   input  logic [14:0]  data_fwd,
+  input  logic [7:0]   data_next_raw,
   input  logic         snoop_valid,
   input  logic [7:0]   snoop_addr,
   input  logic [7:0]   snoop_next,
@@ -162,6 +163,7 @@ module qm_turn_engine
   logic [CreditBits-1:0] credit_q;
   logic [1:0] rotate_q;
 
+  logic       credit_ready;
   logic [3:0] eligible;
   logic [3:0] follow_ok;
   logic [3:0] head_soon;
@@ -188,6 +190,7 @@ module qm_turn_engine
   logic [6:0]  packet_count_new;
   logic [8:0]  left_after;
   logic        follow_inflight;
+  logic        follow_stale;
   logic        turn_end;
   logic        turn_empty;
   logic        turn_budget;
@@ -213,6 +216,9 @@ module qm_turn_engine
     return mask;
   endfunction
 
+  // a credit still in the input register counts in the cycle it arrives
+  assign credit_ready = (credit_q >= CreditBits'(2)) || ((credit_q == CreditBits'(1)) && seg_credit);
+
   // slot eligibility
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -232,7 +238,7 @@ module qm_turn_engine
       follow_ok[c] = in2 && active_q[c].state == Send && active_q[c].remaining != 9'd0;
       eligible[c] = active_q[c].valid && seg_go[c]
                     && (follow_ok[c] || (!in1 && !in2 && !in3 && ((active_q[c].state == Send && !(blocked[c] && active_q[c].packet_count == 7'd0)) || head_soon[c])))
-                    && credit_q >= CreditBits'(2);
+                    && credit_ready;
     end
   end
 
@@ -276,6 +282,10 @@ module qm_turn_engine
                     && (turn_empty || allow_new[13] || allow_new == 14'd0 || turn_budget);
   assign two_beats = retire_bytes > 6'd16;
   assign retire_blocked = retire && retire_end && !turn_end && blocked[retire_carrier];
+
+  // a follow read takes its address from the link word before forwarding. A tail
+  // write in the same cycle leaves that address stale, and the follow is killed.
+  assign follow_stale = retire && follow_inflight && (retire_next != data_next_raw);
 
   // each packet sent is taken off its flow, and its chain freed, by one
   // flow table operation; the last one of a turn also carries the turn end
@@ -397,7 +407,7 @@ module qm_turn_engine
         if (turn_end) begin
           active_free[c] = 1'b1;
         end
-        if (retire_blocked && follow_inflight) begin
+        if ((retire_blocked || follow_stale) && follow_inflight && !turn_end) begin
           a.remaining = a.remaining + 9'd1;
         end
       end
@@ -531,7 +541,7 @@ module qm_turn_engine
       slot1_head_q <= slot_grant & slot_head;
       slot1_q.kill <= 1'b0;
       slot2_q <= slot1_q;
-      if (((turn_end || retire_blocked) && follow_inflight) || head_kill) begin
+      if (((turn_end || retire_blocked || follow_stale) && follow_inflight) || head_kill) begin
         slot2_q.kill <= 1'b1;
       end
       slot3_q <= slot2_q;

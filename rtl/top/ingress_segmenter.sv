@@ -153,6 +153,7 @@ module ingress_segmenter
   // held beat of the segment being formed
   logic         held_valid;
   logic         held_second;
+  logic         held_single;
   logic [127:0] held_data;
   logic [5:0]   held_bytes;
   logic [9:0]   held_flow;
@@ -177,14 +178,17 @@ module ingress_segmenter
   logic         send_pkt_last;
   logic         next_held_valid;
   logic         next_held_second;
+  logic         next_held_single;
   logic [5:0]   next_held_bytes;
   logic         next_held_pkt_last;
   logic         packet_end;
   logic         packet_fail;
   logic         beat_credit;
+  logic         held_credit;
   logic         send_first;
 
-  assign beat_credit = (credit[beat_flow[9:8]] != '0);
+  assign beat_credit = (credit[beat_flow[9:8]] != '0) || enq_credit_q[beat_flow[9:8]];
+  assign held_credit = (credit[held_flow[9:8]] != '0) || enq_credit_q[held_flow[9:8]];
 
   always_comb begin
     pop = 1'b0;
@@ -199,6 +203,7 @@ module ingress_segmenter
     held_load = 1'b0;
     next_held_valid = held_valid;
     next_held_second = held_second;
+    next_held_single = held_single;
     next_held_bytes = held_bytes;
     next_held_pkt_last = held_pkt_last;
     packet_end = 1'b0;
@@ -206,22 +211,34 @@ module ingress_segmenter
 
     if (abort_pending) begin
       // abort marker goes out before the next packet is looked at
-      if (credit[abort_slice] != '0) begin
+      if ((credit[abort_slice] != '0) || enq_credit_q[abort_slice]) begin
         send_abort = 1'b1;
         send_seg_last = 1'b1;
         send_flow = {abort_slice, abort_flow};
       end
     end else if (held_valid && held_second) begin
-      send_beat = 1'b1;
-      send_seg_last = 1'b1;
-      next_held_valid = 1'b0;
-      if (beat_valid && !dropping && !beat_fail && !beat_last) begin
-        pop = 1'b1;
-        held_load = 1'b1;
-        next_held_valid = 1'b1;
-        next_held_second = 1'b0;
-        next_held_bytes = 6'd16;
-        next_held_pkt_last = 1'b0;
+      // a held one-beat segment is the first word of its segment and needs a credit
+      if (!held_single || held_credit) begin
+        send_beat = 1'b1;
+        send_seg_last = 1'b1;
+        next_held_valid = 1'b0;
+        next_held_single = 1'b0;
+        if (beat_valid && !dropping && !beat_fail) begin
+          pop = 1'b1;
+          held_load = 1'b1;
+          next_held_valid = 1'b1;
+          if (beat_last) begin
+            next_held_second = 1'b1;
+            next_held_single = 1'b1;
+            next_held_bytes = 6'(beat_bytes);
+            next_held_pkt_last = 1'b1;
+            packet_end = 1'b1;
+          end else begin
+            next_held_second = 1'b0;
+            next_held_bytes = 6'd16;
+            next_held_pkt_last = 1'b0;
+          end
+        end
       end
     end else if (held_valid) begin
       if (beat_valid) begin
@@ -272,7 +289,7 @@ module ingress_segmenter
     end
   end
 
-  assign send_first = send_beat && !(held_valid && held_second);
+  assign send_first = send_beat && !(held_valid && held_second && !held_single);
 
   // credit is taken by the first word of a segment and by an abort marker
   always_comb begin
@@ -301,15 +318,17 @@ module ingress_segmenter
     if (!rst_n) begin
       held_valid <= 1'b0;
       held_second <= 1'b0;
+      held_single <= 1'b0;
       held_bytes <= 6'd0;
       held_pkt_first <= 1'b0;
       held_pkt_last <= 1'b0;
     end else begin
       held_valid <= next_held_valid;
       held_second <= next_held_second;
+      held_single <= next_held_single;
       held_bytes <= next_held_bytes;
       held_pkt_last <= next_held_pkt_last;
-      if (held_load && !next_held_second) begin
+      if (held_load && (!next_held_second || next_held_single)) begin
         held_pkt_first <= beat_first_segment;
       end
     end
@@ -342,7 +361,7 @@ module ingress_segmenter
         end
       end
 
-      if (send_first) begin
+      if (send_first && !send_pkt_last) begin
         sent_any <= 1'b1;
       end
 

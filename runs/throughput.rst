@@ -1,0 +1,140 @@
+Throughput of the sustained workload
+====================================
+
+Requirement 2 asks for one segment in and one out every 2 cycles when traffic spans two slices or more. The bench run
+``test=workload`` (all four carriers, two flows of each carrier in each slice, packets of 1 to 2,048 bytes, a new
+packet only while its slice has room) gave 2.278 cycles per segment on ingress and 2.280 on egress, with
+``SEG_FIFO_WORDS`` at 4. Every cycle of its 24,000-cycle window without an egress beat, and every cycle with
+``in_tready`` low, was given one cause from a per-cycle trace of the design state. The trace came from a probe bound
+into a private build of the bench and the RTL, neither of which was edited for it, and the probe is not kept in the
+repository. An egress cycle takes the cause of the carrier nearest to sending, judged at the slot five cycles earlier
+that would have fed it.
+
+Cause
+-----
+
+Most of the lost cycles follow from the slot rule (OLOT-TM specification, Slice operation, Slots). Ingress and egress
+have the same peak rate, so the backlog stays small, and the data that egress can send often lies only in the slice
+that receives the current packet. Enqueue then takes that slice's slots until the lead reaches 64 while egress waits,
+and after that the slots alternate and both sides run at half rate. This was the cause of 1,744 of the 3,119 cycles
+without an egress beat and of 2,947 of the 3,102 cycles with ``in_tready`` low.
+
+Three losses came from the RTL itself:
+
+* The merge credit loop took 9 cycles for each pair of credits, against 8 words in the merge input buffer, so a
+  slice that fed egress alone sent 8 beats in 9 cycles. The derivation in the specification (Derived sizes and
+  margins, Merge input buffer) gives about five cycles.
+* The staging credit loop took 8 cycles from a credit being spent to its return being usable, against 8 beats in
+  4 words, so every one-beat segment stalled ingress. The derivation in the specification (Slice operation,
+  Staging FIFO) gives about five cycles.
+* The segmenter took no beat in the cycle in which a packet's one-beat last segment followed a second beat, so
+  ``in_tready`` fell for a cycle at most packets of an odd number of beats.
+
+The trace also showed a fault. A follow read takes its address from the link word as the macro returns it, before
+forwarding. When a packet is linked to a flow whose tail segment is being read as the first segment of a turn, the
+tail write of that link falls in the same cycle, and the follow reads the old pointer into the free list. The run
+``test=workload +seed=12`` sent a packet of 255 beats and failed on that. The forwarding rule of the specification
+(Memories) covers this read.
+
+Fix
+---
+
+* ``qm_turn_engine``: a merge credit still in the ``seg_credit`` input register counts towards the two that a slot
+  needs in the cycle it arrives. The loop is now 8 cycles for 8 words.
+* ``qm_enqueue`` and ``qm_slice``: a staging word is released on ``enq_credit`` at its slot grant, a cycle ahead of
+  its pop. A word written on that credit reaches the FIFO three cycles after the slot has read the second beat.
+* ``ingress_segmenter``: a credit in the ``enq_credit`` input register counts in the cycle it arrives, which makes
+  the staging loop 6 cycles. A one-beat last segment that follows a second beat is held like a second beat and sent
+  in the next cycle on a credit of its own, so the segmenter takes a beat in every cycle across packet boundaries.
+* ``qm_turn_engine``: a follow whose address differs from the forwarded next pointer is killed at the retire of the
+  segment before it, as at a turn end, and the slot is asked for again from the forwarded pointer.
+
+``SEG_FIFO_WORDS`` stays 4 and ``MERGE_WORDS`` stays 8. With the credit counted early, 16 merge words gave no gain
+(below), and each merge word costs 4 x 138 registers at the top.
+
+Results
+-------
+
+The sign-off bench (``signoff run signoff/olot_tm.toml --only design,bench -j 4``, seed 1) before the change, on the
+tree of commit c733660 with the bench as it then stood, and after it, on a working tree that also held scheduler, APB
+bridge and bench changes then in progress:
+
+=======================================  ===============  ===============
+figure                                   before           after
+=======================================  ===============  ===============
+workload, ingress and egress             2.278, 2.280     2.149, 2.166
+line rate into an idle slice (per beat)  1.003            1.000
+line rate, backlog phase                 4.034, 4.052     3.945, 4.060
+small packets                            3.252, 3.896     3.248, 3.887
+one carrier, egress                      3.526            3.215
+=======================================  ===============  ===============
+
+The effect of this change alone was measured on private builds that share one scheduler and one bench, over the bench
+seeds 1 to 64 (``+seed=N``). The base row carries the stale-follow fix, without which seed 12 fails.
+
+================================================  =====================  =====================
+RTL, scheduler of commit c733660                  seed 1                 mean of 64 seeds
+================================================  =====================  =====================
+base                                              2.278, 2.280           2.169, 2.192
+merge credit counted early                        not run                2.173, 2.180
+and staging word released at its grant            not run                2.160, 2.171
+and segmenter (this change)                       2.183, 2.183           2.150, 2.161
+================================================  =====================  =====================
+
+With the scheduler of the working tree at the end, seed 1 went from 2.218, 2.211 to 2.149, 2.166, and the mean of 64
+seeds from 2.156, 2.180 to 2.157, 2.165.
+
+Cycles of the window by cause, seed 1, scheduler of commit c733660:
+
+========================================================================  ======  =====
+cause                                                                     before  after
+========================================================================  ======  =====
+no egress beat: data only behind an enqueue on its slice (slot rule)      1,744   1,601
+no egress beat: merge credit exhausted                                    776     118
+no egress beat: slot in flight and no follow                              305     60
+no egress beat: grant at the merge but not yet in the slice's turn state  54      88
+no egress beat: turn handover (last word leaving, ``seg_go`` on its way)  107     139
+no egress beat: no turn at the merge (scheduler)                          124     168
+no egress beat: other                                                     9       5
+``in_tready`` low: slice of the packet at the lead limit                  2,947   2,176
+``in_tready`` low: other                                                  155     7
+========================================================================  ======  =====
+
+To bound what the slot rule costs, four variants that are not designs were run on top of this change (64 seeds):
+
+=================================================  ==============
+variant                                            mean of 64
+=================================================  ==============
+lead limit 127 instead of 64                       2.000, 2.056
+no lead limit (enqueue always first)               1.984, 2.049
+enqueue on a port of its own (behavioural memory)  2.030, 2.031
+``MERGE_WORDS`` 16                                 2.149, 2.159
+=================================================  ==============
+
+The latency check of the project gives 8 cycles from grant to the first egress beat for every slice and carrier,
+before and after.
+
+Open and unchecked
+------------------
+
+Requirement 2 is not met. The workload runs at 2.149 and 2.166 cycles per segment at seed 1, and at about 2.16 over
+64 seeds. Most of the remainder is the slot rule. Even with a separate enqueue port the workload stays at 2.03, lost
+in turn handovers and grant latency, so meeting 2.000 needs a change of the architecture, which this run does not
+make. The derivations of both credit loops in the specification are left as they were.
+
+In the run ``test=small_packets`` (scheduler of commit c733660) the two carriers had two turns outstanding in 3,351
+of 20,000 carrier-cycles. In 9,988 of the others the free credit was under ``TURN_BUDGET``, since 256 segments of
+credit hold two turns of 128 only while the framer holds none, and in 4,119 a grant of the carrier was already in the
+scheduler's pipeline.
+
+The changed RTL was synthesized at the slow corner and not placed. For ``qm_slice`` the estimate went from -0.495 ns
+WNS and -2.47 ns TNS to -0.477 ns and -3.16 ns, and the worst paths start in the flow table's compute stage and pass
+no changed logic. At the top, with the partition's slow view, the segmenter's worst endpoint (a credit counter) went
+from -1.10 ns to -0.17 ns. The slot grant now drives the ``enq_credit`` output register, a path that has not been
+timed after placement.
+
+The bench has no directed case for the stale follow. It was seen only at seed 12 of the workload on the earlier RTL,
+where the kill fired once in 64 seeds with the fix, and it did not occur in 32 seeds of the workload on this RTL.
+Coverage, mutants, gate-level simulation and the four-state simulation were not run. In ``test=one_carrier`` seed 5
+still fails its own condition that the flows of the budget case stay backlogged (7 of 8 seeds pass, against 2 of 8
+before). Seed 1 passes.
