@@ -22,3 +22,4 @@ Records
 
 * "Staging FIFO sizing of qm_slice" covers slice-w4-place, slice-w8-place and slice-w12-place.
 * "Top-level placement" covers top-w8-place and top-w4-place.
+* "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
