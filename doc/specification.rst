@@ -98,14 +98,15 @@ Staging FIFO
 ~~~~~~~~~~~~
 
 A staging word holds one whole segment, with its flow, byte count and packet marks, or one abort marker. Each credit
-covers one word. The depth is ``SEG_FIFO_WORDS``, 8 words as planned and accepted from 4 to 12.
+covers one word. The depth is ``SEG_FIFO_WORDS``, accepted from 4 to 12 and set to 4, which brings the placed
+partition nearest 14,000 cells (Size).
 
 The credit loop runs from the output register of the segmenter through the input register of the slice into the
-FIFO, and from the release of the word through the ``enq_credit`` register of the slice and an input register at the
-top back to the credit count in the segmenter. It takes about five cycles. At line rate one beat arrives each cycle,
-so the words in use must cover five beats of the loop and up to two cycles that a segment waits for the start of a
-slot, seven beats in all. Four words hold eight beats and cover this with one beat to spare. The peak rate is
-therefore the same at any depth from 4 to 12, and the depth is chosen for area only (Size).
+FIFO, and from the slot grant that takes the word through the ``enq_credit`` register of the slice and an input
+register at the top back to the credit count in the segmenter, which counts the credit in the cycle it arrives. It
+takes 6 cycles, measured in the bench. At line rate one beat arrives each cycle, so the words in use must cover six
+beats of the loop. Four words hold eight beats and cover this with two to spare. The peak rate is therefore the same
+at any depth from 4 to 12, and the depth is chosen for area only.
 
 Free list
 ~~~~~~~~~
@@ -566,11 +567,13 @@ Size
      - 2.117 mm²
      -
 
-Area scales mainly with the staging FIFO of each slice. ``SEG_FIFO_WORDS`` is 8 until the first synthesis, and it is
+Area scales mainly with the staging FIFO of each slice. ``SEG_FIFO_WORDS`` was 8 at the first synthesis and was
 then set within 4 to 12 so that the partition comes nearest its estimate of 14,000 placed cells. The peak rate does
 not change across that range (Staging FIFO).
 
-The measured figures below are filled in from the runs that give them.
+The measured figures below come from the runs named, which the run table lists (slice-w4-place, slice-w8-place,
+top-w4-place). The top's own logic is 2.6 times its estimate, mostly the merge's 32 input words and the scheduler's
+per-queue state, so its centre column is about twice as wide as planned.
 
 .. list-table::
    :header-rows: 1
@@ -579,21 +582,24 @@ The measured figures below are filled in from the runs that give them.
    * - figure
      - run
      - value
-   * - ``qm_slice`` synthesized cells, and ``SEG_FIFO_WORDS`` chosen
+   * - ``qm_slice`` synthesized cells at 4, 8 and 12 words
      - first synthesis
-     - not yet measured
+     - 11,076, 13,215 and 15,248
+   * - ``SEG_FIFO_WORDS`` chosen
+     - placements at 4, 8 and 12 words
+     - 4 (14,897 placed cells)
    * - ``olot_tm`` synthesized cells without the partitions
-     - first synthesis
-     - not yet measured
-   * - ``qm_slice`` width and placed cells at 52% utilisation
-     - first placement of the partition
-     - not yet measured
-   * - strip width and aspect
-     - first placement of the top
-     - not yet measured
+     - first synthesis of the top
+     - about 35,900
+   * - ``qm_slice`` core at 51% placed utilisation
+     - slice-w4-place
+     - 1,458 x 1,036 um
+   * - centre column and strip
+     - top-w4-place
+     - 1,492 um column, core 7,502 x 1,383 um, about 5.4:1
    * - use of Metal3 and Metal5 in the bands
      - global route of the top
-     - not yet measured
+     - not yet run
 
 Derived sizes and margins
 -------------------------
@@ -641,20 +647,22 @@ Strip width
 ~~~~~~~~~~~
 
 The strip is the centre column, four partitions and a 40 um channel between the two partitions on each side, about
-750 + 4 W + 80 um. The planning estimate of about 6,500 um (4.6:1) corresponds to W of about 1,420 um, or about
-0.32 mm² of standard cells in each partition. The first placement replaces it (Size).
+C + 4 W + 120 um with the column width C and three channels of 40 um. The planning estimate of about 6,500 um
+(4.6:1) corresponds to a column of 750 um and W of about 1,420 um, or about 0.32 mm² of standard cells in each
+partition. The first placements gave W = 1,458 um and C = 1,492 um, so the strip is about 7,540 um (Size).
 
 Merge input buffer
 ~~~~~~~~~~~~~~~~~~
 
 The credit loop between a slice and the merge runs through the output register of the slice, the merge input buffer,
 the read of that buffer with its ``seg_credit`` register, the ``seg_credit`` input register of the slice and the
-credit count in the slice, about five cycles. A slice with all slots on dequeue sends one beat a cycle, so the loop
-holds five beats. ``MERGE_WORDS`` is 8 beats for each slice, which covers the loop with three beats to spare.
+credit count in the slice, which counts the credit in the cycle it arrives. It takes 8 cycles, measured in the
+bench. A slice with all slots on dequeue sends one beat a cycle, so the loop holds eight beats. ``MERGE_WORDS`` is 8
+beats for each slice, which covers the loop with no beat to spare. Sixteen words gave no gain in the workload.
 
 Other margins
 ~~~~~~~~~~~~~
 
-The staging FIFO covers its loop with four of its planned eight words (Staging FIFO). The grant reaches egress in 8
+The staging FIFO covers its loop of six beats with its four words of eight beats (Staging FIFO). The grant reaches egress in 8
 of the 9 cycles allowed (Timing plan). The slowest SRAM leaves 2.1 ns of the period for the read register and the
 clock uncertainty (Memories).
