@@ -647,7 +647,7 @@ Strip width
 ~~~~~~~~~~~
 
 The strip is the centre column, four partitions and a 40 um channel between the two partitions on each side, about
-C + 4 W + 120 um with the column width C and three channels of 40 um. The planning estimate of about 6,500 um
+C + 4 W + 80 um with the column width C and a channel of 40 um on each side. The planning estimate of about 6,500 um
 (4.6:1) corresponds to a column of 750 um and W of about 1,420 um, or about 0.32 mm² of standard cells in each
 partition. The first placements gave W = 1,458 um and C = 1,492 um, so the strip is about 7,540 um (Size).
 
