@@ -34,7 +34,9 @@ module apb_bridge (
   logic [15:2] paddr_q;
   logic [15:0] pwdata_q;
   logic        acknowledge_sync;
-  logic        setup;
+  logic [1:0]  settled;
+  logic        setup_missed;
+  logic        start;
 
   sync_2ff u_acknowledge_sync (
     .clk  (pclk),
@@ -60,7 +62,26 @@ module apb_bridge (
     pwdata_q <= pwdata;
   end
 
-  assign setup = psel_q && !penable_q;
+  // the port registers hold their reset value for one cycle after presetn and the acknowledge synchronizer for two,
+  // so neither is read as a sample of the bus or of the core until then
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      settled <= 2'b00;
+    end else begin
+      settled <= {settled[0], 1'b1};
+    end
+  end
+
+  // an access whose setup phase fell inside the reset synchronizer's delay is taken up in its access phase
+  assign start = psel_q && (!penable_q || setup_missed);
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      setup_missed <= 1'b1;
+    end else if ((settled[0] && !psel_q) || ((state == IDLE) && start)) begin
+      setup_missed <= 1'b0;
+    end
+  end
 
   // four-phase handshake: a new request waits until the last acknowledge has fallen
   always_ff @(posedge pclk or negedge presetn) begin
@@ -76,11 +97,11 @@ module apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (setup) begin
+          if (start) begin
             request_write <= pwrite_q;
             request_addr <= paddr_q;
             request_wdata <= pwdata_q;
-            if (acknowledge_sync) begin
+            if (acknowledge_sync || !settled[1]) begin
               state <= RETURN;
             end else begin
               request <= 1'b1;
@@ -89,7 +110,7 @@ module apb_bridge (
           end
         end
         RETURN: begin
-          if (!acknowledge_sync) begin
+          if (settled[1] && !acknowledge_sync) begin
             request <= 1'b1;
             state <= WAIT;
           end

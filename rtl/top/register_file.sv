@@ -283,6 +283,7 @@ module register_file
   // access sequencing
   logic flow_access;
   logic read_deficit;
+  logic abandoned;
 
   assign flow_access = hit_flow_quantum || (hit_flow_deficit && !request_write);
 
@@ -297,6 +298,7 @@ module register_file
       flow_select <= 10'd0;
       flow_write_quantum <= 8'd0;
       read_deficit <= 1'b0;
+      abandoned <= 1'b0;
       csr_valid <= 4'd0;
       csr_write <= 1'b0;
       csr_addr <= 4'd0;
@@ -311,6 +313,15 @@ module register_file
       csr_rvalid_q <= csr_rvalid;
       for (int s = 0; s < 4; s++) begin
         csr_rdata_q[s] <= csr_rdata[s];
+      end
+
+      // a request that falls before its answer was abandoned by an APB reset, so it gets no acknowledge
+      if ((state == WAIT_FLOW) || (state == WAIT_SLICE)) begin
+        if (!request_sync) begin
+          abandoned <= 1'b1;
+        end
+      end else begin
+        abandoned <= 1'b0;
       end
 
       case (state)
@@ -341,7 +352,6 @@ module register_file
         end
         WAIT_FLOW: begin
           if (flow_done) begin
-            acknowledge <= 1'b1;
             response_error <= 1'b0;
             if (flow_write) begin
               response_rdata <= 32'd0;
@@ -350,15 +360,24 @@ module register_file
             end else begin
               response_rdata <= {24'd0, flow_quantum};
             end
-            state <= ACKNOWLEDGED;
+            if (abandoned || !request_sync) begin
+              state <= IDLE;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= ACKNOWLEDGED;
+            end
           end
         end
         WAIT_SLICE: begin
           if (csr_rvalid_q[slice_index]) begin
-            acknowledge <= 1'b1;
             response_error <= 1'b0;
             response_rdata <= csr_write ? 32'd0 : {16'd0, csr_rdata_q[slice_index]};
-            state <= ACKNOWLEDGED;
+            if (abandoned || !request_sync) begin
+              state <= IDLE;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= ACKNOWLEDGED;
+            end
           end
         end
         ACKNOWLEDGED: begin

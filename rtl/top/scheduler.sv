@@ -77,6 +77,8 @@ module scheduler
     logic        empty;
     logic        budget;
     logic [7:0]  quantum;
+    logic        leads;
+    logic [4:0]  follower;
   } op_t;
 
   typedef struct packed {
@@ -167,6 +169,15 @@ module scheduler
   logic [3:0][1:0]      turn_reactivate;
   logic [3:0]           turn_free;
 
+  // visits of each class queue
+  // a visit runs from a grant with the quantum to a turn end that does not keep the flow at the head; a later visit
+  // that closes first is appended only behind the earlier one, so that flows come round in the order their visits began
+  logic [31:0][1:0]     visits_open;
+  logic [31:0][4:0]     visit_last;
+  logic [31:0]          visit_deferred;
+  logic [31:0][1:0]     continuations;
+  logic [31:0]          start_allowed;
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       turn_free[c] = !(turn_valid[c][0] && turn_valid[c][1]);
@@ -188,16 +199,18 @@ module scheduler
   logic signed [16:0] class_deficit [32];
   logic signed [17:0] tokens [32];
   logic [3:0][2:0]    current_class;
-  logic [3:0]         refill_pending;
   logic [31:0]        shaper_ok;
-  logic [31:0]        eligible;
   logic [31:0]        class_positive;
+  logic [31:0]        class_open;
+  logic [31:0]        grantable;
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
       shaper_ok[q] = (shaper_rate[q] == 16'd0) || !tokens[q][17];
-      eligible[q] = listed[q] && shaper_ok[q];
       class_positive[q] = (class_deficit[q] > 17'sd0);
+      start_allowed[q] = (visits_open[q] == 2'd0) || ((visits_open[q] == 2'd1) && !visit_deferred[q]);
+      class_open[q] = (continuations[q] != 2'd0) || start_allowed[q];
+      grantable[q] = listed[q] && shaper_ok[q] && class_positive[q] && class_open[q];
     end
   end
 
@@ -207,9 +220,13 @@ module scheduler
   logic [3:0]       activation_pop;
   logic             relist_push;
   logic [9:0]       relist_push_flow;
+  logic             relist_push_leads;
+  logic [4:0]       relist_push_follower;
   logic             relist_pop;
   logic             relist_empty;
   logic [9:0]       relist_flow;
+  logic             relist_leads;
+  logic [4:0]       relist_follower;
   logic             relist_full;
 
   for (genvar s = 0; s < 4; s++) begin : g_activation
@@ -229,15 +246,15 @@ module scheduler
   end
 
   reg_fifo #(
-    .WIDTH(10),
+    .WIDTH(16),
     .DEPTH(16)
   ) u_relist (
     .clk      (clk),
     .rst_n    (rst_n),
     .push     (relist_push),
-    .push_data(relist_push_flow),
+    .push_data({relist_push_leads, relist_push_follower, relist_push_flow}),
     .pop      (relist_pop),
-    .pop_data (relist_flow),
+    .pop_data ({relist_leads, relist_follower, relist_flow}),
     .empty    (relist_empty),
     .full     (relist_full)
   );
@@ -259,8 +276,7 @@ module scheduler
       candidate_busy[c] = (stage0.valid && (stage0.kind == OP_GRANT) && (stage0.flow[4:3] == 2'(c))) ||
                           (stage1.valid && (stage1.kind == OP_GRANT) && (stage1.flow[4:3] == 2'(c))) ||
                           (stage2.valid && (stage2.kind == OP_GRANT) && (stage2.flow[4:3] == 2'(c)));
-      candidate_ready[c] = turn_free[c] && credit_ok[c] && !candidate_busy[c] && !refill_pending[c] &&
-                           eligible[{2'(c), current_class[c]}] && class_positive[{2'(c), current_class[c]}];
+      candidate_ready[c] = turn_free[c] && credit_ok[c] && !candidate_busy[c] && grantable[{2'(c), current_class[c]}];
     end
   end
 
@@ -303,6 +319,8 @@ module scheduler
       issue.valid = 1'b1;
       issue.kind = OP_APPEND;
       issue.flow = relist_flow;
+      issue.leads = relist_leads;
+      issue.follower = relist_follower;
       relist_pop = 1'b1;
     end else if (activation_any) begin
       issue.valid = 1'b1;
@@ -437,6 +455,12 @@ module scheduler
   logic               turn_match1;
   logic               turn_slot;
   logic               in_turn;
+  logic               continuation;
+  logic               visit_start;
+  logic               visit_close;
+  logic               close_later;
+  logic               close_append;
+  logic               follower_due;
   logic               end_op;
   logic               append_op;
 
@@ -449,13 +473,14 @@ module scheduler
   assign quantum_bytes = (current.quantum == 8'd0) ? 13'd4096 : {1'b0, current.quantum, 4'd0};
   assign topped_up = 15'(deficit) + $signed({2'b00, quantum_bytes});
 
+  // a positive deficit is only left by a turn ended on its budget, and is granted alone as the same visit
+  assign continuation = (deficit > 14'sd0);
   assign candidate_valid = stage2.valid && (stage2.kind == OP_GRANT) && queue_listed &&
-                           (queue_head == stage2.flow) && turn_free[carrier] && credit_ok[carrier];
-
-  // a positive deficit is only left by a turn ended on its budget, and is granted alone
-  assign grant = candidate_valid && ((deficit > 14'sd0) || (topped_up > 15'sd0));
+                           (queue_head == stage2.flow) && turn_free[carrier] && credit_ok[carrier] &&
+                           (continuation || start_allowed[queue]);
+  assign grant = candidate_valid && (continuation || (topped_up > 15'sd0));
   assign skip = candidate_valid && !grant;
-  assign allowance = (deficit > 14'sd0) ? deficit : topped_up[13:0];
+  assign allowance = continuation ? deficit : topped_up[13:0];
 
   assign turn_match0 = turn_valid[carrier][0] && (turn_flow[carrier][0] == stage2.flow);
   assign turn_match1 = turn_valid[carrier][1] && (turn_flow[carrier][1] == stage2.flow);
@@ -474,6 +499,13 @@ module scheduler
   assign end_budget_held = turn_budget_held[carrier][turn_slot];
   assign end_reactivate = turn_reactivate[carrier][turn_slot];
 
+  // visit bookkeeping at stage 2
+  assign visit_start = (grant && !continuation) || skip;
+  assign visit_close = end_op && (stage2.empty || !stage2.budget);
+  assign close_later = (visits_open[queue] == 2'd2) && (stage2.flow[9:5] == visit_last[queue]);
+  assign close_append = !stage2.empty || end_reactivate;
+  assign follower_due = visit_close && !close_later && visit_deferred[queue];
+
   always_comb begin
     next_write = '0;
     next_write.entry = stage2.flow;
@@ -483,17 +515,20 @@ module scheduler
     list_append = 1'b0;
     relist_push = 1'b0;
     relist_push_flow = stage2.flow;
+    relist_push_leads = 1'b0;
+    relist_push_follower = visit_last[queue];
 
     if (grant) begin
       list_pop = 1'b1;
     end
 
+    // a skip beside an open visit is held back as that visit's follower
     if (skip) begin
       list_pop = 1'b1;
       next_write.valid = 1'b1;
       next_write.mask.deficit = 1'b1;
       next_write.data.deficit = topped_up[13:0];
-      relist_push = 1'b1;
+      relist_push = (visits_open[queue] == 2'd0);
     end
 
     if (end_op) begin
@@ -501,7 +536,6 @@ module scheduler
       next_write.mask.deficit = 1'b1;
       if (stage2.empty) begin
         next_write.data.deficit = 14'd0;
-        relist_push = end_reactivate;
       end else if (stage2.budget) begin
         next_write.mask.link = 1'b1;
         next_write.data.deficit = stage2.deficit;
@@ -509,8 +543,23 @@ module scheduler
         list_push_head = 1'b1;
       end else begin
         next_write.data.deficit = stage2.deficit;
-        relist_push = 1'b1;
       end
+    end
+
+    // the follower of a closing visit is appended right behind it, or at once if the closing flow leaves
+    if (visit_close && !close_later) begin
+      if (close_append) begin
+        relist_push = 1'b1;
+        relist_push_leads = follower_due;
+      end else if (follower_due) begin
+        relist_push = 1'b1;
+        relist_push_flow = {visit_last[queue], queue};
+      end
+    end
+
+    if (append_op && stage2.leads) begin
+      relist_push = 1'b1;
+      relist_push_flow = {stage2.follower, queue};
     end
 
     if (append_op) begin
@@ -590,6 +639,47 @@ module scheduler
       end
     end
   end
+
+  // visit state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visits_open <= '0;
+      visit_last <= '0;
+      visit_deferred <= '0;
+      continuations <= '0;
+    end else begin
+      if (visit_start) begin
+        visit_last[queue] <= stage2.flow[9:5];
+        if (grant) begin
+          visits_open[queue] <= visits_open[queue] + 2'd1;
+        end else if (visits_open[queue] != 2'd0) begin
+          visit_deferred[queue] <= 1'b1;
+        end
+      end
+      if (grant && continuation) begin
+        continuations[queue] <= continuations[queue] - 2'd1;
+      end
+      if (end_op && !visit_close) begin
+        continuations[queue] <= continuations[queue] + 2'd1;
+      end
+      if (visit_close) begin
+        visits_open[queue] <= visits_open[queue] - 2'd1;
+        if (close_later) begin
+          visit_deferred[queue] <= close_append;
+        end else begin
+          visit_deferred[queue] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  visit_order: assert property (@(posedge clk) disable iff (!rst_n) visit_start |-> start_allowed[queue]);
+  visit_known: assert property (@(posedge clk) disable iff (!rst_n) visit_close |-> (visits_open[queue] != 2'd0));
+  continuation_known: assert property (@(posedge clk) disable iff (!rst_n)
+                                       (grant && continuation) |-> (continuations[queue] != 2'd0));
+  continuation_at_head: assert property (@(posedge clk) disable iff (!rst_n)
+                                         (stage2.valid && (stage2.kind == OP_GRANT) && (queue_head == stage2.flow) &&
+                                          (continuations[queue] != 2'd0)) |-> continuation);
 
   end_of_known_turn: assert property (@(posedge clk) disable iff (!rst_n) end_op |-> in_turn);
   relist_room: assert property (@(posedge clk) disable iff (!rst_n) relist_push |-> !relist_full || relist_pop);
@@ -701,20 +791,57 @@ module scheduler
     end
   end
 
-  // class deficit round robin per carrier; a turn end's charge wins over the carrier's class step
+  // class deficit round robin per carrier
+  // a round ends when no class can still spend a positive deficit, flows in turns included, and the classes then get
+  // their quanta one after another; a spent class may take the next round's quantum early while its carrier has nothing
+  // to grant, and is then a round ahead
+  logic [31:0]     class_turn;
+  logic [31:0]     class_busy;
+  logic [31:0]     class_ahead;
+  logic [3:0]      carrier_grantable;
+  logic            relist_pending;
   logic [3:0]      charge_carrier;
+  logic [3:0]      round_end;
+  logic [3:0]      refill_active;
+  logic [3:0][2:0] refill_class;
+  logic [3:0][2:0] refill_count;
+  logic [3:0]      early_valid;
+  logic [3:0][2:0] early_class;
+  logic [3:0]      early_found;
+  logic [3:0][2:0] early_pick;
   logic [3:0][2:0] next_class;
   logic [3:0]      class_found;
-  logic [3:0]      class_serviceable;
+
+  assign relist_pending = !relist_empty || (stage0.valid && (stage0.kind == OP_APPEND)) ||
+                          (stage1.valid && (stage1.kind == OP_APPEND)) || (stage2.valid && (stage2.kind == OP_APPEND));
 
   always_comb begin
+    for (int q = 0; q < 32; q++) begin
+      class_turn[q] = end3_valid && (end3_queue == 5'(q));
+      for (int t = 0; t < 2; t++) begin
+        if (turn_valid[q / 8][t] && (turn_flow[q / 8][t][2:0] == 3'(q))) begin
+          class_turn[q] = 1'b1;
+        end
+      end
+      class_busy[q] = class_positive[q] && shaper_ok[q] && (listed[q] || class_turn[q]) && !class_ahead[q];
+    end
     for (int c = 0; c < 4; c++) begin
       charge_carrier[c] = end3_valid && (end3_queue[4:3] == 2'(c));
-      class_serviceable[c] = eligible[{2'(c), current_class[c]}] && class_positive[{2'(c), current_class[c]}];
+      carrier_grantable[c] = |grantable[8 * c +: 8];
+      round_end[c] = !refill_active[c] && !pending_valid[c] && !(|class_busy[8 * c +: 8]) && !charge_carrier[c] &&
+                     !relist_pending;
+      early_found[c] = 1'b0;
+      early_pick[c] = 3'd0;
+      for (int k = 7; k >= 0; k--) begin
+        if (!class_ahead[8 * c + k] && !class_positive[8 * c + k] && listed[8 * c + k] && shaper_ok[8 * c + k]) begin
+          early_found[c] = !carrier_grantable[c];
+          early_pick[c] = 3'(k);
+        end
+      end
       class_found[c] = 1'b0;
       next_class[c] = current_class[c];
       for (int i = 8; i >= 1; i--) begin
-        if (eligible[{2'(c), 3'(current_class[c] + 3'(i))}]) begin
+        if (grantable[{2'(c), 3'(current_class[c] + 3'(i))}]) begin
           class_found[c] = 1'b1;
           next_class[c] = 3'(current_class[c] + 3'(i));
         end
@@ -722,40 +849,89 @@ module scheduler
     end
   end
 
-  // the refill is summed in one cycle and written in the next; a charge to the carrier in either cycle restarts it
-  logic [3:0]               refill_ready;
-  logic signed [3:0][16:0]  refill_sum;
+  // one refill at a time for each carrier, a step of the round's sweep or an early quantum; the new deficit is
+  // computed in one cycle and written in the next, and a charge to the carrier in either cycle makes it start again
+  logic [3:0][4:0]         refill_queue;
+  logic [3:0]              refill_early;
+  logic [3:0]              refill_fire;
+  logic signed [3:0][16:0] refill_sum;
+  logic signed [3:0][16:0] refill_value;
+  logic [3:0]              pending_valid;
+  logic [3:0][4:0]         pending_queue;
+  logic [3:0]              pending_early;
+  logic signed [3:0][16:0] pending_value;
+  logic [3:0]              pending_write;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int c = 0; c < 4; c++) begin
-      refill_sum[c] <= class_deficit[{2'(c), current_class[c]}] + $signed({5'd0, class_quantum[{2'(c), current_class[c]}]});
+      refill_queue[c] = {2'(c), refill_active[c] ? refill_class[c] : early_class[c]};
+      refill_early[c] = !refill_active[c] && !round_end[c] && early_valid[c] &&
+                        !class_ahead[refill_queue[c]] && !class_positive[refill_queue[c]];
+      refill_fire[c] = (refill_active[c] || refill_early[c] || (round_end[c] && early_valid[c])) && !pending_valid[c] &&
+                       !charge_carrier[c];
+      refill_sum[c] = class_deficit[refill_queue[c]] + $signed({5'd0, class_quantum[refill_queue[c]]});
+      if (refill_early[c]) begin
+        refill_value[c] = refill_sum[c];
+      end else if (!listed[refill_queue[c]] && !class_turn[refill_queue[c]]) begin
+        refill_value[c] = 17'sd0;
+      end else if (class_ahead[refill_queue[c]]) begin
+        refill_value[c] = class_deficit[refill_queue[c]];
+      end else if (class_positive[refill_queue[c]]) begin
+        refill_value[c] = $signed({5'd0, class_quantum[refill_queue[c]]});
+      end else begin
+        refill_value[c] = refill_sum[c];
+      end
+      pending_write[c] = pending_valid[c] && !charge_carrier[c];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_class <= '0;
-      refill_pending <= 4'd0;
-      refill_ready <= 4'd0;
+      class_ahead <= '0;
+      refill_active <= '0;
+      refill_class <= '0;
+      refill_count <= '0;
+      early_valid <= '0;
+      early_class <= '0;
+      pending_valid <= '0;
+      pending_queue <= '0;
+      pending_early <= '0;
+      pending_value <= '0;
       for (int q = 0; q < 32; q++) begin
         class_deficit[q] <= 17'sd0;
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (charge_carrier[c]) begin
-          refill_ready[c] <= 1'b0;
-        end else if (refill_ready[c]) begin
-          class_deficit[{2'(c), current_class[c]}] <= refill_sum[c];
-          refill_ready[c] <= 1'b0;
-          refill_pending[c] <= 1'b0;
-        end else if (refill_pending[c]) begin
-          refill_ready[c] <= 1'b1;
-        end else if (!class_serviceable[c] && class_found[c]) begin
-          if (!listed[{2'(c), current_class[c]}]) begin
-            class_deficit[{2'(c), current_class[c]}] <= 17'sd0;
-          end
+        if (!grantable[{2'(c), current_class[c]}] && class_found[c]) begin
           current_class[c] <= next_class[c];
-          refill_pending[c] <= 1'b1;
+        end
+        early_valid[c] <= early_found[c];
+        early_class[c] <= early_pick[c];
+
+        pending_valid[c] <= refill_fire[c];
+        if (refill_fire[c]) begin
+          pending_queue[c] <= refill_queue[c];
+          pending_early[c] <= refill_early[c];
+          pending_value[c] <= refill_value[c];
+        end
+
+        // the sweep starts at the spent class that was picked for an early quantum, whose step is then already made
+        if (round_end[c]) begin
+          refill_active[c] <= 1'b1;
+          refill_class[c] <= early_valid[c] ? early_class[c] : current_class[c];
+          refill_count[c] <= 3'd0;
+        end else if (pending_write[c] && !pending_early[c]) begin
+          refill_class[c] <= refill_class[c] + 3'd1;
+          refill_count[c] <= refill_count[c] + 3'd1;
+          if (refill_count[c] == 3'd7) begin
+            refill_active[c] <= 1'b0;
+          end
+        end
+
+        if (pending_write[c]) begin
+          class_deficit[pending_queue[c]] <= pending_value[c];
+          class_ahead[pending_queue[c]] <= pending_early[c];
         end
       end
       if (end3_valid) begin
@@ -763,6 +939,9 @@ module scheduler
       end
     end
   end
+
+  refill_apart_from_charge: assert property (@(posedge clk) disable iff (!rst_n)
+                                             end3_valid |-> !pending_write[end3_queue[4:3]]);
 
   // token buckets: one bucket refilled a cycle over the first half of every 64 cycles
   logic [5:0]         tick_count;
