@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -84,7 +84,8 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "qm_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

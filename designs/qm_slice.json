@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [

@@ -393,6 +393,7 @@ module olot_tm_tb;
   longint egress_segments = 0;
   longint egress_segments_carrier[CARRIERS];
   longint egress_first_beats[CARRIERS];
+  longint egress_first_beat_cycle[CARRIERS];
   longint last_egress_cycle = 0;
   longint longest_egress_gap = 0;
   bit gap_tracking = 1'b0;
@@ -443,7 +444,10 @@ module olot_tm_tb;
               cycle + framer_latency[c] : framer_last_due[c] + framer_interval[c];
           framer_due[c].push_back(framer_last_due[c]);
         end
-        if (eg_packet_beat[c] == 0) egress_first_beats[c]++;
+        if (eg_packet_beat[c] == 0) begin
+          egress_first_beats[c]++;
+          egress_first_beat_cycle[c] = cycle;
+        end
         eg_beats[c].push_back(eg_tdata);
         eg_bytes[c] += $countones(eg_tkeep);
         if (eg_packet_beat[c] % 2 == 1 || eg_tlast === 1'b1) begin
@@ -830,7 +834,7 @@ module olot_tm_tb;
   // 2. core reset alone in mid-traffic
 
   task automatic test_reset_core();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       int quiet_flow;
       gen_defaults();
       workload_flows(1);
@@ -845,7 +849,7 @@ module olot_tm_tb;
         if (round == 0 && mac_id >= 0 && mac_beat > 2 && mac_beat < mac_beats - 2) break;
         if (round == 1 && eg_beats[0].size() + eg_beats[1].size() + eg_beats[2].size() + eg_beats[3].size() > 2)
           break;
-        if (round == 2) break;
+        if (round >= 2) break;
         @(posedge clk);
       end
 
@@ -854,7 +858,7 @@ module olot_tm_tb;
       fork
         begin
           logic [31:0] data;
-          if (round == 2) begin
+          if (round >= 2) begin
             apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h567);
           end else begin
             apb_read(REG_CLASS_QUANTUM + 16'(4 * 5), data);
@@ -865,7 +869,10 @@ module olot_tm_tb;
           access_done = 1'b1;
         end
       join_none
-      repeat (1 + round) @(posedge pclk);
+      repeat (1 + round % 3) @(posedge pclk);
+
+      // the last round runs with the reset synchronisers bypassed by test_mode, which changes nothing else
+      if (round == 3) test_mode = 1'b1;
       core_reset_pulse(model.range(1, 7) * clk_period_ns / 8.0);
 
       // ports are held from the first cycle after release
@@ -880,8 +887,8 @@ module olot_tm_tb;
                               access_done_time - core_release_time));
       wait_core_ready();
       apb_expect(REG_TURN_BUDGET + 16'(4 * 2), 128, "TURN_BUDGET after core reset");
-      apb_expect(REG_CLASS_QUANTUM + 16'(4 * 6), round == 2 ? 32'h567 : 32'd2048,
-                 round == 2 ? "CLASS_QUANTUM written during core reset" : "CLASS_QUANTUM after core reset");
+      apb_expect(REG_CLASS_QUANTUM + 16'(4 * 6), round >= 2 ? 32'h567 : 32'd2048,
+                 round >= 2 ? "CLASS_QUANTUM written during core reset" : "CLASS_QUANTUM after core reset");
       apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW after credit pulses during initialisation");
       for (int c = 0; c < CARRIERS; c++)
         apb_expect(REG_CREDIT_FREE + 16'(4 * c), 256, "CREDIT_FREE after credit pulses during initialisation");
@@ -889,6 +896,7 @@ module olot_tm_tb;
       wait_cycles(scaled(2500));
       drain();
       check_counters($sformatf("reset_core round %0d", round));
+      test_mode = 1'b0;
     end
   endtask
 
@@ -1048,6 +1056,17 @@ module olot_tm_tb;
     set_credit_limit(1, 256);
     framer_speed(12, 1);
 
+    // carrier 0 served by slice 0 alone while the other carriers fill the egress, so slice 0 runs out of merge credit
+    gen_defaults();
+    gen_flows = '{make_flow(0, 1, 0, 1), make_flow(0, 2, 0, 2), make_flow(1, 1, 1, 3), make_flow(2, 1, 2, 4),
+                  make_flow(3, 1, 3, 5), make_flow(1, 2, 1, 6), make_flow(2, 2, 2, 7), make_flow(3, 2, 3, 0)};
+    gen_size_mode = SIZE_UNIFORM;
+    gen_min_bytes = 512;
+    gen_max_bytes = 2048;
+    gen_on = 1'b1;
+    wait_cycles(scaled(5000));
+    wait_quiet();
+
     // a turn granted to a flow emptied by delete while the carrier has another turn
     // the slice is otherwise idle, so the delete acts within 100 cycles
     model.delete_window = 100;
@@ -1100,6 +1119,27 @@ module olot_tm_tb;
       wait_quiet();
     end
     $display("FIGURE line_rate_idle_cycles_per_beat %0.3f", per_beat[0] > per_beat[1] ? per_beat[0] : per_beat[1]);
+
+    // a stored packet is not held back for longer than the enqueue lead of 64 slots by packets arriving behind it
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int ids[$];
+      longint first_beats;
+      longint stored_cycle;
+      int carrier;
+      carrier = slice;
+      first_beats = egress_first_beats[carrier];
+      ids = '{send(make_flow(slice, 5, carrier, 0), 2048)};
+      for (int k = 1; k < 4; k++) void'(send(make_flow(slice, 5 + k % 3, (carrier + k) % CARRIERS, k), 2048));
+      wait_ingress_done(ids);
+      stored_cycle = model.pkt_done_cycle[ids[0]];
+      for (int waited = 0; waited < 2000 && egress_first_beats[carrier] == first_beats; waited++) @(posedge clk);
+      $display("line_rate: slice %0d sent the first beat of a stored packet %0d cycles after its last beat came in",
+               slice, egress_first_beat_cycle[carrier] - stored_cycle);
+      if (egress_first_beats[carrier] == first_beats || egress_first_beat_cycle[carrier] - stored_cycle > 200)
+        model.error($sformatf("slice %0d held a stored packet back for %0d cycles behind arriving packets", slice,
+                              egress_first_beat_cycle[carrier] - stored_cycle));
+      wait_quiet();
+    end
 
     // into each slice in turn while that slice has backlogged turns
     begin
@@ -1582,34 +1622,47 @@ module olot_tm_tb;
     apb_expect(REG_FLOW_SELECT, 7 * 100 + 3, "FLOW_SELECT after writes to addresses with no register");
     for (int s = 0; s < SLICES; s++) apb_expect(slice_reg(s, FLOW_LIMIT), 256, "FLOW_LIMIT after stray writes");
 
-    // FLOW_DEFICIT after a turn that overspent its allowance
-    flow_f = make_flow(1, 2, 1, 3);
-    block_carrier(1);
-    apb_write(REG_TURN_BUDGET + 16'h4, 255);
-    set_flow_quantum(flow_f, 1);
-    void'(send(flow_f, 100));
-    void'(send(flow_f, 100));
-    wait_mac_idle();
-    wait_cycles(200);
-    framer_hold[1] = 1'b1;
-    set_credit_limit(1, 256);
-    wait_cycles(600);
-    apb_write(REG_FLOW_SELECT, flow_f);
-    apb_read(REG_FLOW_DEFICIT, value);
-    begin
-      int deficit;
-      deficit = int'({{18{value[13]}}, value[13:0]});
-      if (value[31:14] != 0 || deficit > 0 || deficit < -84 || (deficit + 84) % 16 != 0)
-        model.error($sformatf("FLOW_DEFICIT %h after a 100-byte packet on a quantum of 16 bytes", value));
-      if (model.flow_sent_bytes[flow_f] != 100)
-        model.error($sformatf("flow sent %0d bytes on one grant, expected 100", model.flow_sent_bytes[flow_f]));
-      $display("registers: FLOW_DEFICIT %0d after the first turn", deficit);
+    // FLOW_DEFICIT after a turn that overspent its allowance, alone and then beside traffic of other carriers
+    for (int round = 0; round < 3; round++) begin
+      int carrier;
+      int ids[$];
+      logic [15:0] budget_reg;
+      carrier = (round == 1) ? 3 : 1;
+      budget_reg = REG_TURN_BUDGET + 16'(4 * carrier);
+      flow_f = make_flow(1 + round, 2, carrier, 3 + round);
+      if (round > 0) begin
+        gen_flows = '{make_flow(0, 5, 0, 1), make_flow(2, 5, 2, 2), make_flow(3, 5, 4 - carrier, 6),
+                      make_flow(1, 4, 0, 7)};
+        gen_on = 1'b1;
+      end
+      block_carrier(carrier);
+      apb_write(budget_reg, 255);
+      set_flow_quantum(flow_f, 1);
+      ids = '{send(flow_f, 100), send(flow_f, 100)};
+      wait_ingress_done(ids);
+      wait_cycles(200);
+      framer_hold[carrier] = 1'b1;
+      set_credit_limit(carrier, 256);
+      wait_cycles(600);
+      apb_write(REG_FLOW_SELECT, flow_f);
+      apb_read(REG_FLOW_DEFICIT, value);
+      begin
+        int deficit;
+        deficit = int'({{18{value[13]}}, value[13:0]});
+        if (value[31:14] != 0 || deficit > 0 || deficit < -84 || (deficit + 84) % 16 != 0)
+          model.error($sformatf("FLOW_DEFICIT %h after a 100-byte packet on a quantum of 16 bytes", value));
+        if (model.flow_sent_bytes[flow_f] != 100)
+          model.error($sformatf("flow sent %0d bytes on one grant, expected 100", model.flow_sent_bytes[flow_f]));
+        $display("registers: FLOW_DEFICIT %0d after the first turn", deficit);
+      end
+      framer_hold[carrier] = 1'b0;
+      wait_quiet();
+      apb_write(REG_FLOW_SELECT, flow_f);
+      apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after the flow emptied");
+      apb_write(budget_reg, 128);
+      set_flow_quantum(flow_f, 128);
     end
-    framer_hold[1] = 1'b0;
-    wait_quiet();
-    apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after the flow emptied");
-    apb_write(REG_TURN_BUDGET + 16'h4, 128);
-    set_flow_quantum(flow_f, 128);
+    gen_defaults();
 
     // FLOW_QUANTUM sets the share between flows of a class, while the other carriers are busy
     begin
@@ -1681,12 +1734,74 @@ module olot_tm_tb;
         model.error($sformatf("shaped class sent %0d bytes, the rate allows %0d", a_bytes, expected));
       if (b_bytes < 2 * a_bytes) model.error($sformatf("unshaped class sent only %0d bytes", b_bytes));
       gen_ahead = 2;
-      drain();
+      wait_quiet();
       set_flow_quantum(flow_b, 128);
       apb_write(REG_SHAPER_RATE + 16'(4 * (flow_a & 31)), 0);
       apb_write(REG_SHAPER_BURST + 16'(4 * (flow_a & 31)), 4096);
       set_flow_quantum(flow_a, 128);
     end
+
+    // a quarter of the class queues shaped at a time, beside unshaped classes of the same carriers
+    for (int phase = 0; phase < 4; phase++) begin
+      longint sent[32];
+      longint shaped_bytes[CARRIERS];
+      longint unshaped_bytes[CARRIERS];
+      int window;
+      int flows[32];
+      gen_defaults();
+      for (int q = 0; q < 32; q++) begin
+        flows[q] = make_flow(q % 4, 7, q >> 3, q & 7);
+        if ((q & 3) == phase) begin
+          apb_write(REG_SHAPER_RATE + 16'(4 * q), 16);
+          apb_write(REG_SHAPER_BURST + 16'(4 * q), 256);
+          set_flow_quantum(flows[q], 4);
+          gen_flow_bytes[flows[q]] = 64;
+          repeat (6) gen_flows.push_back(flows[q]);
+        end else begin
+          set_flow_quantum(flows[q], 32);
+          gen_flow_bytes[flows[q]] = 512;
+          gen_flows.push_back(flows[q]);
+        end
+      end
+      gen_ahead = 4;
+      gen_on = 1'b1;
+      wait_cycles(scaled(1200));
+      for (int q = 0; q < 32; q++) sent[q] = model.flow_sent_bytes[flows[q]];
+      window = scaled(4000);
+      wait_cycles(window);
+      for (int c = 0; c < CARRIERS; c++) begin
+        shaped_bytes[c] = 0;
+        unshaped_bytes[c] = 0;
+      end
+      for (int q = 0; q < 32; q++) begin
+        sent[q] = model.flow_sent_bytes[flows[q]] - sent[q];
+        if ((q & 3) == phase) begin
+          shaped_bytes[q >> 3] += sent[q];
+          if (sent[q] > 16 * window / 64 + 256 + 2 * 64 + 16 || sent[q] < 16 * window / 64 * 6 / 10)
+            model.error($sformatf("shaped class queue %0d sent %0d bytes in %0d cycles at a rate of 16 bytes in 64", q,
+                                  sent[q], window));
+        end else begin
+          unshaped_bytes[q >> 3] += sent[q];
+        end
+      end
+      for (int c = 0; c < CARRIERS; c++)
+        if (unshaped_bytes[c] < 2 * shaped_bytes[c])
+          model.error($sformatf("carrier %0d: unshaped classes sent %0d bytes beside %0d of shaped classes", c,
+                                unshaped_bytes[c], shaped_bytes[c]));
+      $display("registers: shaped classes %0d (mod 4): %0d, %0d, %0d, %0d bytes on carriers 0 to 3, unshaped %0d, %0d, %0d, %0d",
+               phase, shaped_bytes[0], shaped_bytes[1], shaped_bytes[2], shaped_bytes[3], unshaped_bytes[0],
+               unshaped_bytes[1], unshaped_bytes[2], unshaped_bytes[3]);
+      gen_on = 1'b0;
+      wait_quiet();
+      for (int q = 0; q < 32; q++) begin
+        if ((q & 3) == phase) begin
+          apb_write(REG_SHAPER_RATE + 16'(4 * q), 0);
+          apb_write(REG_SHAPER_BURST + 16'(4 * q), 4096);
+        end
+        set_flow_quantum(flows[q], 128);
+      end
+    end
+    gen_defaults();
     check_counters("registers");
   endtask
 
