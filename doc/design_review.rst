@@ -113,23 +113,24 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - A slice receiving at line rate keeps enqueue priority for every slot, so its dequeue, and the turns that wait
        on it, stall for as long as the ingress lasts.
      - high
-     - Fixed. Once enqueue has taken 64 slots more than dequeue while both waited, the slots alternate until the
-       lead is back to 0.
+     - Fixed. Enqueue wins a contested slot while its lead over a waiting dequeue is under 64, so under lasting
+       contention the slots alternate. The run measures 3.97 and 4.03 cycles per segment in and out of one slice.
      - ``test=line_rate``
    * - S2
      - A turn ended by its segment budget gains a new quantum at each grant, so the deficit of a backlogged flow
        grows without limit.
      - high
      - Fixed. Such a turn is flagged, the flow stays at the head of its class queue, and its next grant gets the
-       remaining deficit alone, with no quantum.
-     - ``test=one_carrier``
+       remaining deficit alone, with no quantum. The run still fails its own condition that the flows of the budget
+       case stay backlogged, so the fix is not yet shown by the bench.
+     - ``test=one_carrier`` (fails, listed as pending)
    * - S3
      - The next turn of a carrier waits for the current turn to end at the merge and for ``seg_go`` to reach its
        slice, so the traffic of one carrier alone misses the egress rate.
      - high
      - Open. A next turn that sent early could deadlock two slices through the shared merge buffers, and buffers
        per slice and carrier deep enough to hide the handover would cost about 9,500 flip-flops. The handover stays
-       and its rate is measured.
+       and its rate is measured, 3.18 cycles per segment for one carrier over four slices.
      - ``test=one_carrier`` measures it
    * - S4
      - A turn granted to a flow with no complete packet ends at once in the slice with no word for the merge, so
