@@ -44,7 +44,8 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
        and x is not served again.
      - high
      - Every write to an entry also updates each prefetched copy of it.
-     - ``test=list_race`` (activation into a one-flow class during its turn)
+     - messages model (counterexample C1 with forwarding off), ``test=list_race`` (activation into a one-flow class
+       during its turn)
    * - R5
      - With a staging word of one beat, the credit loop of at least five cycles lets 4 words carry 0.8 of line rate
        into an idle slice.
@@ -58,7 +59,8 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - medium
      - Each write is forwarded into every read of the same entry that is issued and not yet used, over the whole
        window, in all three tables.
-     - slice pipeline model (``make model``), ``test=list_race`` (back-to-back enqueue and dequeue on one flow)
+     - slice pipeline model (counterexample C3 with forwarding off), ``test=list_race`` (back-to-back enqueue and
+       dequeue on one flow)
    * - R7
      - Class queue 0 is X, F, Y. A delete empties F outside a turn, the next packet of F sends an activation, and F
        is appended a second time, which cuts Y off or closes a loop.
