@@ -690,6 +690,7 @@ module scheduler
   logic [7:0]  grant3_budget;
   logic        end3_valid;
   logic [4:0]  end3_queue;
+  logic [31:0] end3_class;
   logic [13:0] end3_bytes;
   logic [7:0]  end3_return;
 
@@ -706,6 +707,7 @@ module scheduler
       grant3_budget <= 8'd0;
       end3_valid <= 1'b0;
       end3_queue <= 5'd0;
+      end3_class <= '0;
       end3_bytes <= 14'd0;
       end3_return <= 8'd0;
       flow_done <= 1'b0;
@@ -727,6 +729,10 @@ module scheduler
       end
 
       end3_valid <= end_op;
+      end3_class <= '0;
+      if (end_op) begin
+        end3_class[queue] <= 1'b1;
+      end
       if (end_op) begin
         end3_queue <= queue;
         end3_bytes <= stage2.bytes;
@@ -817,7 +823,7 @@ module scheduler
 
   always_comb begin
     for (int q = 0; q < 32; q++) begin
-      class_turn[q] = end3_valid && (end3_queue == 5'(q));
+      class_turn[q] = end3_class[q];
       for (int t = 0; t < 2; t++) begin
         if (turn_valid[q / 8][t] && (turn_flow[q / 8][t][2:0] == 3'(q))) begin
           class_turn[q] = 1'b1;
@@ -826,7 +832,7 @@ module scheduler
       class_busy[q] = class_positive[q] && shaper_ok[q] && (listed[q] || class_turn[q]) && !class_ahead[q];
     end
     for (int c = 0; c < 4; c++) begin
-      charge_carrier[c] = end3_valid && (end3_queue[4:3] == 2'(c));
+      charge_carrier[c] = |end3_class[8 * c +: 8];
       carrier_grantable[c] = |grantable[8 * c +: 8];
       round_end[c] = !refill_active[c] && !pending_valid[c] && !(|class_busy[8 * c +: 8]) && !charge_carrier[c] &&
                      !relist_pending;
@@ -849,39 +855,57 @@ module scheduler
     end
   end
 
-  // one refill at a time for each carrier, a step of the round's sweep or an early quantum; the new deficit is
-  // computed in one cycle and written in the next, and a charge to the carrier in either cycle makes it start again
-  logic [3:0][4:0]         refill_queue;
+  // one refill at a time for each carrier, a step of the round's sweep or an early quantum; the operands are taken
+  // in one cycle and the new deficit written in the next, and a charge to the carrier in either cycle makes it start again
+  typedef enum logic [1:0] {
+    REFILL_ZERO,
+    REFILL_KEEP,
+    REFILL_QUANTUM,
+    REFILL_SUM
+  } refill_kind_t;
+
+  logic [3:0][2:0]         refill_select;
   logic [3:0]              refill_early;
   logic [3:0]              refill_fire;
-  logic signed [3:0][16:0] refill_sum;
-  logic signed [3:0][16:0] refill_value;
+  refill_kind_t [3:0]      refill_kind;
   logic [3:0]              pending_valid;
-  logic [3:0][4:0]         pending_queue;
+  logic [3:0][2:0]         pending_class;
   logic [3:0]              pending_early;
-  logic signed [3:0][16:0] pending_value;
+  refill_kind_t [3:0]      pending_kind;
+  logic signed [3:0][16:0] pending_base;
+  logic [3:0][11:0]        pending_quantum;
   logic [3:0]              pending_write;
+  logic signed [3:0][16:0] pending_value;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      refill_queue[c] = {2'(c), refill_active[c] ? refill_class[c] : early_class[c]};
-      refill_early[c] = !refill_active[c] && !round_end[c] && early_valid[c] &&
-                        !class_ahead[refill_queue[c]] && !class_positive[refill_queue[c]];
+      logic [4:0] q;
+      refill_select[c] = refill_active[c] ? refill_class[c] : early_class[c];
+      q = {2'(c), refill_select[c]};
+      refill_early[c] = !refill_active[c] && !round_end[c] && early_valid[c] && !class_ahead[q] && !class_positive[q];
       refill_fire[c] = (refill_active[c] || refill_early[c] || (round_end[c] && early_valid[c])) && !pending_valid[c] &&
                        !charge_carrier[c];
-      refill_sum[c] = class_deficit[refill_queue[c]] + $signed({5'd0, class_quantum[refill_queue[c]]});
       if (refill_early[c]) begin
-        refill_value[c] = refill_sum[c];
-      end else if (!listed[refill_queue[c]] && !class_turn[refill_queue[c]]) begin
-        refill_value[c] = 17'sd0;
-      end else if (class_ahead[refill_queue[c]]) begin
-        refill_value[c] = class_deficit[refill_queue[c]];
-      end else if (class_positive[refill_queue[c]]) begin
-        refill_value[c] = $signed({5'd0, class_quantum[refill_queue[c]]});
+        refill_kind[c] = REFILL_SUM;
+      end else if (!listed[q] && !class_turn[q]) begin
+        refill_kind[c] = REFILL_ZERO;
+      end else if (class_ahead[q]) begin
+        refill_kind[c] = REFILL_KEEP;
+      end else if (class_positive[q]) begin
+        refill_kind[c] = REFILL_QUANTUM;
       end else begin
-        refill_value[c] = refill_sum[c];
+        refill_kind[c] = REFILL_SUM;
       end
       pending_write[c] = pending_valid[c] && !charge_carrier[c];
+      if (pending_kind[c] == REFILL_ZERO) begin
+        pending_value[c] = 17'sd0;
+      end else if (pending_kind[c] == REFILL_KEEP) begin
+        pending_value[c] = pending_base[c];
+      end else if (pending_kind[c] == REFILL_QUANTUM) begin
+        pending_value[c] = $signed({5'd0, pending_quantum[c]});
+      end else begin
+        pending_value[c] = pending_base[c] + $signed({5'd0, pending_quantum[c]});
+      end
     end
   end
 
@@ -895,9 +919,11 @@ module scheduler
       early_valid <= '0;
       early_class <= '0;
       pending_valid <= '0;
-      pending_queue <= '0;
+      pending_class <= '0;
       pending_early <= '0;
-      pending_value <= '0;
+      pending_kind <= '{default: REFILL_ZERO};
+      pending_base <= '0;
+      pending_quantum <= '0;
       for (int q = 0; q < 32; q++) begin
         class_deficit[q] <= 17'sd0;
       end
@@ -911,9 +937,11 @@ module scheduler
 
         pending_valid[c] <= refill_fire[c];
         if (refill_fire[c]) begin
-          pending_queue[c] <= refill_queue[c];
+          pending_class[c] <= refill_select[c];
           pending_early[c] <= refill_early[c];
-          pending_value[c] <= refill_value[c];
+          pending_kind[c] <= refill_kind[c];
+          pending_base[c] <= class_deficit[{2'(c), refill_select[c]}];
+          pending_quantum[c] <= class_quantum[{2'(c), refill_select[c]}];
         end
 
         // the sweep starts at the spent class that was picked for an early quantum, whose step is then already made
@@ -930,8 +958,8 @@ module scheduler
         end
 
         if (pending_write[c]) begin
-          class_deficit[pending_queue[c]] <= pending_value[c];
-          class_ahead[pending_queue[c]] <= pending_early[c];
+          class_deficit[{2'(c), pending_class[c]}] <= pending_value[c];
+          class_ahead[{2'(c), pending_class[c]}] <= pending_early[c];
         end
       end
       if (end3_valid) begin
