@@ -25,7 +25,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_CHECK = CHECK_SDC=$(SLICE_SDC) CHECK_LIBS="$(SLICE_SLOW_LIBS)" CHECK_LOGS=$(SLICE_LOGS) \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds
 .PHONY: slice-place-def slice-place-report slice-check slice-floorplan-check slice-ci
 
 # synthesis
@@ -41,8 +41,8 @@ $(SLICE_BUILD)/synth/synth.v: $(call content,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_S
 	$(SYNTH_CMD) > $(SLICE_BUILD)/synth.log 2>&1 || (tail -20 $(SLICE_BUILD)/synth.log; exit 1)
 
 # layout stages
-# Each stage keeps its database and reruns only when its inputs change. The settings feed every stage, so a
-# change to them restarts from the floorplan.
+# Each stage keeps its database and reruns only when its inputs change. A change to the settings restarts from
+# the floorplan, and one to the settings of the clock tree, routing and finishing (finish.mk) from the tree.
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth/synth.v
 	mkdir -p $(SLICE_RESULTS)
 	cp $< $@
@@ -71,20 +71,32 @@ $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/3_1_place_gp_skip_io.odb
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,flow/common/cts_repair.tcl)
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call content,flow/qm_slice/finish.mk flow/common/cts_repair.tcl)
 	$(SLICE_FLOW) do-4_1_cts do-4_cts
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call content,flow/common/port_diodes.tcl \
+  flow/common/antenna_repair.tcl)
 	$(SLICE_FLOW) do-5_1_grt
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SLICE_RESULTS)/5_2_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call content,tools/routed_repair.tcl)
+	$(SLICE_FLOW) do-5_2_route
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route.odb
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_FLOW) do-gds
 
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.odb
+slice-gds: $(SLICE_RESULTS)/6_final.gds
 
 # placed views and reports
 slice-place-def: $(SLICE_BUILD)/placed.def
@@ -98,6 +110,64 @@ $(SLICE_BUILD)/placed_timing.txt: $(SLICE_RESULTS)/3_place.odb $(call content,$(
 	$(SLICE_CHECK) CHECK_DB=$< REPORT_PATHS=20 REPORT_FILE=$@ \
 	  $(PNR_CMD) -threads $(SLICE_THREADS) flow/common/placed_report.tcl
 	head -8 $@
+
+# routed views
+# Sign-off and the open tools read the routed layout as DEF. The top takes the LEF and one Liberty view a corner,
+# each written in a session of its own from the routed database.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_VIEWS_SOURCE ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_CELL_LIB_slow := sg13g2_stdcell_slow_1p08V_125C
+SLICE_CELL_LIB_typ := sg13g2_stdcell_typ_1p20V_25C
+SLICE_CELL_LIB_fast := sg13g2_stdcell_fast_1p32V_m40C
+SLICE_SRAM_CORNER_slow := slow_1p08V_125C
+SLICE_SRAM_CORNER_typ := typ_1p20V_25C
+SLICE_SRAM_CORNER_fast := fast_1p32V_m55C
+
+.PHONY: slice-def slice-views
+
+slice-def: $(SLICE_BUILD)/routed.def
+
+$(SLICE_BUILD)/routed.def: $(SLICE_RESULTS)/6_final.odb $(call content,flow/common/write_def.tcl)
+	CHECK_DB=$< DEF_FILE=$@ $(PNR_CMD) flow/common/write_def.tcl > $(SLICE_BUILD)/routed_def.log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/routed_def.log; exit 1)
+
+slice-views: $(SLICE_VIEWS)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_VIEWS)/qm_slice_$(c).lib) $(SLICE_RESULTS)/6_final.gds
+
+$(SLICE_VIEWS)/qm_slice_views.sdc: $(call content,$(SLICE_SDC))
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
+
+$(SLICE_VIEWS)/qm_slice_%.lib: $(SLICE_VIEWS_SOURCE) $(SLICE_VIEWS)/qm_slice_views.sdc $(call content,flow/common/views.tcl)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=$* VIEWS_ODB=$(SLICE_VIEWS_SOURCE) \
+	VIEWS_SDC=$(SLICE_VIEWS)/qm_slice_views.sdc VIEWS_DIR=$(SLICE_VIEWS) VIEWS_LEFS="$(SLICE_LEFS)" \
+	VIEWS_LIBS="$(PLATFORM_DIR)/lib/$(SLICE_CELL_LIB_$*).lib $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_$(SLICE_SRAM_CORNER_$*).lib)" \
+	$(if $(filter slow,$*),VIEWS_LEF_OUT=$(SLICE_VIEWS)/qm_slice.lef) \
+	$(PNR_CMD) -threads $(SLICE_THREADS) flow/common/views.tcl > $(SLICE_VIEWS)/views_$*.log 2>&1 \
+	  || (tail -20 $(SLICE_VIEWS)/views_$*.log; exit 1)
+
+$(SLICE_VIEWS)/qm_slice.lef: $(SLICE_VIEWS)/qm_slice_slow.lib
+
+# figures of each stage, for the run record
+SLICE_FAST_LIBS := $(PLATFORM_DIR)/lib/$(SLICE_CELL_LIB_fast).lib \
+  $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_$(SLICE_SRAM_CORNER_fast).lib)
+SLICE_STAGE_PARASITICS_3_place := placement
+SLICE_STAGE_PARASITICS_4_cts := placement
+SLICE_STAGE_PARASITICS_5_1_grt := global_routing
+SLICE_STAGE_PARASITICS_6_final := extracted
+SLICE_STAGES := 3_place 4_cts 5_1_grt 6_final
+
+.PHONY: slice-stage-reports
+
+slice-stage-reports: $(foreach s,$(SLICE_STAGES),$(SLICE_BUILD)/stages/$(s).txt)
+
+$(SLICE_BUILD)/stages/%.txt: $(SLICE_RESULTS)/%.odb $(call content,$(SLICE_SDC) flow/common/stage_report.tcl)
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$< CHECK_SDC=$(SLICE_SDC) REPORT_FILE=$@ \
+	REPORT_LIBS_SLOW="$(SLICE_SLOW_LIBS)" REPORT_LIBS_FAST="$(SLICE_FAST_LIBS)" \
+	REPORT_PARASITICS=$(SLICE_STAGE_PARASITICS_$*) REPORT_TREE_BUILT=$(if $(filter 3_place,$*),0,1) \
+	$(PNR_CMD) -threads $(SLICE_THREADS) flow/common/stage_report.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail -20 $(@:.txt=.log); exit 1)
+	head -7 $@
 
 # landing checks
 # The global placement must hold its constraints, macros and supplies, and the placed partition its floorplan

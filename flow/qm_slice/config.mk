@@ -39,13 +39,15 @@ export MAX_ROUTING_LAYER = Metal5
 
 # macros
 # The data channel carries the data SRAMs' 128 inputs and 128 outputs east to the corridor. The flow table and
-# link SRAMs stand one halo apart on each side, so no cells are caught between them.
+# link SRAMs stand one halo apart on each side, so no cells are caught between them. Each SRAM's read registers
+# stay in a band READ_REGISTER_BAND high along its pin edge.
 export NORTH_LOGIC_HEIGHT = 150
 export DATA_CHANNEL_HEIGHT = 110
 export SRAM_ROW_GAP = 45.36
 export SRAM_SPACING = 20
 export CORRIDOR_WIDTH = 170
 export MACRO_PLACE_HALO = 10 10
+export READ_REGISTER_BAND = 30
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/qm_slice/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/rows.tcl
 
@@ -63,15 +65,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree
-# The cells' fanout limit of 8 binds the tree too. Skew is bounded because port registers must stay near the
-# mean arrival that the port budgets count from. Hold into the SRAMs needs a margin.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
-export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
-
-# routing
-# Decap cells beside some cells break a Metal1 rule, so only fill cells close the rows.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# clock tree, routing and finishing
+# Those settings stand apart, so that a change to them reruns the stages from the clock tree and keeps the
+# placement.
+include $(FLOW_DIR)/qm_slice/finish.mk

@@ -77,3 +77,66 @@ if {$corridor < $::env(CORRIDOR_WIDTH)} {
   utl::error FLW 2 [format "corridor beside the SRAM rows is %.1f um, under %s um" $corridor $::env(CORRIDOR_WIDTH)]
 }
 puts [format "macro corridor %.1f um" $corridor]
+
+# read registers
+# Read data is registered at the macro, and the data SRAMs leave about 1 ns of the period after their access time.
+# Placed freely, their read registers went up to 570 um south towards the merge logic, and the wire from the
+# macro missed setup at the slow corner. Each SRAM's read registers are held to a band along its pin edge.
+proc read_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[read_registers [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc hold_read_registers {sram band} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  set box [$sram getBBox]
+  if {[$sram getOrient] eq "R0"} {
+    set y_high [expr {double([$box yMin]) / $dbu - $halo_y}]
+    set y_low [expr {$y_high - $band}]
+  } else {
+    set y_low [expr {double([$box yMax]) / $dbu + $halo_y}]
+    set y_high [expr {$y_low + $band}]
+  }
+  set name "read_[regsub -all {[^A-Za-z0-9]} [$sram getName] _]"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {round($y_low * $dbu)}] [$box xMax] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend registers {*}[read_registers [$iterm getNet]]
+    }
+  }
+  set registers [lsort -unique $registers]
+  if {![llength $registers]} {
+    utl::error FLW 3 "no read registers found behind [$sram getName]"
+  }
+  foreach register $registers {
+    $group addInst $register
+  }
+  puts [format "macro %s: %d read registers held between y %.2f and %.2f" [$sram getName] [llength $registers] \
+    $y_low $y_high]
+}
+
+foreach sram [list $data_upper $data_lower $flow_table $link] {
+  hold_read_registers $sram $::env(READ_REGISTER_BAND)
+}
