@@ -3,23 +3,27 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.25 ns of setup uncertainty. Placement timing uses placement parasitics and ideal clocks. The extracted figures
-of the trial route come from the sign-off command's timing checks on that layout. The top is placed from an
+of the routed runs come from the sign-off command's timing checks on that layout. The top is placed from an
 abstract of the placed partition, so its figures are estimates.
 
-====================  ========  ==================  ==============  ==================  ==============  ======================  ==========  ================  ========================================
-run                   level     RTL                 stage reached   setup WNS (ns)      setup TNS (ns)  hold (ns)               overflow    DRC               area
-====================  ========  ==================  ==============  ==================  ==============  ======================  ==========  ================  ========================================
-slice-w8-place        qm_slice  b0140fe             placement       +0.217              0               -0.561 (no repair yet)  not routed  not run           1628 x 1036 um core, 17,514 cells, 50.6%
-slice-w8-trial-route  qm_slice  b0140fe             detailed route  +0.430 (extracted)  0               +0.080 (fast)           0.0%        0 router markers  52.2% routed
-slice-w4-place        qm_slice  cd9b970             placement       -0.148              -0.561          -0.563 (no repair yet)  not routed  not run           1458 x 1036 um core, 14,897 cells, 51.1%
-slice-w12-place       qm_slice  b0140fe + 12 words  placement       +0.305              0               -0.576 (no repair yet)  not routed  not run           1800 x 1036 um core, 20,149 cells, 50.2%
-top-w8-place          olot_tm   5cc3d64             placement       +0.047 (func)       0               -0.247 (no tree)        not routed  not run           8202 x 1399 um die, 47,302 cells
-top-w4-place          olot_tm   c733660             placement       +0.649 (func)       0               -0.285 (no tree)        not routed  not run           7502 x 1383 um core, 46,901 cells
-====================  ========  ==================  ==============  ==================  ==============  ======================  ==========  ================  ========================================
+====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
+run                   level     RTL                 stage reached          setup WNS (ns)      setup TNS (ns)  hold (ns)               overflow          DRC               area
+====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
+slice-w8-place        qm_slice  b0140fe             placement              +0.217              0               -0.561 (no repair yet)  not routed        not run           1628 x 1036 um core, 17,514 cells, 50.6%
+slice-w8-trial-route  qm_slice  b0140fe             detailed route         +0.430 (extracted)  0               +0.080 (fast)           0.0%              0 router markers  52.2% routed
+slice-w4-place        qm_slice  cd9b970             placement              -0.148              -0.561          -0.563 (no repair yet)  not routed        not run           1458 x 1036 um core, 14,897 cells, 51.1%
+slice-w12-place       qm_slice  b0140fe + 12 words  placement              +0.305              0               -0.576 (no repair yet)  not routed        not run           1800 x 1036 um core, 20,149 cells, 50.2%
+route-a               qm_slice  d15f3f4             sign-off               -0.070              -0.118          +0.050 (fast)           824 on 267 edges  0                 16,834 cells, 52.7%
+route-b               qm_slice  d15f3f4             sign-off, timing only  +1.255              0               -0.004 (fast)           972 on 341 edges  0 router markers  16,170 cells, 52.2%
+route-c               qm_slice  d15f3f4             sign-off               +1.255              0               +0.105 (fast)           972 on 341 edges  0                 16,640 cells, 52.5%
+top-w8-place          olot_tm   5cc3d64             placement              +0.047 (func)       0               -0.247 (no tree)        not routed        not run           8202 x 1399 um die, 47,302 cells
+top-w4-place          olot_tm   c733660             placement              +0.649 (func)       0               -0.285 (no tree)        not routed        not run           7502 x 1383 um core, 46,901 cells
+====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
 -------
 
 * "Staging FIFO sizing of qm_slice" covers slice-w4-place, slice-w8-place and slice-w12-place.
+* "Routing and sign-off of qm_slice" covers route-a, route-b and route-c.
 * "Top-level placement" covers top-w8-place and top-w4-place.
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
