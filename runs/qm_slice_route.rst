@@ -6,9 +6,9 @@ IHP SG13G2, and signed off at that level. The RTL is that of commit d15f3f4 (``g
 d15f3f4d792b2ab8dc5309bf83cc221bfe35f48c at the start). ``git status --short rtl/`` then listed local changes to
 ``rtl/top/apb_bridge.sv``, ``rtl/top/register_file.sv`` and ``rtl/top/scheduler.sv`` only, so the slice's own
 RTL was the committed one. The slice RTL changed in the working tree during the work, so the final runs of the flow
-and of sign-off ran in an export of the committed tree of 4ff4415, whose RTL, bench, constraints, design files and
-flow equal those of d15f3f4, with the flow files of this change laid over it. The sign-off bench therefore ran the
-committed top RTL. The flow ran on 8 threads, sign-off with ``-j 8``.
+and of sign-off ran in an export of the committed tree of 4ff4415, whose RTL, bench, constraints and design files
+equal those of d15f3f4, with the flow of commits dbd18ba and 919d436 laid over it. The sign-off bench therefore ran
+the committed top RTL of d15f3f4. The flow ran on 8 threads, sign-off with ``-j 8``.
 
 Flow
 ----
@@ -88,7 +88,7 @@ repair on the routes) but are not part of the table.
 Sign-off
 --------
 
-The final run (``signoff run signoff/qm_slice.toml --out build/signoff_full/qm_slice -j 8``, 38 minutes) ends
+The final run (``signoff run signoff/qm_slice.toml --out build/signoff_full/qm_slice -j 8``, 37 minutes) ends
 SIGNOFF OPEN: 26 checks pass, and coverage, mutants and record are open on the pending list. The failing lines:
 
 * coverage, lines: 84.038% (at least 90), 795 of 946 covered
