@@ -116,5 +116,6 @@ Not checked
 * The partition's Liberty views against its layout, and timing flat with the top. The views come from the routed
   database with the flow's nominal extraction rules and propagated clocks, one corner a session.
 * Current density in the grid; the drop analysis is static, from ideal supplies at the feed points.
-* The credit-loop RTL of commit 0c963d7, which reached the slice after this run; ``make slice-gds slice-def
-  slice-views`` reruns the flow on it.
+* The credit-loop RTL of commit 0c963d7, which reached the slice after these runs. The same flow on it (``make
+  slice-gds slice-def slice-stage-reports SLICE_BUILD=$PWD/build/qm_slice_head``) was judged only by the slack,
+  electrical, clock, antenna and routing checks, which passed with setup +0.755 ns and hold +0.119 ns.
