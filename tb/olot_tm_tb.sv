@@ -1852,7 +1852,7 @@ module olot_tm_tb;
       end
       gen_ahead = 4;
       gen_on = 1'b1;
-      wait_cycles(scaled(3000));
+      wait_cycles(scaled(6000));
       for (int k = 0; k < 2; k++) begin
         small_bytes[k] = model.flow_sent_bytes[small_flow[k]];
         large_bytes[k] = model.flow_sent_bytes[large_flow[k]];

@@ -799,24 +799,31 @@ module scheduler
 
   // class deficit round robin per carrier
   // a round ends when no class can still spend a positive deficit, flows in turns included, and the classes then get
-  // their quanta one after another; a spent class may take the next round's quantum early while its carrier has nothing
-  // to grant, and is then a round ahead
+  // their quanta one after another. A class that was idle at the round end gets its quantum when it is listed again,
+  // and a spent class may take the next round's quantum early while its carrier has nothing to grant.
+  // Within a round the classes with deficit left take grants in rotation.
   logic [31:0]     class_turn;
   logic [31:0]     class_busy;
   logic [31:0]     class_ahead;
+  logic [31:0]     class_waiting;
   logic [3:0]      carrier_grantable;
+  logic [3:0]      carrier_active;
   logic            relist_pending;
   logic [3:0]      charge_carrier;
   logic [3:0]      round_end;
   logic [3:0]      refill_active;
   logic [3:0][2:0] refill_class;
   logic [3:0][2:0] refill_count;
-  logic [3:0]      early_valid;
-  logic [3:0][2:0] early_class;
+  logic [3:0]      pick_valid;
+  logic [3:0]      pick_join;
+  logic [3:0][2:0] pick_class;
+  logic [3:0]      join_found;
+  logic [3:0][2:0] join_pick;
   logic [3:0]      early_found;
   logic [3:0][2:0] early_pick;
   logic [3:0][2:0] next_class;
   logic [3:0]      class_found;
+  logic [3:0]      class_granted;
 
   assign relist_pending = !relist_empty || (stage0.valid && (stage0.kind == OP_APPEND)) ||
                           (stage1.valid && (stage1.kind == OP_APPEND)) || (stage2.valid && (stage2.kind == OP_APPEND));
@@ -834,16 +841,25 @@ module scheduler
     for (int c = 0; c < 4; c++) begin
       charge_carrier[c] = |end3_class[8 * c +: 8];
       carrier_grantable[c] = |grantable[8 * c +: 8];
-      round_end[c] = !refill_active[c] && !pending_valid[c] && !(|class_busy[8 * c +: 8]) && !charge_carrier[c] &&
-                     !relist_pending;
+      carrier_active[c] = |(listed[8 * c +: 8] | class_turn[8 * c +: 8]);
+      round_end[c] = !refill_active[c] && !pending_valid[c] && carrier_active[c] && !(|class_busy[8 * c +: 8]) &&
+                     !charge_carrier[c] && !relist_pending;
+      join_found[c] = 1'b0;
+      join_pick[c] = 3'd0;
       early_found[c] = 1'b0;
       early_pick[c] = 3'd0;
       for (int k = 7; k >= 0; k--) begin
-        if (!class_ahead[8 * c + k] && !class_positive[8 * c + k] && listed[8 * c + k] && shaper_ok[8 * c + k]) begin
+        if (class_waiting[8 * c + k] && listed[8 * c + k]) begin
+          join_found[c] = 1'b1;
+          join_pick[c] = 3'(k);
+        end
+        if (!class_waiting[8 * c + k] && !class_ahead[8 * c + k] && !class_positive[8 * c + k] && listed[8 * c + k] &&
+            shaper_ok[8 * c + k]) begin
           early_found[c] = !carrier_grantable[c];
           early_pick[c] = 3'(k);
         end
       end
+      class_granted[c] = issue.valid && (issue.kind == OP_GRANT) && (carrier_pick == 2'(c));
       class_found[c] = 1'b0;
       next_class[c] = current_class[c];
       for (int i = 8; i >= 1; i--) begin
@@ -855,8 +871,9 @@ module scheduler
     end
   end
 
-  // one refill at a time for each carrier, a step of the round's sweep or an early quantum; the operands are taken
-  // in one cycle and the new deficit written in the next, and a charge to the carrier in either cycle makes it start again
+  // one refill at a time for each carrier: a step of the round's sweep, a class joining the round or an early
+  // quantum; the operands are taken in one cycle and the new deficit written in the next, and a charge to the carrier
+  // in either cycle makes it start again
   typedef enum logic [1:0] {
     REFILL_ZERO,
     REFILL_KEEP,
@@ -865,12 +882,14 @@ module scheduler
   } refill_kind_t;
 
   logic [3:0][2:0]         refill_select;
-  logic [3:0]              refill_early;
+  logic [3:0]              refill_picked;
   logic [3:0]              refill_fire;
   refill_kind_t [3:0]      refill_kind;
   logic [3:0]              pending_valid;
   logic [3:0][2:0]         pending_class;
-  logic [3:0]              pending_early;
+  logic [3:0]              pending_step;
+  logic [3:0]              pending_ahead;
+  logic [3:0]              pending_waiting;
   refill_kind_t [3:0]      pending_kind;
   logic signed [3:0][16:0] pending_base;
   logic [3:0][11:0]        pending_quantum;
@@ -880,12 +899,17 @@ module scheduler
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [4:0] q;
-      refill_select[c] = refill_active[c] ? refill_class[c] : early_class[c];
+      refill_select[c] = refill_active[c] ? refill_class[c] : pick_class[c];
       q = {2'(c), refill_select[c]};
-      refill_early[c] = !refill_active[c] && !round_end[c] && early_valid[c] && !class_ahead[q] && !class_positive[q];
-      refill_fire[c] = (refill_active[c] || refill_early[c] || (round_end[c] && early_valid[c])) && !pending_valid[c] &&
+      if (pick_join[c]) begin
+        refill_picked[c] = !refill_active[c] && !round_end[c] && pick_valid[c] && class_waiting[q] && listed[q];
+      end else begin
+        refill_picked[c] = !refill_active[c] && !round_end[c] && pick_valid[c] && !class_waiting[q] &&
+                           !class_ahead[q] && !class_positive[q];
+      end
+      refill_fire[c] = (refill_active[c] || refill_picked[c] || (round_end[c] && pick_valid[c])) && !pending_valid[c] &&
                        !charge_carrier[c];
-      if (refill_early[c]) begin
+      if (refill_picked[c]) begin
         refill_kind[c] = REFILL_SUM;
       end else if (!listed[q] && !class_turn[q]) begin
         refill_kind[c] = REFILL_ZERO;
@@ -913,14 +937,18 @@ module scheduler
     if (!rst_n) begin
       current_class <= '0;
       class_ahead <= '0;
+      class_waiting <= '0;
       refill_active <= '0;
       refill_class <= '0;
       refill_count <= '0;
-      early_valid <= '0;
-      early_class <= '0;
+      pick_valid <= '0;
+      pick_join <= '0;
+      pick_class <= '0;
       pending_valid <= '0;
       pending_class <= '0;
-      pending_early <= '0;
+      pending_step <= '0;
+      pending_ahead <= '0;
+      pending_waiting <= '0;
       pending_kind <= '{default: REFILL_ZERO};
       pending_base <= '0;
       pending_quantum <= '0;
@@ -929,27 +957,30 @@ module scheduler
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (!grantable[{2'(c), current_class[c]}] && class_found[c]) begin
+        if (class_granted[c] || (!grantable[{2'(c), current_class[c]}] && class_found[c])) begin
           current_class[c] <= next_class[c];
         end
-        early_valid[c] <= early_found[c];
-        early_class[c] <= early_pick[c];
+        pick_valid[c] <= join_found[c] || early_found[c];
+        pick_join[c] <= join_found[c];
+        pick_class[c] <= join_found[c] ? join_pick[c] : early_pick[c];
 
         pending_valid[c] <= refill_fire[c];
         if (refill_fire[c]) begin
           pending_class[c] <= refill_select[c];
-          pending_early[c] <= refill_early[c];
+          pending_step[c] <= !refill_picked[c];
+          pending_ahead[c] <= refill_picked[c] && !pick_join[c];
+          pending_waiting[c] <= (refill_kind[c] == REFILL_ZERO);
           pending_kind[c] <= refill_kind[c];
           pending_base[c] <= class_deficit[{2'(c), refill_select[c]}];
           pending_quantum[c] <= class_quantum[{2'(c), refill_select[c]}];
         end
 
-        // the sweep starts at the spent class that was picked for an early quantum, whose step is then already made
+        // the sweep starts at the class picked for a refill, whose step is then already under way
         if (round_end[c]) begin
           refill_active[c] <= 1'b1;
-          refill_class[c] <= early_valid[c] ? early_class[c] : current_class[c];
+          refill_class[c] <= pick_valid[c] ? pick_class[c] : current_class[c];
           refill_count[c] <= 3'd0;
-        end else if (pending_write[c] && !pending_early[c]) begin
+        end else if (pending_write[c] && pending_step[c]) begin
           refill_class[c] <= refill_class[c] + 3'd1;
           refill_count[c] <= refill_count[c] + 3'd1;
           if (refill_count[c] == 3'd7) begin
@@ -959,7 +990,8 @@ module scheduler
 
         if (pending_write[c]) begin
           class_deficit[{2'(c), pending_class[c]}] <= pending_value[c];
-          class_ahead[{2'(c), pending_class[c]}] <= pending_early[c];
+          class_ahead[{2'(c), pending_class[c]}] <= pending_ahead[c];
+          class_waiting[{2'(c), pending_class[c]}] <= pending_waiting[c];
         end
       end
       if (end3_valid) begin
