@@ -124,8 +124,10 @@ APB
 
 APB3 on ``pclk``. Every access takes at least two ``pclk`` cycles after the setup phase. Registers of the core
 are reached through a request and acknowledge handshake across to ``clk``, so an access to them holds ``pready``
-low for about 4 ``pclk`` cycles, and until the core has left reset and finished initialisation. An address with
-no register completes with ``pslverr`` high, reads 0 and writes nothing. Bit fields not named read 0.
+low for about 4 ``pclk`` cycles, and until the core has left reset and finished initialisation. ``ID`` and
+``STATUS`` are answered by the bridge itself, with ``STATUS`` bit 0 taken through a two-stage synchroniser, so
+they can be read while the core is in reset. An address with no register completes with ``pslverr`` high, reads 0
+and writes nothing. Bit fields not named read 0.
 
 Registers
 ---------
@@ -341,6 +343,6 @@ activation during a turn of the flow        held, and the flow is listed again a
 delete that empties a listed flow           the flow stays listed; a later turn ends at once empty
 credit exhausted on a carrier               no grant for it; other carriers go on
 oversize or malformed packet                dropped whole, counted, beats accepted
-APB access during core reset or init        ``pready`` stays low until initialisation ends
+APB access during core reset or init        ``ID`` and ``STATUS`` answer, others wait for init
 two turns of one carrier on one slice       sent in grant order
 ==========================================  ===========================================================

@@ -1,4 +1,6 @@
-module apb_bridge (
+module apb_bridge
+  import olot_pkg::*;
+(
   input  logic        pclk,
   input  logic        presetn,
 
@@ -10,6 +12,7 @@ module apb_bridge (
   output logic [31:0] prdata,
   output logic        pready,
   output logic        pslverr,
+  input  logic        init_done,
 
   output logic        request,
   output logic        request_write,
@@ -37,12 +40,23 @@ module apb_bridge (
   logic [1:0]  settled;
   logic        setup_missed;
   logic        start;
+  logic        init_done_sync;
+  logic        local_start;
+  logic        local_return;
+  logic [31:0] local_rdata;
 
   sync_2ff u_acknowledge_sync (
     .clk  (pclk),
     .rst_n(presetn),
     .d    (acknowledge),
     .q    (acknowledge_sync)
+  );
+
+  sync_2ff u_init_done_sync (
+    .clk  (pclk),
+    .rst_n(presetn),
+    .d    (init_done),
+    .q    (init_done_sync)
   );
 
   // port registers
@@ -83,6 +97,12 @@ module apb_bridge (
     end
   end
 
+  // ID and STATUS are answered here, so that they can be read while the core is in reset or initialising. A write
+  // to them is ignored like any read-only register. The STATUS answer waits until the synchronizer has settled.
+  assign local_start = (paddr_q[15:3] == 13'd0);
+  assign local_return = (request_addr[13:1] == 13'd0);
+  assign local_rdata = request_addr[0] ? {31'd0, init_done_sync} : BLOCK_ID;
+
   // four-phase handshake: a new request waits until the last acknowledge has fallen
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -101,7 +121,11 @@ module apb_bridge (
             request_write <= pwrite_q;
             request_addr <= paddr_q;
             request_wdata <= pwdata_q;
-            if (acknowledge_sync || !settled[1]) begin
+            if (local_start && settled[1]) begin
+              prdata <= paddr_q[2] ? {31'd0, init_done_sync} : BLOCK_ID;
+              pready <= 1'b1;
+              state <= DONE;
+            end else if (acknowledge_sync || !settled[1]) begin
               state <= RETURN;
             end else begin
               request <= 1'b1;
@@ -110,7 +134,11 @@ module apb_bridge (
           end
         end
         RETURN: begin
-          if (settled[1] && !acknowledge_sync) begin
+          if (settled[1] && local_return) begin
+            prdata <= local_rdata;
+            pready <= 1'b1;
+            state <= DONE;
+          end else if (settled[1] && !acknowledge_sync) begin
             request <= 1'b1;
             state <= WAIT;
           end

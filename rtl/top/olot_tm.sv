@@ -488,6 +488,7 @@ module olot_tm (
     .prdata        (prdata),
     .pready        (pready),
     .pslverr       (pslverr),
+    .init_done     (init_done),
     .request       (request),
     .request_write (request_write),
     .request_addr  (request_addr),

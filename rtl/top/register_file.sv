@@ -70,8 +70,6 @@ module register_file
   assign start = (state == IDLE) && request_sync && !acknowledge && init_done;
 
   // address decode
-  logic       hit_id;
-  logic       hit_status;
   logic       hit_oversize;
   logic       hit_malformed;
   logic       hit_limit;
@@ -96,8 +94,6 @@ module register_file
   assign slice_index = address[9:8];
   assign slice_register = address[7:2];
 
-  assign hit_id = (address == 16'h0000);
-  assign hit_status = (address == 16'h0004);
   assign hit_oversize = (address == 16'h0008);
   assign hit_malformed = (address == 16'h000C);
   assign hit_limit = (address[15:4] == 12'h001);
@@ -111,7 +107,7 @@ module register_file
   assign hit_flow_quantum = (address == 16'h0404);
   assign hit_flow_deficit = (address == 16'h0408);
   assign hit_slice = (address[15:10] == 6'b000100) && (slice_register <= 6'd5);
-  assign hit_any = hit_id || hit_status || hit_oversize || hit_malformed || hit_limit || hit_budget || hit_free ||
+  assign hit_any = hit_oversize || hit_malformed || hit_limit || hit_budget || hit_free ||
                    hit_overflow || hit_quantum || hit_rate || hit_burst || hit_select || hit_flow_quantum ||
                    hit_flow_deficit || hit_slice;
 
@@ -242,12 +238,6 @@ module register_file
 
   always_comb begin
     local_rdata = 32'd0;
-    if (hit_id) begin
-      local_rdata = BLOCK_ID;
-    end
-    if (hit_status) begin
-      local_rdata = {31'd0, init_done};
-    end
     if (hit_oversize) begin
       local_rdata = {16'd0, oversize_count};
     end
