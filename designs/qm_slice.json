@@ -53,7 +53,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=carrier_order",
+      "+test=line_rate",
+      "+test=small_packets",
+      "+test=list_race",
+      "+test=delete",
+      "+test=oversize",
+      "+test=registers",
+      "+test=one_carrier"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,6 +72,8 @@ package olot_tm_model_pkg;
     int pkt_bad_beat[$];
     bit pkt_expect_drop[$];
     bit pkt_deletable[$];
+    // stored or dropped, as the free list of a filling slice decides
+    bit pkt_may_drop[$];
     longint pkt_done_cycle[$];
     int pkt_reserved[$];
 
@@ -222,6 +224,7 @@ package olot_tm_model_pkg;
       pkt_bad_beat.push_back(beats_of(bytes) > 1 ? range(0, beats_of(bytes) - 2) : 0);
       pkt_expect_drop.push_back(expect_drop);
       pkt_deletable.push_back(0);
+      pkt_may_drop.push_back(0);
       pkt_done_cycle.push_back(0);
       pkt_reserved.push_back(kind == PKT_GOOD ? segments_of(bytes) : 65);
       key_owner[key] = id;
@@ -272,13 +275,16 @@ package olot_tm_model_pkg;
       flow = pkt_flow[id];
       slice = flow_slice(flow);
       pkt_done_cycle[id] = cycle;
+      // a bad packet that also ran out of segments in the slice is counted by both
       if (pkt_kind[id] == PKT_OVERSIZE) begin
         pkt_state[id] = PKT_DROPPED;
         drop_oversize++;
+        if (pkt_expect_drop[id]) drop_packets[slice]++;
         release_later(id, cycle);
       end else if (pkt_kind[id] != PKT_GOOD) begin
         pkt_state[id] = PKT_DROPPED;
         drop_malformed++;
+        if (pkt_expect_drop[id]) drop_packets[slice]++;
         release_later(id, cycle);
       end else if (pkt_expect_drop[id]) begin
         pkt_state[id] = PKT_DROPPED;
@@ -286,7 +292,7 @@ package olot_tm_model_pkg;
         release_later(id, cycle);
       end else begin
         pkt_state[id] = PKT_QUEUED;
-        enq_packets[slice]++;
+        if (!pkt_may_drop[id]) enq_packets[slice]++;
         flow_queue[flow].push_back(id);
         if (cycle <= deletable_until[flow]) pkt_deletable[id] = 1;
         if (verbose > 1) $display("flow %03h: packet %0d of %0d bytes stored at cycle %0d", flow, id, pkt_bytes[id], cycle);
@@ -335,7 +341,11 @@ package olot_tm_model_pkg;
         older = flow_queue[flow].pop_front();
         if (verbose > 0)
           $display("flow %03h: packet %0d skipped by packet %0d at cycle %0d", flow, older, id, cycle);
-        if (pkt_deletable[older]) begin
+        if (pkt_may_drop[older]) begin
+          pkt_state[older] = PKT_DROPPED;
+          drop_packets[slice]++;
+          release_now(older);
+        end else if (pkt_deletable[older]) begin
           pkt_state[older] = PKT_DELETED;
           del_segments[slice] += segments_of(pkt_bytes[older]);
           release_now(older);
@@ -349,6 +359,7 @@ package olot_tm_model_pkg;
       void'(flow_queue[flow].pop_front());
       if (verbose > 1) $display("flow %03h: packet %0d of %0d bytes out at cycle %0d", flow, id, bytes, cycle);
       pkt_state[id] = PKT_SENT;
+      if (pkt_may_drop[id]) enq_packets[slice]++;
       deq_packets[slice]++;
       release_now(id);
       flow_sent_bytes[flow] += bytes;
@@ -393,7 +404,8 @@ package olot_tm_model_pkg;
       int count;
       count = 0;
       for (int flow = 0; flow < FLOWS; flow++)
-        for (int i = 0; i < flow_queue[flow].size(); i++) if (!pkt_deletable[flow_queue[flow][i]]) count++;
+        for (int i = 0; i < flow_queue[flow].size(); i++)
+          if (!pkt_deletable[flow_queue[flow][i]] && !pkt_may_drop[flow_queue[flow][i]]) count++;
       return count;
     endfunction
 
@@ -404,7 +416,7 @@ package olot_tm_model_pkg;
         for (int i = 0; i < flow_queue[flow].size(); i++) begin
           int id;
           id = flow_queue[flow][i];
-          if (!pkt_deletable[id] && shown < limit) begin
+          if (!pkt_deletable[id] && !pkt_may_drop[id] && shown < limit) begin
             $display("  flow %03h: packet %0d of %0d bytes, stored at cycle %0d, not sent", flow, id,
                      pkt_bytes[id], pkt_done_cycle[id]);
             shown++;
@@ -418,7 +430,10 @@ package olot_tm_model_pkg;
         while (flow_queue[flow].size() > 0) begin
           int id;
           id = flow_queue[flow].pop_front();
-          if (pkt_deletable[id]) begin
+          if (pkt_may_drop[id]) begin
+            pkt_state[id] = PKT_DROPPED;
+            drop_packets[flow_slice(flow)]++;
+          end else if (pkt_deletable[id]) begin
             int slice;
             slice = flow_slice(flow);
             pkt_state[id] = PKT_DELETED;

@@ -270,6 +270,7 @@ module olot_tm_tb;
   int gen_min_bytes = 1;
   int gen_max_bytes = MAX_PACKET_BYTES;
   int gen_flow_bytes[int];
+  int gen_flow_segments[int];
   int gen_slice_limit = SLICE_SEGMENTS;
   int gen_carrier_limit[CARRIERS] = '{default: 1000000};
   int gen_ahead = 2;
@@ -302,6 +303,7 @@ module olot_tm_tb;
       bytes = gen_size(flow);
       segments = segments_of(bytes);
       if (!(gen_paused_until.exists(flow) && cycle < gen_paused_until[flow]) &&
+          !(gen_flow_segments.exists(flow) && model.flow_segments(flow) >= gen_flow_segments[flow]) &&
           model.occupancy[flow_slice(flow)] + segments <= gen_slice_limit &&
           model.carrier_backlog[flow_carrier(flow)] + segments <= gen_carrier_limit[flow_carrier(flow)]) begin
         void'(send(flow, bytes));
@@ -789,6 +791,7 @@ module olot_tm_tb;
     gen_on = 1'b0;
     gen_flows.delete();
     gen_flow_bytes.delete();
+    gen_flow_segments.delete();
     gen_size_mode = SIZE_MIXED;
     gen_min_bytes = 1;
     gen_max_bytes = MAX_PACKET_BYTES;
@@ -889,6 +892,8 @@ module olot_tm_tb;
       apb_expect(REG_TURN_BUDGET + 16'(4 * 2), 128, "TURN_BUDGET after core reset");
       apb_expect(REG_CLASS_QUANTUM + 16'(4 * 6), round >= 2 ? 32'h567 : 32'd2048,
                  round >= 2 ? "CLASS_QUANTUM written during core reset" : "CLASS_QUANTUM after core reset");
+      // the packets sent at the release hold credit until the framer returns it
+      wait_quiet();
       apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW after credit pulses during initialisation");
       for (int c = 0; c < CARRIERS; c++)
         apb_expect(REG_CREDIT_FREE + 16'(4 * c), 256, "CREDIT_FREE after credit pulses during initialisation");
@@ -1120,6 +1125,38 @@ module olot_tm_tb;
     end
     $display("FIGURE line_rate_idle_cycles_per_beat %0.3f", per_beat[0] > per_beat[1] ? per_beat[0] : per_beat[1]);
 
+    // once the lead is reached, a packet arriving at line rate shares the slots one to one with backlogged turns
+    // the lead may still be short of 64 when the second packet starts, so its last 32 segments are timed
+    for (int slice = 0; slice < SLICES; slice += 3) begin
+      int ids[$];
+      int second;
+      longint start_cycle;
+      longint start_segments;
+      longint took;
+      longint sent;
+      block_carrier(0);
+      block_carrier(1);
+      ids = '{send(make_flow(slice, 1, 0, 4), 2048), send(make_flow(slice, 1, 1, 4), 2048)};
+      wait_ingress_done(ids);
+      wait_cycles(100);
+      unblock_carrier(0);
+      unblock_carrier(1);
+      void'(send(make_flow(slice, 2, 2, 4), 2048));
+      second = send(make_flow(slice, 2, 2, 4), 2048);
+      for (int waited = 0; waited < 2000 && !(mac_id == second && mac_beat >= 64); waited++) @(posedge clk);
+      start_cycle = cycle;
+      start_segments = egress_segments;
+      ids = '{second};
+      wait_ingress_done(ids);
+      took = cycle - start_cycle;
+      sent = egress_segments - start_segments;
+      $display("line_rate: slice %0d took 32 segments in %0d cycles and sent %0d segments meanwhile", slice, took, sent);
+      if (took > 32 * 44 / 10 || sent * 44 < took * 10)
+        model.error($sformatf("slice %0d took 32 segments in %0d cycles and sent %0d segments, expected one of each in four",
+                              slice, took, sent));
+      wait_quiet();
+    end
+
     // a stored packet is not held back for longer than the enqueue lead of 64 slots by packets arriving behind it
     for (int slice = 0; slice < SLICES; slice++) begin
       int ids[$];
@@ -1178,6 +1215,10 @@ module olot_tm_tb;
       $display("FIGURE line_rate_backlog_ingress_cycles_per_segment %0.3f", real'(window_total) / real'(ingress_total));
       $display("FIGURE line_rate_backlog_egress_cycles_per_segment %0.3f", real'(window_total) / real'(egress_total));
       $display("FIGURE line_rate_backlog_longest_egress_gap %0d", worst_gap);
+      // contested slots alternate, so each side gets one segment in four cycles
+      if (real'(window_total) / real'(ingress_total) > 4.4 || real'(window_total) / real'(egress_total) > 4.4)
+        model.error($sformatf("receiving slices with backlogged turns took %0d and sent %0d segments in %0d cycles",
+                              ingress_total, egress_total, window_total));
     end
     drain();
     check_counters("line_rate");
@@ -1244,7 +1285,23 @@ module olot_tm_tb;
     gen_flows.push_back(make_flow(2, 7, 0, 1));
     gen_max_bytes = 160;
     wait_cycles(scaled(3000));
+    wait_quiet();
+
+    // one flow in each slice, drained as its packets arrive, with deletes beside
+    gen_defaults();
+    gen_flows = '{make_flow(0, 6, 0, 2), make_flow(1, 6, 1, 3), make_flow(2, 6, 2, 4), make_flow(3, 6, 3, 5)};
+    foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 2);
+    gen_size_mode = SIZE_UNIFORM;
+    gen_min_bytes = 1;
+    gen_max_bytes = 96;
+    mac_gap_percent = 15;
+    model.delete_window = 300;
+    gen_delete_permille = 1;
+    gen_on = 1'b1;
+    wait_cycles(scaled(4000));
     drain();
+    model.delete_window = 1000;
+    foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 128);
     check_counters("list_race");
   endtask
 
@@ -1343,6 +1400,108 @@ module olot_tm_tb;
       wait_quiet();
     end
 
+    // deletes of a quiet flow while its slice dequeues and links packets of other flows
+    begin
+      int flow_q;
+      int counts[8];
+      counts = '{1, 300, 5, 256, 37, 300, 12, 300};
+      flow_q = make_flow(1, 3, 2, 5);
+      block_carrier(2);
+      gen_flows = '{make_flow(1, 4, 0, 1), make_flow(1, 5, 1, 2), make_flow(1, 6, 3, 3)};
+      gen_size_mode = SIZE_UNIFORM;
+      gen_min_bytes = 1;
+      gen_max_bytes = 256;
+      gen_slice_limit = 150;
+      gen_on = 1'b1;
+      foreach (counts[round]) begin
+        int ids[$];
+        ids = '{send(flow_q, model.range(1, 200)), send(flow_q, 32), send(flow_q, model.range(33, 700)),
+                send(flow_q, 1), send(flow_q, model.range(100, 400))};
+        wait_ingress_done(ids);
+        wait_cycles(30);
+        request_delete(flow_q, counts[round], 1'b1);
+        wait_cycles(model.range(60, 120));
+      end
+      gen_on = 1'b0;
+      unblock_carrier(2);
+      wait_quiet();
+      gen_defaults();
+    end
+
+    // a packet linked to a flow whose empty turn waits for seg_go, deleted before that turn is current
+    begin
+      int flow_g;
+      int flow_e;
+      flow_g = make_flow(2, 4, 2, 3);
+      flow_e = make_flow(3, 4, 2, 3);
+      set_flow_quantum(flow_g, 0);
+      for (int round = 0; round < 4; round++) begin
+        int ids[$];
+        longint first_beats;
+        block_carrier(2);
+        ids = '{send(flow_g, 2048), send(flow_g, 2048), send(flow_e, 100)};
+        wait_ingress_done(ids);
+        wait_cycles(40);
+        request_delete(flow_e, 256, 1'b1);
+        wait_cycles(100);
+        first_beats = egress_first_beats[2];
+        unblock_carrier(2);
+        for (int waited = 0; waited < 3000 && egress_first_beats[2] == first_beats; waited++) @(posedge clk);
+        wait_cycles(20 + 10 * round);
+        ids = '{send(flow_e, model.range(1, 300))};
+        wait_ingress_done(ids);
+        wait_cycles(20);
+        request_delete(flow_e, 256, 1'b1);
+        wait_quiet();
+
+        // the empty turn took the flow off its class queue, so a new packet lists it again
+        void'(send(flow_e, 64));
+        wait_quiet();
+      end
+      set_flow_quantum(flow_g, 128);
+    end
+
+    // a delete of a flow whose turn has ended, on each carrier
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      int flow_t;
+      int ids[$];
+      flow_t = make_flow(carrier, 7, carrier, 4);
+      void'(send(flow_t, 200));
+      wait_quiet();
+      block_carrier(carrier);
+      ids = '{send(flow_t, 300)};
+      wait_ingress_done(ids);
+      wait_cycles(30);
+      request_delete(flow_t, 256, 1'b1);
+      wait_quiet();
+      unblock_carrier(carrier);
+    end
+
+    // a delete of one segment while the packet in service leaves slowly beside turns of the other carriers
+    begin
+      int flow_v;
+      int ids[$];
+      longint first_beats;
+      flow_v = make_flow(2, 7, 3, 2);
+      block_carrier(3);
+      ids = '{send(flow_v, 2048), send(flow_v, 2000)};
+      wait_ingress_done(ids);
+      gen_flows = '{make_flow(2, 5, 0, 4), make_flow(2, 5, 1, 4), make_flow(2, 5, 2, 4)};
+      gen_size_mode = SIZE_FIXED;
+      gen_max_bytes = 2048;
+      gen_slice_limit = 220;
+      gen_on = 1'b1;
+      wait_cycles(300);
+      first_beats = egress_first_beats[3];
+      unblock_carrier(3);
+      for (int waited = 0; waited < 3000 && egress_first_beats[3] == first_beats; waited++) @(posedge clk);
+      wait_cycles(16);
+      request_delete(flow_v, 1, 1'b0);
+      wait_cycles(1500);
+      wait_quiet();
+      gen_defaults();
+    end
+
     // deletes under traffic
     workload_flows(1);
     gen_delete_permille = 4;
@@ -1420,6 +1579,48 @@ module olot_tm_tb;
     end
     unblock_carrier(1);
     wait_quiet();
+
+    // bad packets that run out of segments in the slice first, then a full slice left idle
+    block_carrier(2);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int stored[$];
+      for (int k = 0; k < 3; k++) stored.push_back(send(make_flow(slice, 2, 2, k), 2048));
+      stored.push_back(send(make_flow(slice, 2, 2, 3), 44 * 32));
+      wait_ingress_done(stored);
+      wait_cycles(150);
+      apb_expect(slice_reg(slice, FREE_SEGMENTS), 20, "FREE_SEGMENTS with 236 segments stored");
+      void'(send(make_flow(slice, 3, 2, 4), 3000, PKT_OVERSIZE, 1'b1));
+      void'(send(make_flow(slice, 3, 2, 4), 1500, PKT_BAD_LAST_GAP, 1'b1));
+      void'(send(make_flow(slice, 3, 2, 4), 1200, PKT_BAD_LAST_ZERO, 1'b1));
+      void'(send(make_flow(slice, 4, 2, 5), 2048, PKT_GOOD, 1'b1));
+      void'(send(make_flow(slice, 4, 2, 5), 19 * 32 - slice));
+      void'(send(make_flow(slice, 5, 2, 6), 64, PKT_GOOD, 1'b1));
+      void'(send(make_flow(slice, 5, 2, 6), 32));
+      wait_mac_idle();
+      wait_cycles(300);
+      apb_expect(slice_reg(slice, FREE_SEGMENTS), 0, "FREE_SEGMENTS with every segment stored");
+      apb_expect(slice_reg(slice, DROP_PACKETS), model.drop_packets[slice] % 65536, "DROP_PACKETS of a full slice left idle");
+      void'(send(make_flow(slice, 6, 2, 7), 1 + 40 * slice, PKT_GOOD, 1'b1));
+      wait_mac_idle();
+      wait_cycles(100);
+      apb_expect(slice_reg(slice, DROP_PACKETS), model.drop_packets[slice] % 65536, "DROP_PACKETS after a packet to a full slice");
+      apb_expect(REG_DROP_OVERSIZE, model.drop_oversize, "DROP_OVERSIZE of a packet that ran out of segments");
+      apb_expect(REG_DROP_MALFORMED, model.drop_malformed, "DROP_MALFORMED of packets that ran out of segments");
+    end
+    unblock_carrier(2);
+    wait_quiet();
+
+    // a slice that fills while it dequeues, so that the free list runs out at random points of packets
+    framer_latency[2] = 30;
+    framer_interval[2] = 6;
+    for (int k = 0; k < 40; k++) begin
+      int id;
+      id = send(make_flow(2, 5, 2, k % 8), model.range(700, 2048));
+      model.pkt_may_drop[id] = 1'b1;
+    end
+    wait_mac_idle();
+    wait_quiet();
+    framer_speed(12, 1);
 
     // one carrier starved of credit while the others flow
     workload_flows(1);
@@ -1801,6 +2002,68 @@ module olot_tm_tb;
         set_flow_quantum(flows[q], 128);
       end
     end
+
+    // a shaped class that waits for tokens holds back no other class of its carrier
+    // the framer paces every carrier behind a small credit, so that the carrier and not the egress port sets the rate
+    begin
+      longint unshaped[2][CARRIERS];
+      longint shaped[CARRIERS];
+      int window;
+      window = scaled(4000);
+      for (int c = 0; c < CARRIERS; c++) begin
+        set_credit_limit(c, 130);
+        apb_write(REG_SHAPER_RATE + 16'(4 * (8 * c + 2)), 16);
+        apb_write(REG_SHAPER_BURST + 16'(4 * (8 * c + 2)), 64);
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * (8 * c)), 128);
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * (8 * c + 1)), 128);
+      end
+      for (int phase = 0; phase < 2; phase++) begin
+        longint sent_before[CARRIERS];
+        longint shaped_before[CARRIERS];
+        gen_defaults();
+        framer_speed(12, 12);
+        for (int c = 0; c < CARRIERS; c++) begin
+          gen_flows.push_back(make_flow((c + 1) % SLICES, 6, c, 0));
+          gen_flows.push_back(make_flow((c + 2) % SLICES, 6, c, 1));
+          gen_flow_bytes[make_flow((c + 1) % SLICES, 6, c, 0)] = 256;
+          gen_flow_bytes[make_flow((c + 2) % SLICES, 6, c, 1)] = 256;
+          if (phase == 1) begin
+            repeat (2) gen_flows.push_back(make_flow(c, 6, c, 2));
+            gen_flow_bytes[make_flow(c, 6, c, 2)] = 64;
+            gen_flow_segments[make_flow(c, 6, c, 2)] = 16;
+          end
+        end
+        gen_ahead = 4;
+        gen_on = 1'b1;
+        wait_cycles(scaled(1000));
+        for (int c = 0; c < CARRIERS; c++) begin
+          sent_before[c] = model.flow_sent_bytes[make_flow((c + 1) % SLICES, 6, c, 0)] +
+                           model.flow_sent_bytes[make_flow((c + 2) % SLICES, 6, c, 1)];
+          shaped_before[c] = model.flow_sent_bytes[make_flow(c, 6, c, 2)];
+        end
+        wait_cycles(window);
+        for (int c = 0; c < CARRIERS; c++) begin
+          unshaped[phase][c] = model.flow_sent_bytes[make_flow((c + 1) % SLICES, 6, c, 0)] +
+                               model.flow_sent_bytes[make_flow((c + 2) % SLICES, 6, c, 1)] - sent_before[c];
+          shaped[c] = model.flow_sent_bytes[make_flow(c, 6, c, 2)] - shaped_before[c];
+        end
+        gen_on = 1'b0;
+        wait_quiet();
+      end
+      for (int c = 0; c < CARRIERS; c++) begin
+        $display("registers: carrier %0d, unshaped classes sent %0d bytes alone, %0d beside a shaped class of %0d bytes",
+                 c, unshaped[0][c], unshaped[1][c], shaped[c]);
+        if ((unshaped[1][c] + shaped[c]) * 10 < unshaped[0][c] * 8)
+          model.error($sformatf("carrier %0d: unshaped classes sent %0d bytes beside a shaped class of %0d, %0d alone", c,
+                                unshaped[1][c], shaped[c], unshaped[0][c]));
+        apb_write(REG_SHAPER_RATE + 16'(4 * (8 * c + 2)), 0);
+        apb_write(REG_SHAPER_BURST + 16'(4 * (8 * c + 2)), 4096);
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * (8 * c)), 2048);
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * (8 * c + 1)), 2048);
+        set_credit_limit(c, 256);
+      end
+    end
+
     gen_defaults();
     check_counters("registers");
   endtask
@@ -1894,6 +2157,44 @@ module olot_tm_tb;
         set_flow_quantum(small_flow[k], 128);
         set_flow_quantum(large_flow[k], 128);
       end
+    end
+
+    // at the smallest TURN_BUDGET every turn of a small-packet flow ends by budget, and the flow keeps its share
+    begin
+      int flow_s;
+      int flow_l;
+      longint s_bytes;
+      longint l_bytes;
+      gen_defaults();
+      apb_write(REG_TURN_BUDGET + 16'(4 * 1), 64);
+      flow_s = make_flow(0, 4, 1, 6);
+      flow_l = make_flow(1, 4, 1, 6);
+      set_flow_quantum(flow_s, 0);
+      set_flow_quantum(flow_l, 128);
+      repeat (12) gen_flows.push_back(flow_s);
+      gen_flows.push_back(flow_l);
+      gen_flow_bytes[flow_s] = 64;
+      gen_flow_bytes[flow_l] = 2048;
+      framer_latency[1] = 8;
+      framer_interval[1] = 8;
+      gen_ahead = 4;
+      gen_on = 1'b1;
+      wait_cycles(scaled(2000));
+      s_bytes = model.flow_sent_bytes[flow_s];
+      l_bytes = model.flow_sent_bytes[flow_l];
+      wait_cycles(scaled(8000));
+      s_bytes = model.flow_sent_bytes[flow_s] - s_bytes;
+      l_bytes = model.flow_sent_bytes[flow_l] - l_bytes;
+      ratio = (l_bytes == 0) ? 1000.0 : real'(s_bytes) / real'(l_bytes);
+      $display("one_carrier: at TURN_BUDGET 64, flow of quantum 4096 sent %0d bytes, flow of quantum 2048 %0d bytes",
+               s_bytes, l_bytes);
+      if (ratio < 1.5 || ratio > 2.6)
+        model.error($sformatf("at TURN_BUDGET 64, bytes of quantum 4096 to quantum 2048 came to %0.3f, expected about 2",
+                              ratio));
+      gen_ahead = 2;
+      wait_quiet();
+      apb_write(REG_TURN_BUDGET + 16'(4 * 1), 128);
+      set_flow_quantum(flow_s, 128);
     end
 
     // CLASS_QUANTUM sets the share between classes of a carrier
