@@ -5,6 +5,8 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/olot_tm/olot_tm.mk
+include flow/olot_tm/flat.mk
+include tests/tests.mk
 
 .PHONY: test model
 

@@ -38,6 +38,9 @@ signoff_verdict() {
   grep -q '"verdict"' "$out/report.json" || return 1
 }
 
+# the scan checks run on the placed partition, whose chains are stitched, and on the top placed on its views
+placed_slice=$PWD/build/qm_slice/results/ihp-sg13g2/qm_slice/base/3_place.odb
+
 check lock signoff lock
 check function_qm_slice signoff_verdict build/ci/function_qm_slice signoff/qm_slice.toml --only lock,design,bench,mutants
 check function_olot_tm signoff_verdict build/ci/function_olot_tm signoff/olot_tm.toml --only lock,design,bench,mutants
@@ -50,8 +53,14 @@ check floorplan_rejects_bad_input fails python3 tests/floorplan_check.py --def t
 check slice_equivalence make slice-equivalence
 check slice_equivalence_finds_fault make slice-equivalence-bad
 check early_qm_slice signoff_verdict build/ci/early_qm_slice signoff/qm_slice.toml --early build/qm_slice/placed.def
-check top_placement make top-place TOP_THREADS=4
-check early_olot_tm signoff_verdict build/ci/early_olot_tm signoff/olot_tm.toml --early build/olot_tm/placed.def
+check top_placement make top-place TOP_THREADS=4 PARTITION_VIEWS=placed
+check scan_shift_slice make scan-shift-slice SCAN_SLICE_DB="$placed_slice"
+check scan_shift_top make scan-shift-top PARTITION_VIEWS=placed SCAN_SLICE_DB="$placed_slice"
+check scan_shift_rejects_bad make scan-shift-rejects-bad SCAN_SLICE_DB="$placed_slice"
+check four_state make four-state
+check four_state_rejects_bad make four-state-rejects-bad
+check flat_rebudget_rejects_bad make flat-rebudget-rejects-bad
+check early_olot_tm signoff_verdict build/ci/early_olot_tm signoff/olot_tm.toml --early build/olot_tm_early/placed.def -D top=build/olot_tm_early -D partition_views=build/qm_slice/abstract
 
 echo "failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"
