@@ -1,6 +1,12 @@
 include = "signoff/olot_tm.limits.toml"
 design = "designs/olot_tm.json"
 
+# The routed top and the routed partition's views. The landing checks place the top on views of the placed
+# partition, in a folder of their own (-D top=build/olot_tm_early -D partition_views=build/qm_slice/abstract).
+[vars]
+top = "build/olot_tm"
+partition_views = "build/qm_slice/views"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -17,15 +23,55 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+# The top's TopMetal2 straps run the length of the strip and are fed at their ends on the east and west edges.
+# Written by flow/olot_tm/feed_points.py from the top's DEF.
+sources.VDD = [
+  ["TopMetal2", 1.00, 42.06], ["TopMetal2", 1.00, 87.06], ["TopMetal2", 1.00, 132.06], ["TopMetal2", 1.00, 177.06],
+  ["TopMetal2", 1.00, 222.06], ["TopMetal2", 1.00, 267.06], ["TopMetal2", 1.00, 312.06], ["TopMetal2", 1.00, 357.06],
+  ["TopMetal2", 1.00, 402.06], ["TopMetal2", 1.00, 447.06], ["TopMetal2", 1.00, 492.06], ["TopMetal2", 1.00, 537.06],
+  ["TopMetal2", 1.00, 582.06], ["TopMetal2", 1.00, 627.06], ["TopMetal2", 1.00, 672.06], ["TopMetal2", 1.00, 717.06],
+  ["TopMetal2", 1.00, 762.06], ["TopMetal2", 1.00, 807.06], ["TopMetal2", 1.00, 852.06], ["TopMetal2", 1.00, 897.06],
+  ["TopMetal2", 1.00, 942.06], ["TopMetal2", 1.00, 987.06], ["TopMetal2", 1.00, 1032.06], ["TopMetal2", 1.00, 1077.06],
+  ["TopMetal2", 1.00, 1122.06], ["TopMetal2", 1.00, 1167.06], ["TopMetal2", 1.00, 1212.06], ["TopMetal2", 1.00, 1257.06],
+  ["TopMetal2", 1.00, 1302.06], ["TopMetal2", 1.00, 1347.06], ["TopMetal2", 7618.04, 42.06], ["TopMetal2", 7618.04, 87.06],
+  ["TopMetal2", 7618.04, 132.06], ["TopMetal2", 7618.04, 177.06], ["TopMetal2", 7618.04, 222.06], ["TopMetal2", 7618.04, 267.06],
+  ["TopMetal2", 7618.04, 312.06], ["TopMetal2", 7618.04, 357.06], ["TopMetal2", 7618.04, 402.06], ["TopMetal2", 7618.04, 447.06],
+  ["TopMetal2", 7618.04, 492.06], ["TopMetal2", 7618.04, 537.06], ["TopMetal2", 7618.04, 582.06], ["TopMetal2", 7618.04, 627.06],
+  ["TopMetal2", 7618.04, 672.06], ["TopMetal2", 7618.04, 717.06], ["TopMetal2", 7618.04, 762.06], ["TopMetal2", 7618.04, 807.06],
+  ["TopMetal2", 7618.04, 852.06], ["TopMetal2", 7618.04, 897.06], ["TopMetal2", 7618.04, 942.06], ["TopMetal2", 7618.04, 987.06],
+  ["TopMetal2", 7618.04, 1032.06], ["TopMetal2", 7618.04, 1077.06], ["TopMetal2", 7618.04, 1122.06], ["TopMetal2", 7618.04, 1167.06],
+  ["TopMetal2", 7618.04, 1212.06], ["TopMetal2", 7618.04, 1257.06], ["TopMetal2", 7618.04, 1302.06], ["TopMetal2", 7618.04, 1347.06],
+]
+sources.VSS = [
+  ["TopMetal2", 1.00, 19.56], ["TopMetal2", 1.00, 64.56], ["TopMetal2", 1.00, 109.56], ["TopMetal2", 1.00, 154.56],
+  ["TopMetal2", 1.00, 199.56], ["TopMetal2", 1.00, 244.56], ["TopMetal2", 1.00, 289.56], ["TopMetal2", 1.00, 334.56],
+  ["TopMetal2", 1.00, 379.56], ["TopMetal2", 1.00, 424.56], ["TopMetal2", 1.00, 469.56], ["TopMetal2", 1.00, 514.56],
+  ["TopMetal2", 1.00, 559.56], ["TopMetal2", 1.00, 604.56], ["TopMetal2", 1.00, 649.56], ["TopMetal2", 1.00, 694.56],
+  ["TopMetal2", 1.00, 739.56], ["TopMetal2", 1.00, 784.56], ["TopMetal2", 1.00, 829.56], ["TopMetal2", 1.00, 874.56],
+  ["TopMetal2", 1.00, 919.56], ["TopMetal2", 1.00, 964.56], ["TopMetal2", 1.00, 1009.56], ["TopMetal2", 1.00, 1054.56],
+  ["TopMetal2", 1.00, 1099.56], ["TopMetal2", 1.00, 1144.56], ["TopMetal2", 1.00, 1189.56], ["TopMetal2", 1.00, 1234.56],
+  ["TopMetal2", 1.00, 1279.56], ["TopMetal2", 1.00, 1324.56], ["TopMetal2", 1.00, 1369.56], ["TopMetal2", 7618.04, 19.56],
+  ["TopMetal2", 7618.04, 64.56], ["TopMetal2", 7618.04, 109.56], ["TopMetal2", 7618.04, 154.56], ["TopMetal2", 7618.04, 199.56],
+  ["TopMetal2", 7618.04, 244.56], ["TopMetal2", 7618.04, 289.56], ["TopMetal2", 7618.04, 334.56], ["TopMetal2", 7618.04, 379.56],
+  ["TopMetal2", 7618.04, 424.56], ["TopMetal2", 7618.04, 469.56], ["TopMetal2", 7618.04, 514.56], ["TopMetal2", 7618.04, 559.56],
+  ["TopMetal2", 7618.04, 604.56], ["TopMetal2", 7618.04, 649.56], ["TopMetal2", 7618.04, 694.56], ["TopMetal2", 7618.04, 739.56],
+  ["TopMetal2", 7618.04, 784.56], ["TopMetal2", 7618.04, 829.56], ["TopMetal2", 7618.04, 874.56], ["TopMetal2", 7618.04, 919.56],
+  ["TopMetal2", 7618.04, 964.56], ["TopMetal2", 7618.04, 1009.56], ["TopMetal2", 7618.04, 1054.56], ["TopMetal2", 7618.04, 1099.56],
+  ["TopMetal2", 7618.04, 1144.56], ["TopMetal2", 7618.04, 1189.56], ["TopMetal2", 7618.04, 1234.56], ["TopMetal2", 7618.04, 1279.56],
+  ["TopMetal2", 7618.04, 1324.56], ["TopMetal2", 7618.04, 1369.56],
+]
 
 [[macro]]
 name = "qm_slice"
-lef = "build/qm_slice/abstract/qm_slice.lef"
-lib = { slow = "build/qm_slice/abstract/qm_slice_slow.lib", typical = "build/qm_slice/abstract/qm_slice_typ.lib", fast = "build/qm_slice/abstract/qm_slice_fast.lib" }
+lef = "$partition_views/qm_slice.lef"
+lib = { slow = "$partition_views/qm_slice_slow.lib", typical = "$partition_views/qm_slice_typ.lib", fast = "$partition_views/qm_slice_fast.lib" }
+gds = "build/qm_slice/results/ihp-sg13g2/qm_slice/base/6_final.gds"
+report = "build/signoff_full/qm_slice/report.json"
 
 [files]
-synth = "build/olot_tm/synth/synth.v"
-def = "build/olot_tm/placed.def"
+synth = "$top/synth/synth.v"
+def = "$top/routed.def"
+gds = "$top/results/ihp-sg13g2/olot_tm/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -37,7 +83,7 @@ sdc = ["constraints/olot_tm.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops after the floorplan, and the chains are stitched after the first global placement"
 
@@ -47,3 +93,40 @@ name = ["scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 2.174]
 output_ns = [0.0, 2.174]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned and at most 16 bits wide, so address bits 1 and 0 and write data bits 31 to 16 reach no register"
+
+# crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_registers.acknowledge", "u_scheduler.init_done"]
+reason = "the bridge's four-phase request and acknowledge, and the core's initialisation-done level that STATUS reads in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "held steady by the bridge from before the request rises until the acknowledge falls, and taken by the core only once the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_rdata", "u_registers.response_error"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "held steady by the core while the acknowledge is high, and taken by the bridge only once the synchronised acknowledge is high"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core's two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func"]
+reason = "presetn is asserted asynchronously and released through the bridge's two-stage synchroniser"

@@ -4,13 +4,14 @@ export PLATFORM = ihp-sg13g2
 
 FLOW_DIR := $(PROJECT_DIR)/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/qm_slice/abstract
+SLICE_ABSTRACT ?= $(PROJECT_DIR)/build/qm_slice/views
+SLICE_GDS ?= $(PROJECT_DIR)/build/qm_slice/results/ihp-sg13g2/qm_slice/base/6_final.gds
 TOP_SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # inputs
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/olot_tm.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(SLICE_ABSTRACT)/qm_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(SLICE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SLICE_ABSTRACT)/qm_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(SLICE_ABSTRACT)/qm_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(SLICE_ABSTRACT)/qm_slice_typ.lib
@@ -74,3 +75,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/olot_tm/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/olot_tm/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/olot_tm/finish.mk

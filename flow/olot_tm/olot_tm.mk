@@ -1,16 +1,17 @@
-# top level olot_tm, placed from the partition's abstract
-TOP_BUILD := $(CURDIR)/build/olot_tm
+# top level olot_tm
+# The top is built on the routed partition's views. PARTITION_VIEWS = placed builds it on views of the placed
+# partition instead, in a folder of its own, so that the top can be placed before the partition is routed.
+PARTITION_VIEWS ?= routed
+TOP_BUILD := $(CURDIR)/build/olot_tm$(if $(filter placed,$(PARTITION_VIEWS)),_early)
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/olot_tm/base
 TOP_THREADS ?= 4
 TOP_RTL ?= rtl/olot_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SDC ?= constraints/olot_tm.sdc
 TOP_CONFIG := flow/olot_tm/config.mk
-TOP_SCRIPTS := $(wildcard flow/common/*.tcl) $(wildcard flow/olot_tm/*.tcl) $(TOP_CONFIG)
+TOP_PLACE_SCRIPTS := $(TOP_CONFIG) flow/olot_tm/outline.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
+  flow/common/fastroute.tcl flow/olot_tm/macros.tcl flow/common/rows.tcl flow/olot_tm/pdn.tcl \
+  flow/olot_tm/pdn_cleanup.tcl flow/olot_tm/pins.tcl flow/olot_tm/scan_stitch.tcl flow/olot_tm/place_repair.tcl
 TOP_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
-
-# partition abstract
-SLICE_ABSTRACT := $(CURDIR)/build/qm_slice/abstract
-SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
 SLICE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 CELL_LIB_slow := sg13g2_stdcell_slow_1p08V_125C
 CELL_LIB_typ := sg13g2_stdcell_typ_1p20V_25C
@@ -19,15 +20,25 @@ SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 
+# partition views
+ifeq ($(PARTITION_VIEWS),placed)
+SLICE_ABSTRACT := $(CURDIR)/build/qm_slice/abstract
+SLICE_ABSTRACT_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
+else
+SLICE_ABSTRACT := $(SLICE_VIEWS)
+endif
+SLICE_GDS := $(SLICE_RESULTS)/6_final.gds
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) PROJECT_DIR=$(CURDIR) WORK_HOME=$(TOP_BUILD) \
-  SLICE_ABSTRACT=$(SLICE_ABSTRACT) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+  SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_GDS=$(SLICE_GDS) SDC_FILE=$(CURDIR)/$(TOP_SDC) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-abstract top-synth top-floorplan top-place
+.PHONY: slice-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-def
 
-# partition views, each corner in a session of its own, from constraints without the driving cell
+ifeq ($(PARTITION_VIEWS),placed)
+# views of the placed partition, each corner in a session of its own, from constraints without the driving cell
 slice-abstract: $(SLICE_ABSTRACT)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_ABSTRACT)/qm_slice_$(c).lib)
 
 $(SLICE_ABSTRACT)/qm_slice_views.sdc: $(call content,constraints/qm_slice.sdc)
@@ -44,6 +55,9 @@ $(SLICE_ABSTRACT)/qm_slice_%.lib: $(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT)/qm_
 	  || (tail -20 $(SLICE_ABSTRACT)/abstract_$*.log; exit 1)
 
 $(SLICE_ABSTRACT)/qm_slice.lef: $(SLICE_ABSTRACT)/qm_slice_slow.lib
+else
+slice-abstract: slice-views
+endif
 
 # synthesis, with the partition as a cell of its slow view
 top-synth: $(TOP_BUILD)/synth/synth.v
@@ -70,7 +84,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.
   $(SLICE_ABSTRACT)/qm_slice.lef $(foreach c,slow typ fast,$(SLICE_ABSTRACT)/qm_slice_$(c).lib)
 	$(TOP_FLOW) do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content,$(TOP_SCRIPTS))
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call content,$(TOP_PLACE_SCRIPTS))
 	$(TOP_FLOW) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 
@@ -94,5 +108,70 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(call content,flow/common/pict
 	openroad -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/picture.log; exit 1)
 
+# clock tree, routing and finishing
+# The partition's GDS is merged into the top's. Each stage keeps its database, and a change to the settings of
+# these stages (finish.mk) reruns them from the clock tree.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call content,flow/olot_tm/finish.mk flow/common/cts_repair.tcl)
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,flow/olot_tm/diodes.tcl flow/common/port_diodes.tcl \
+  flow/common/antenna_repair.tcl)
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content,tools/routed_repair.tcl)
+	$(TOP_FLOW) do-5_2_route
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_GDS)
+	$(TOP_FLOW) do-gds
+
+# routed layout as DEF for sign-off, and its picture
+$(TOP_BUILD)/routed.def: $(TOP_RESULTS)/6_final.odb $(call content,flow/common/write_def.tcl)
+	CHECK_DB=$< DEF_FILE=$@ $(PNR_CMD) flow/common/write_def.tcl > $(TOP_BUILD)/routed_def.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/routed_def.log; exit 1)
+
+$(TOP_BUILD)/routed.png: $(TOP_BUILD)/routed.def $(call content,flow/common/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(SLICE_ABSTRACT)/qm_slice.lef" \
+	openroad -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/routed_picture.log; exit 1)
+
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+top-def: $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.png
+
+# figures of each stage in both sign-off modes, for the run record
+TOP_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(CELL_LIB_slow).lib $(SRAM_DIR)/lib/$(TOP_SRAM)_$(SRAM_CORNER_slow).lib \
+  $(SLICE_ABSTRACT)/qm_slice_slow.lib
+TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/$(CELL_LIB_fast).lib $(SRAM_DIR)/lib/$(TOP_SRAM)_$(SRAM_CORNER_fast).lib \
+  $(SLICE_ABSTRACT)/qm_slice_fast.lib
+TOP_STAGE_PARASITICS_4_cts := placement
+TOP_STAGE_PARASITICS_5_1_grt := global_routing
+TOP_STAGE_PARASITICS_6_final := extracted
+TOP_STAGES := 4_cts 5_1_grt 6_final
+
+define top_stage_report
+$(TOP_BUILD)/stages/$(1)_$(2).txt: $(TOP_RESULTS)/$(1).odb $(call content,$(TOP_SDC) flow/common/stage_report.tcl)
+	mkdir -p $$(@D)
+	SIGNOFF_MODE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$$< CHECK_SDC=$(TOP_SDC) REPORT_FILE=$$@ \
+	REPORT_LIBS_SLOW="$(TOP_SLOW_LIBS)" REPORT_LIBS_FAST="$(TOP_FAST_LIBS)" \
+	REPORT_PARASITICS=$(TOP_STAGE_PARASITICS_$(1)) REPORT_TREE_BUILT=1 \
+	$(PNR_CMD) -threads $(TOP_THREADS) flow/common/stage_report.tcl > $$(@:.txt=.log) 2>&1 \
+	  || (tail -20 $$(@:.txt=.log); exit 1)
+	head -7 $$@
+endef
+$(foreach stage,$(TOP_STAGES),$(foreach mode,func shift,$(eval $(call top_stage_report,$(stage),$(mode)))))
+
+.PHONY: top-stage-reports
+
+top-stage-reports: $(foreach stage,$(TOP_STAGES),$(foreach mode,func shift,$(TOP_BUILD)/stages/$(stage)_$(mode).txt))
