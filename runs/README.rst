@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 0.25 ns of setup uncertainty. Placement timing uses placement parasitics and ideal clocks. The extracted figures
 of the routed runs come from the sign-off command's timing checks on that layout. The top is placed from an
-abstract of the placed partition, so its figures are estimates.
+abstract of the placed partition, so its figures are estimates, except top-route-a, which is built on the routed
+partition's views.
 
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 run                   level     RTL                 stage reached          setup WNS (ns)      setup TNS (ns)  hold (ns)               overflow          DRC               area
@@ -18,6 +19,8 @@ route-b               qm_slice  d15f3f4             sign-off, timing only  +1.25
 route-c               qm_slice  d15f3f4             sign-off               +1.255              0               +0.105 (fast)           972 on 341 edges  0                 16,640 cells, 52.5%
 top-w8-place          olot_tm   5cc3d64             placement              +0.047 (func)       0               -0.247 (no tree)        not routed        not run           8202 x 1399 um die, 47,302 cells
 top-w4-place          olot_tm   c733660             placement              +0.649 (func)       0               -0.285 (no tree)        not routed        not run           7502 x 1383 um core, 46,901 cells
+route-d               qm_slice  9ac4047             sign-off               +0.755              0               +0.119 (fast)           not recorded      0                 10,664 synthesized cells
+top-route-a           olot_tm   1d1e1b8             sign-off               -0.140 (func)       -0.140          +0.113 (func)           196 edges, free   0 router markers  7619 x 1399 um die, 58,563 cells
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -26,4 +29,5 @@ Records
 * "Staging FIFO sizing of qm_slice" covers slice-w4-place, slice-w8-place and slice-w12-place.
 * "Routing and sign-off of qm_slice" covers route-a, route-b and route-c.
 * "Top-level placement" covers top-w8-place and top-w4-place.
+* "Clock tree, routing and sign-off of olot_tm" covers route-d and top-route-a.
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
