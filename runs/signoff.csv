@@ -1,7 +1,18 @@
 name,figure,value
-qm_slice,bench_cycles,28999
-qm_slice,bench_egress_cycles_per_segment,2.152
-qm_slice,bench_ingress_cycles_per_segment,2.157
+qm_slice,bench_class_share_ratio,2.059
+qm_slice,bench_cycles,29022
+qm_slice,bench_egress_cycles_per_segment,2.122
+qm_slice,bench_egress_one_carrier_cycles_per_segment,2.975
+qm_slice,bench_flow_share_ratio,2.879
+qm_slice,bench_ingress_cycles_per_segment,2.141
+qm_slice,bench_line_rate_backlog_egress_cycles_per_segment,4.08
+qm_slice,bench_line_rate_backlog_ingress_cycles_per_segment,3.908
+qm_slice,bench_line_rate_backlog_longest_egress_gap,117
+qm_slice,bench_line_rate_idle_cycles_per_beat,1
+qm_slice,bench_one_carrier_share_ratio,2.05
+qm_slice,bench_shaped_class_share_of_rate,0.998
+qm_slice,bench_small_packets_egress_cycles_per_segment,3.934
+qm_slice,bench_small_packets_ingress_cycles_per_segment,3.286
 qm_slice,bench_workload_window_end_ns,239485
 qm_slice,bench_workload_window_start_ns,30780.8
 qm_slice,cell_area_um2,338919
