@@ -63,3 +63,37 @@ were run again before the changes above landed.
 The partition (route-d, slice RTL of 9ac4047) passed 26 checks of its full run: setup +0.755 ns, hold +0.119 ns,
 DRC, LVS, IR, antenna and gatesim among them. Coverage (83.0% lines, 78.7% branches) and mutants stood open in that
 run, which came before the bench's new phases.
+
+Timing ECO on the routed top
+----------------------------
+
+Run top-eco-a adds a stage after the filled routing (``make top-def``, flow/olot_tm/eco.tcl). It extracts the
+routed top with the flow's rules, reads the result at 1.12 times the capacitance for the slow corner and 0.88
+times for the fast one, as sign-off does, and times mode func with the propagated tree. It then repairs
+capacitance with a 3% margin, setup with a 0.1 ns margin and hold with a 0.05 ns margin, legalises only the new and
+resized cells, and routes again the nets whose pins changed or moved. The layout before the stage is the same as
+top-route-a's, since the earlier stages repeat exactly at their thread count.
+
+The stage's own timing before the repair reproduced sign-off's two misses, so the scaled extraction is a fair
+model of sign-off's slow corner::
+
+  eco before: setup -0.110 ns, hold 0.109 ns
+  u_slice1/seg_data[114]                  0.30    0.31   -0.01 (VIOLATED)
+  u_slice0/del_count[2] (qm_slice)       10.36   10.47   -0.11 (VIOLATED)
+  eco: 2 cells added, 4 nets to route again
+  eco after: setup 0.180 ns, hold 0.109 ns
+
+Repair upsized one inverter of the chain on ``del_count[2]``, buffered the net of ``u_slice1/seg_data[114]`` and
+padded one hold path. Detailed routing of the four nets ended with 0 violations.
+
+============================  ===========  ===========  ==============  ===========================================
+figure                        setup (ns)   hold (ns)    capacitance     source
+============================  ===========  ===========  ==============  ===========================================
+sign-off, top-route-a         -0.140       passes       305.9 fF (300)  full run
+ECO stage, before             -0.110       +0.109       310 fF          scaled extraction, func
+ECO stage, after              +0.180       +0.109       passes          scaled extraction, func
+sign-off, top-eco-a           +0.127       +0.092       passes          ``--only slack,electrical``
+============================  ===========  ===========  ==============  ===========================================
+
+The two sign-off lines of top-eco-a fail only on the pending rows of the two misses, which the run reports as
+stale, and the rows were removed. The other checks of the top were not run on this layout.

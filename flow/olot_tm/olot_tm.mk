@@ -121,8 +121,25 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,flow/olot_tm
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content,tools/routed_repair.tcl)
 	$(TOP_FLOW) do-5_2_route
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
-	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_FLOW) do-5_3_fillcell do-5_route.sdc
+
+# timing ECO on the routed top
+# Sign-off times the slow corner at 1.12 times the extraction rules' wire capacitance and the fast corner at 0.88
+# times, so the routed top is timed and repaired once more at those values, in mode func, and its changed nets are
+# routed again. The result stands in place of the stock copy of the filled database.
+ECO_SETTINGS := ECO_CAP_SCALE_SLOW=1.12 ECO_CAP_SCALE_FAST=0.88 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
+  ECO_CAP_MARGIN=3 ECO_SLEW_MARGIN=0
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call content,flow/olot_tm/eco.tcl $(TOP_SDC) \
+  flow/olot_tm/olot_tm.mk)
+	mkdir -p $(TOP_BUILD)/eco
+	SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_SETTINGS) ECO_ODB_IN=$< ECO_ODB_OUT=$@ ECO_SDC=$(TOP_SDC) \
+	ECO_DIR=$(TOP_BUILD)/eco ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	ECO_LIBS_SLOW="$(TOP_SLOW_LIBS)" ECO_LIBS_FAST="$(TOP_FAST_LIBS)" \
+	$(PNR_CMD) -threads $(TOP_THREADS) flow/olot_tm/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/eco/eco.log; exit 1)
+	grep '^eco' $(TOP_BUILD)/eco/eco.log
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
