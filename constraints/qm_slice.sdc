@@ -36,25 +36,44 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # port budgets
-# Each port is registered next to its pin, and the top's register sits at the far end of a wire of up to 3 mm,
-# so 60% of the period lies outside. rst_n meets only the partition's own reset stage in functional operation.
-# In test mode it reaches every register's reset directly, and the flow times that bypass at the functional
-# clock, so there it keeps 80% of the period for the reset tree. The scan ports keep the shift mode's share of
-# the period (10 of 40 ns). Times count from the mean clock arrival at the registers.
+# Each group's budget is the time that the routed top uses outside its ports plus half of the flat slack of the
+# worst instance, so that the top and the partition keep equal slack there (Partition port budgets from flat
+# timing). rst_n meets only the partition's own reset stage in functional operation. In test mode it reaches
+# every register's reset directly, and the flow times that bypass at the functional clock, so there it keeps 80%
+# of the period for the reset tree. In shift mode every port has 10 of the 40 ns outside. Times count from the
+# mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set staging_in 6.80
+set staging_out 4.30
+set delete_in 7.00
+set delete_out 5.10
+set register_in 6.00
+set register_out 4.90
+set turn_in 6.65
+set turn_out 6.65
+set event_out 5.30
 if {$mode eq "shift"} {
-  set boundary 10.0
+  set staging_in 10.0
+  set staging_out 10.0
+  set delete_in 10.0
+  set delete_out 10.0
+  set register_in 10.0
+  set register_out 10.0
+  set turn_in 10.0
+  set turn_out 10.0
+  set event_out 10.0
   set reset 10.0
-  set test 10.0
+  set test_in 10.0
+  set test_out 10.0
 } elseif {$mode eq "func"} {
-  set boundary [expr {0.6 * $period}]
-  set reset [expr {0.6 * $period}]
-  set test [expr {0.25 * $period}]
+  set reset 4.25
+  set test_in 5.10
+  set test_out 4.60
 } else {
-  set boundary [expr {0.6 * $period}]
   set reset [expr {0.2 * $period}]
-  set test [expr {0.25 * $period}]
+  set test_in [expr {0.25 * $period}]
+  set test_out [expr {0.25 * $period}]
 }
 
 proc budget_inputs {ports delay} {
@@ -70,29 +89,29 @@ proc budget_outputs {ports delay} {
 }
 
 # staging, north edge
-budget_inputs [get_ports {enq_valid enq_data[*] enq_seg_last enq_bytes[*] enq_flow[*] enq_pkt_first enq_pkt_last enq_abort}] $boundary
-budget_outputs [get_ports enq_credit] $boundary
+budget_inputs [get_ports {enq_valid enq_data[*] enq_seg_last enq_bytes[*] enq_flow[*] enq_pkt_first enq_pkt_last enq_abort}] $staging_in
+budget_outputs [get_ports enq_credit] $staging_out
 
 # range delete, north edge
-budget_inputs [get_ports {del_valid del_flow[*] del_count[*]}] $boundary
-budget_outputs [get_ports del_ready] $boundary
+budget_inputs [get_ports {del_valid del_flow[*] del_count[*]}] $delete_in
+budget_outputs [get_ports del_ready] $delete_out
 
 # register bus, north edge
-budget_inputs [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*]}] $boundary
-budget_outputs [get_ports {csr_rvalid csr_rdata[*]}] $boundary
+budget_inputs [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*]}] $register_in
+budget_outputs [get_ports {csr_rvalid csr_rdata[*]}] $register_out
 
 # turn grants and merge, south edge
-budget_inputs [get_ports {deq_valid deq_flow[*] deq_carrier[*] deq_allow[*] deq_budget[*] seg_go[*] seg_credit}] $boundary
-budget_outputs [get_ports {seg_valid seg_data[*] seg_keep[*] seg_seg_last seg_pkt_last seg_carrier[*] seg_turn_last}] $boundary
-budget_outputs [get_ports {seg_end_flow[*] seg_end_bytes[*] seg_end_segments[*] seg_end_deficit[*] seg_end_empty seg_end_budget}] $boundary
+budget_inputs [get_ports {deq_valid deq_flow[*] deq_carrier[*] deq_allow[*] deq_budget[*] seg_go[*] seg_credit}] $turn_in
+budget_outputs [get_ports {seg_valid seg_data[*] seg_keep[*] seg_seg_last seg_pkt_last seg_carrier[*] seg_turn_last}] $turn_out
+budget_outputs [get_ports {seg_end_flow[*] seg_end_bytes[*] seg_end_segments[*] seg_end_deficit[*] seg_end_empty seg_end_budget}] $turn_out
 
 # activations, south edge
-budget_outputs [get_ports {evt_valid evt_flow[*]}] $boundary
+budget_outputs [get_ports {evt_valid evt_flow[*]}] $event_out
 
 # reset, south edge
 # rst_n comes from the top's synchronizer on clk, so its release is timed by recovery and removal like data.
 budget_inputs [get_ports rst_n] $reset
 
 # scan and test, south edge
-budget_inputs [get_ports {scan_en test_mode scan_in[*]}] $test
-budget_outputs [get_ports {scan_out[*]}] $test
+budget_inputs [get_ports {scan_en test_mode scan_in[*]}] $test_in
+budget_outputs [get_ports {scan_out[*]}] $test_out

@@ -1,30 +1,44 @@
 Partition port budgets from flat timing
 =======================================
 
-The partition's ports are budgeted at 60% of the period outside the partition (5.22 ns), the reset at 60% and
-the scan ports at a quarter (2.17 ns). Flat timing of the routed top with the routed partition (run top-route-a,
-``make flat-timing flat-rebudget``) gives the time that the top uses outside each port group of the worst
-instance, u_slice0. The proposed budget of each group is that time plus half of the flat slack, rounded to
-0.05 ns, so that the top and the partition keep equal slack at their worst ports.
+The partition's ports were first budgeted at 60% of the period outside the partition (5.22 ns), the reset at 60%
+and the scan ports at a quarter (2.17 ns). Flat timing of the routed top after its timing ECO (run top-eco-a,
+``make flat-timing flat-rebudget``) gave the time that the top uses outside each port group of the worst instance,
+u_slice0, in mode func at the slow corner. The new budget of each group is that time plus half of the worst
+port's flat slack, rounded to 0.05 ns, so that the top and the partition keep equal slack at their worst ports.
 
-The proposal has not been applied. The partition's constraints still carry the budgets before, and the partition
-has not been laid out again against the new ones. The largest input budget, 7.15 ns on the range-delete inputs,
-reflects a chain of the smallest inverters that repair left on ``del_count`` at the top, and is a fault of the
-top's layout rather than a share to grant.
+The new budgets were applied once to the single partition constraint set and to the partition's sign-off
+configuration. The partition was laid out again against them (route-e), its views were written again, and the top
+was built on those views (top-route-b). The last column gives the flat slack of the same port groups on that
+layout. Run again on it, the proposal moves the budgets by up to 0.45 ns and is not applied, since the budgets are
+set once.
 
-========================================  ==================  =================  ==============================
-Port group (share)                        Budget before (ns)  Budget after (ns)  Worst instance flat slack (ns)
-========================================  ==================  =================  ==============================
-staging inputs (boundary)                 5.22                6.80               0.966 (enq_flow[4])
-staging outputs (boundary)                5.22                4.30               5.903 (enq_credit)
-range delete inputs (boundary)            5.22                7.15               0.625 (del_count[2])
-range delete outputs (boundary)           5.22                5.10               4.243 (del_ready)
-register bus inputs (boundary)            5.22                6.00               2.703 (csr_wdata[8])
-register bus outputs (boundary)           5.22                4.90               3.854 (csr_rdata[8])
-turn grants and merge inputs (boundary)   5.22                6.65               1.072 (deq_allow[11])
-turn grants and merge outputs (boundary)  5.22                6.65               1.199 (seg_valid)
-activations outputs (boundary)            5.22                5.30               2.961 (evt_valid)
-reset inputs (reset)                      5.22                4.25               6.351 (rst_n)
-scan and test inputs (test)               2.17                5.10               4.272 (scan_in[2])
-scan and test outputs (test)              2.17                4.60               5.200 (scan_out[2])
-========================================  ==================  =================  ==============================
+==============================  ===========  ==========  ===============================  ===============================
+Port group                      Before (ns)  After (ns)  Flat slack, top-eco-a (ns)       Flat slack, top-route-b (ns)
+==============================  ===========  ==========  ===============================  ===============================
+staging inputs                  5.22         6.80        0.966 (enq_flow[4])              1.119 (enq_bytes[3])
+staging outputs                 5.22         4.30        5.903 (enq_credit)               5.163 (enq_credit)
+range delete inputs             5.22         7.00        0.866 (del_flow[4])              1.914 (del_flow[0])
+range delete outputs            5.22         5.10        4.243 (del_ready)                5.315 (del_ready)
+register bus inputs             5.22         6.00        2.703 (csr_wdata[8])             2.095 (csr_wdata[3])
+register bus outputs            5.22         4.90        3.854 (csr_rdata[8])             4.213 (csr_rdata[11])
+turn grants and merge inputs    5.22         6.65        1.071 (deq_allow[11])            1.940 (deq_allow[7])
+turn grants and merge outputs   5.22         6.65        1.200 (seg_valid)                1.445 (seg_valid)
+activations outputs             5.22         5.30        2.961 (evt_valid)                3.104 (evt_flow[3])
+reset inputs                    5.22         4.25        6.350 (rst_n)                    5.884 (rst_n)
+scan and test inputs            2.17         5.10        4.272 (scan_in[2])               4.332 (scan_in[3])
+scan and test outputs           2.17         4.60        5.200 (scan_out[2])              4.795 (scan_out[3])
+==============================  ===========  ==========  ===============================  ===============================
+
+Before the rebudget the worst flat slack of any instance lay on a port (u_slice0, 0.866 ns on ``del_flow[4]``).
+After it every port has at least 1.119 ns, and the worst flat slack of each instance, 0.482 ns, lies inside the
+partition, as the partition's own run gives it. The partition's own worst slack fell from 1.07 ns to 0.48 ns in
+the flow's final report, since the tighter input budgets now hold the half of the flat slack that the top does
+not use.
+
+The reset keeps 4.25 ns outside in mode func only. The flow times the test-mode reset bypass at the functional
+clock and keeps 20% of the period outside for it, and the scan ports keep a quarter there. In mode shift every port
+has 10 of the 40 ns outside.
+
+Both corners of the flat timing use the flow's extracted parasitics at their nominal values, so they are less
+pessimistic than sign-off's slow corner at 1.12 times the wire capacitance.
