@@ -44,6 +44,7 @@ placed_slice=$PWD/build/qm_slice/results/ihp-sg13g2/qm_slice/base/3_place.odb
 check lock signoff lock
 check function_qm_slice signoff_verdict build/ci/function_qm_slice signoff/qm_slice.toml --only lock,design,bench,mutants
 check function_olot_tm signoff_verdict build/ci/function_olot_tm signoff/olot_tm.toml --only lock,design,bench,mutants
+check coverage_qm_slice signoff_verdict build/ci/coverage_qm_slice signoff/qm_slice.toml --only coverage
 check latency python3 tests/latency/check_latency.py
 check latency_rejects_over_bound fails python3 tests/latency/check_latency.py --log tests/cases/latency_over_bound.log
 check slice_placement make slice-place SLICE_THREADS="$jobs"
@@ -60,6 +61,7 @@ check scan_shift_rejects_bad make scan-shift-rejects-bad SCAN_SLICE_DB="$placed_
 check four_state make four-state
 check four_state_rejects_bad make four-state-rejects-bad
 check flat_rebudget_rejects_bad make flat-rebudget-rejects-bad
+check levels_report_rejects_bad make levels-report-rejects-bad
 check early_olot_tm signoff_verdict build/ci/early_olot_tm signoff/olot_tm.toml --early build/olot_tm_early/placed.def -D top=build/olot_tm_early -D partition_views=build/qm_slice/abstract
 
 echo "failed:${failed_names:- none}"
