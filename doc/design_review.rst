@@ -6,15 +6,25 @@ through it and recomputing its budgets. Rows R1 to R13 are the faults found, all
 that followed changed the architecture and were reviewed in the same way, and rows S1 to S5 give those cases with
 their outcome. The plan as it stands is the OLOT-TM specification. Bench runs are named by their plusargs.
 
+The result column is read from the bench logs of two runs at seed 1 and from one run of ``make model`` at commit
+bf46508. The runs are the partition's full sign-off run at commit 5418e63, on the layout rebuilt against the applied
+port budgets, and the top's last full sign-off run, started at commit bf46508 with the same RTL and bench. Both ran
+every bench test with the bench's delete, oversize, line-rate and turn-budget phases, and they gave the same outcome
+and figures for each test, so each cell states them once. No bench log of the continuous-integration flow was
+available. A pass means that the scoreboard and the bench's checks found no error and that none of the RTL's
+assertions in the merge, scheduler and segmenter fired. The logs do not count how often a case was reached. Layout
+rows take their figures from the run records named in the cell.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 7 33 18
+   :widths: 4 24 6 22 22 22
 
    * - case
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - result
    * - R1
      - Slice 0 holds turns of carriers 0 and 1. Carrier 1 waits for credit at the head of its merge buffer with the
        last segment of carrier 0 behind it, the next carrier 0 turn starts on slice 1, and the framer sees packets
@@ -22,14 +32,20 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - high
      - The merge keeps the turns of each carrier in grant order and raises ``seg_go`` for the oldest only. The turn
        end travels on the last word of the turn, and credit is reserved per turn (R8).
-     - messages model (``make model``), ``test=carrier_order``
+     - messages model (``make model``), ``test=carrier_order``. The bench checks that each TDEST carries whole
+       packets in flow order. It does not report how long carrier 1 was held for credit.
+     - ``messages`` and ``messages_two_carriers`` pass (424,086 and 1,231,393 states). Both sign-off runs pass,
+       950 packets.
    * - R2
      - Packets of 2,048 bytes alternate between flows of slices 0 and 1 while both serve turns. With alternating
        slots the receiving slice enqueues one segment in four cycles, its 8-word FIFO fills in 16 cycles, and a
        packet takes about 240 cycles instead of 128.
      - high
      - Enqueue has priority for the data SRAM slots while its FIFO holds a complete segment, bounded later (S1).
-     - ``test=workload``, ingress cycles per segment
+     - ``test=workload``, ingress cycles per segment. Only in part, since the workload mixes packet sizes over all
+       slices and no run sends 2,048-byte packets that alternate between two slices serving turns.
+     - Both sign-off runs pass, with ingress at 2.141 cycles per segment against at most 2.0, which is not met and
+       is an open item.
    * - R3
      - With 64-byte packets on two carriers and one turn per carrier, grant to turn end to next grant takes 9 to 11
        cycles for 2 segments, 0.36 to 0.44 segment a cycle. A turn with no positive allowance costs the same and
@@ -37,7 +53,12 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - high
      - Two outstanding turns per carrier on different flows, ordered by the merge. A flow whose deficit plus quantum
        is not positive moves to the tail without a grant. One carrier alone stays limited (S3).
-     - ``test=small_packets``, egress cycles per segment
+     - ``test=small_packets``, egress cycles per segment. Only in part. The run sets no bound on the figure.
+       ``TURN_BUDGET`` stays 128 against a ``CREDIT_LIMIT`` of 256, so a second turn of a carrier is seldom granted
+       (Throughput of the sustained workload, Open and unchecked). The quantum equals the packet length, so no flow
+       is skipped. The skip is reached by the messages model and ``test=registers``.
+     - Both sign-off runs pass, with egress at 3.934 cycles per segment (0.25 segment a cycle, below the failing
+       case) and ingress at 3.286.
    * - R4
      - Class queue 5 holds only flow f, whose prefetched entry has a null link. Flow x activates during the turn of
        f and the link of f is written to x. The turn of f ends empty, the new head comes from the stale prefetch,
@@ -45,13 +66,19 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - high
      - Every write to an entry also updates each prefetched copy of it.
      - messages model (counterexample C1 with forwarding off), ``test=list_race`` (activation into a one-flow class
-       during its turn)
+       during its turn, 0 to 47 cycles after the first beat of f). No bench phase aims at the window of C1, an
+       activation while the read of the head's link is still in flight.
+     - ``messages`` passes, and with the forwarding off C1 comes back (3,840 states). Both sign-off runs pass,
+       1,841 packets.
    * - R5
      - With a staging word of one beat, the credit loop of at least five cycles lets 4 words carry 0.8 of line rate
        into an idle slice.
      - medium
      - A word holds a whole segment and a credit covers one segment, so 4 words cover eight beats.
-     - ``test=line_rate`` with ``SEG_FIFO_WORDS`` at 4 and at 12
+     - ``test=line_rate`` with ``SEG_FIFO_WORDS`` at 4 and at 12. Only in part. No bench run at 12 words has been
+       made, and the idle-slice phase prints its figure without a bound.
+     - Both sign-off runs pass at 4 words, with 384 beats in 384 cycles into slices 0 and 3 (1.000 cycle a beat).
+       Not run at 12 words.
    * - R6
      - Enqueue reads flow F at cycle n (tail 17, count 4), dequeue writes F at n+1 (head 40, count 2), and enqueue
        writes at n+2 from its stale copy (count 6, old head), so freed segments are sent again. The same window
@@ -60,7 +87,11 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - Each write is forwarded into every read of the same entry that is issued and not yet used, over the whole
        window, in all three tables.
      - slice pipeline model (counterexample C3 with forwarding off), ``test=list_race`` (back-to-back enqueue and
-       dequeue on one flow)
+       dequeue on one flow). Only in part. The windows of the link table and free list (C4, C5) have no directed
+       phase, and the slice RTL has no assertions.
+     - ``slice_pipeline`` passes (2,360,304 states), and C3, C4 and C5 come back with their switches off. Both
+       sign-off runs pass. The partition's mutant run leaves the link-write forwarding into a range delete (control
+       mutant 96) uncaught.
    * - R7
      - Class queue 0 is X, F, Y. A delete empties F outside a turn, the next packet of F sends an activation, and F
        is appended a second time, which cuts Y off or closes a loop.
@@ -68,7 +99,9 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - A listed bit in each flow entry, set with an activation and cleared only by an empty turn end. A turn to an
        empty flow ends at once as empty, and an activation during the turn of its flow is held and lists the flow
        again at the turn end.
-     - messages model, ``test=delete``
+     - messages model, ``test=delete`` (X, F and Y in one class queue, F deleted to empty while its carrier is held,
+       then given a packet, and every packet must drain)
+     - Both message runs pass. Both sign-off runs pass, 305 packets.
    * - R8
      - A frame of 3,000 bytes is stored as 94 segments. After 64 its next segment waits for credit at the head of a
        merge buffer and blocks carriers 1 to 3 on that slice, and a framer that forwards whole packets returns no
@@ -76,7 +109,10 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - medium
      - The segmenter drops packets over 2,048 bytes. Credit is reserved per turn as a segment budget, and a packet
        starts only while the budget covers 64 segments, so no segment waits for credit in the merge.
-     - ``test=oversize``, ``test=carrier_order`` (one carrier starved of credit)
+     - ``test=oversize``, ``test=carrier_order``. The starved carrier is a phase of ``test=oversize``, in which the
+       framer holds all credit of carrier 0 and each other carrier must send 75 segments in 3,000 cycles.
+       ``test=carrier_order`` has a carrier short of credit, not starved.
+     - Both sign-off runs pass both tests, with 229 and 950 packets.
    * - R9
      - A core reset while the block holds 40 of the 96 credits of the framer restarts the count without them, and
        credit does not reach the 64 needed to start a packet again. The same reset in mid-packet lets the rest of a
@@ -85,62 +121,86 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - ``rst_n`` is shared with the interface logic of the MAC and the framer, and credit restarts from the reset
        value of its register.
      - ``test=reset_core`` (MAC and framer models reset with the block, access in the first cycle after)
+     - Both sign-off runs pass four resets (in an ingress packet, in an egress packet and twice elsewhere), 250
+       packets.
    * - R10
      - At the west edge of the centre column the 140 um south band offers about 450 usable Metal3 and Metal5
        tracks, against 515 to 585 nets of slices 0 and 1 and the register bus.
      - high
      - Each band is sized from its net count for at most 70% use (north about 130 um, south about 200 um). The APB
        bus and the register bus move to the north band, and the register bus is narrowed.
-     - global route of the top, congestion over the bands
+     - global route of the top, congestion over the bands. Only in part, since the run reports overflow over the
+       whole die and not the use of Metal3 and Metal5 in each band.
+     - top-route-a left 196 gcell edges over their adjusted capacity, all with free tracks, and 0 violations after
+       detailed routing. The bands were built at 162.5 um (north) and 170.1 um (south) (Top-level placement). The
+       70% use is not shown.
    * - R11
      - In SRAM row 2, 784.48 + 419.95 um of macros in a 1,300 um row leave 96 um for about 245 north and south
        nets.
      - medium
      - The 256x16 moves into row 3 beside the 256x32, which leaves corridors of at least 170 um.
      - global route of the partition, no overflow
+     - Not met as written. The global route of route-c left 972 tracks of overflow on 341 gcell edges, all with
+       free tracks, and detailed routing ended with no DRC marker. The later layouts (route-d and that of 5418e63) did
+       not record it.
    * - R12
      - Bands and partition of 100 + 1,170 + 140 um exceed the 1,400 um strip, and the strip was derived from the
        partition although the neighbours fix its height.
      - medium
      - The strip height is the input. The partition height (about 1,050 um) follows from the bands, and its width
        from the first synthesis at 52% utilisation.
-     - utilisation and floorplan check (tests/floorplan_check), OLOT-TM specification, Derived sizes and margins
+     - utilisation and floorplan check (tests/floorplan_check), OLOT-TM specification, Derived sizes and margins.
+       The check holds the partition only, and no log of it is kept.
+     - The partition core is 1,035.7 um high at 52.5% routed utilisation (route-c). The strip is 1,399 um high and
+       7,619 um wide in top-route-a, about 5.5:1 against about 4.5:1, an open item.
    * - R13
      - A repeated wire on Metal3 costs about 0.4 ns/mm at the slow corner, so 3 mm takes 1.2 to 1.4 ns, not under
        1 ns as quoted from Metal5.
      - low
      - The plan quotes both layers. The 60% outside budget still closes.
-     - first flat timing, boundary paths
+     - first flat timing, boundary paths. Only in part, since flat timing gives whole paths and does not isolate
+       the delay of Metal3 wire.
+     - Flat timing of top-route-a met setup by 0.609 ns (func, slow), and the top used more than 60% of the period
+       on the staging, range-delete and turn-grant inputs and the merge outputs. The budgets were moved to the flat
+       figures of top-eco-a. On top-route-b every port group has at least 1.119 ns of flat slack, and the worst
+       flat slack, 0.482 ns, lies inside the partition (Partition port budgets from flat timing).
    * - S1
      - A slice receiving at line rate keeps enqueue priority for every slot, so its dequeue, and the turns that wait
        on it, stall for as long as the ingress lasts.
      - high
      - Fixed. Enqueue wins a contested slot while its lead over a waiting dequeue is under 64, so under lasting
-       contention the slots alternate. The run measures 3.97 and 4.03 cycles per segment in and out of one slice.
-     - ``test=line_rate``
+       contention the slots alternate.
+     - ``test=line_rate`` (at most 4.4 cycles per segment each way and 300 cycles between egress beats while a
+       slice with backlogged turns receives)
+     - Both sign-off runs pass, with 3.908 cycles per segment in and 4.080 out, 117 cycles at most between egress
+       beats, and 32 segments taken and 32 sent in 128 cycles.
    * - S2
      - A turn ended by its segment budget gains a new quantum at each grant, so the deficit of a backlogged flow
        grows without limit.
      - high
      - Fixed. Such a turn is flagged, the flow stays at the head of its class queue, and its next grant gets the
-       remaining deficit alone, with no quantum. The run still fails its own condition that the flows of the budget
-       case stay backlogged, so the fix is not yet shown by the bench.
-     - ``test=one_carrier`` (fails, listed as pending)
+       remaining deficit alone, with no quantum.
+     - ``test=one_carrier`` (budget-ended turns on carriers 0 and 3, and at a ``TURN_BUDGET`` of 64)
+     - Both sign-off runs pass, with no sample in 80 short of a turn, a byte share of 2.050 on carrier 0, and
+       22,336 to 10,240 bytes at a ``TURN_BUDGET`` of 64. Other seeds were not run.
    * - S3
      - The next turn of a carrier waits for the current turn to end at the merge and for ``seg_go`` to reach its
        slice, so the traffic of one carrier alone misses the egress rate.
      - high
      - Open. A next turn that sent early could deadlock two slices through the shared merge buffers, and buffers
        per slice and carrier deep enough to hide the handover would cost about 9,500 flip-flops. The handover stays
-       and its rate is measured, 3.18 cycles per segment for one carrier over four slices.
-     - ``test=one_carrier`` measures it
+       and its rate is measured.
+     - ``test=one_carrier`` measures it, with no bound
+     - Both sign-off runs give 2.975 cycles per segment for one carrier over four slices, against 2.0. This is not
+       met and is an open item.
    * - S4
      - A turn granted to a flow with no complete packet ends at once in the slice with no word for the merge, so
        the turn order of its carrier does not move on and the carrier hangs.
      - high
      - Fixed. The turn ends with a data-less turn-end word, sent only once ``seg_go`` marks the turn current, and
        the merge advances the turn order on it without an egress beat.
-     - messages model, ``test=carrier_order``
+     - messages model, ``test=carrier_order``. The bench does not count the data-less turn ends that occurred.
+     - Both message runs pass, with both liveness properties. Both sign-off runs pass, 950 packets.
    * - S5
      - The starting carrier credit is not defined, and ``eg_credit`` pulses during initialisation are lost, so the
        credit count after a reset need not match the buffer of the framer.
@@ -148,3 +208,5 @@ their outcome. The plan as it stands is the OLOT-TM specification. Bench runs ar
      - Fixed. Credit starts at ``CREDIT_LIMIT`` (256 segments at reset, the buffer of the framer), and the framer
        pulses only for segments received since the reset and then freed.
      - ``test=reset_core``, ``test=oversize``
+     - Both sign-off runs pass both tests, including the checks of ``CREDIT_FREE`` and ``CREDIT_OVERFLOW`` after
+       pulses during initialisation and over the limit.
