@@ -83,7 +83,7 @@ sdc = ["constraints/olot_tm.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the RTL's flops after the floorplan, and the chains are stitched after the first global placement"
 
