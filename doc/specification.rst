@@ -652,6 +652,20 @@ C + 4 W + 80 um with the column width C and a channel of 40 um on each side. The
 (4.6:1) corresponds to a column of 750 um and W of about 1,420 um, or about 0.32 mm² of standard cells in each
 partition. The first placements gave W = 1,458 um and C = 1,492 um, so the strip is about 7,540 um (Size).
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 1d1e1b8. The partition routed on it with the applied port budgets (run route-e) has
+336,932 um2 of standard cells and 453,992 um2 of SRAMs in a core of 1,457.76 x 1,035.72 um, which is 52.38%
+utilisation. At exactly 52% the same areas need a core of 1,521,008 um2. With the core height of 1,035.72 um and
+the 0.48 um site, the core is 1,468.80 um wide, so the partition outline is 1,484.16 x 1,050.84 um with its
+7.68 um and 7.56 um core insets.
+
+The routed strip (run top-route-b) is 7,618.08 x 1,398.60 um with partitions 1,473.12 um wide. Four partitions of
+1,484.16 um make it 7,662.24 x 1,398.60 um, about 5.5:1. These two outlines are the die-area goal at RTL freeze.
+The strip is wider than the planning estimate of about 6,500 um, because the top's own logic came to about 2.8
+times its estimate (Size) and the centre column to about 2,500 um.
+
 Merge input buffer
 ~~~~~~~~~~~~~~~~~~
 
