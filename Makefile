@@ -21,7 +21,8 @@ test:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff_full
-OWN_CHECKS := flat-timing flat-rebudget scan-shift-slice scan-shift-top four-state levels-report
+OWN_CHECKS := flat-timing flat-rebudget scan-shift-slice scan-shift-top four-state levels-report \
+  drc-marker-windows
 
 layout: slice-def slice-views top-gds top-def
 

@@ -51,3 +51,20 @@ four-state-rejects-bad:
 	  --out $(TESTS_BUILD)/four_state_no_core_reset
 	$(FOUR_STATE) --define LEAVE_OUT_APB_RESET --expect-unknown pready --expect-unknown pslverr \
 	  --out $(TESTS_BUILD)/four_state_no_apb_reset
+
+# the top's sign-off DRC markers, checked again in windows of the real GDS
+# Sign-off checks the top with the partition as a black box and keeps pieces of the partition's metal at its pins
+# without their vias. Each marker's window is cut from the top's own GDS and checked flat with the kit's decks, so
+# that a marker that stays is a fault of the layout. Run on sign-off's own copy of the GDS, the markers must stay.
+DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DRC_SIGNOFF ?= $(CURDIR)/build/signoff_full/olot_tm/drc
+DRC_WINDOWS = $(PYTHON_EXE) tests/drc/marker_windows.py --markers $(wildcard $(DRC_SIGNOFF)/*.lyrdb) \
+  --deck $(DRC_DECKS)/ihp-sg13g2.drc $(DRC_DECKS)/rule_decks/sg13g2_maximal.drc
+
+.PHONY: drc-marker-windows drc-marker-windows-rejects-bad
+
+drc-marker-windows:
+	$(DRC_WINDOWS) --gds $(TOP_RESULTS)/6_final.gds --out $(TESTS_BUILD)/drc_windows
+
+drc-marker-windows-rejects-bad:
+	$(DRC_WINDOWS) --gds $(DRC_SIGNOFF)/checked.gds --out $(TESTS_BUILD)/drc_windows_signoff_copy; test $$? -eq 1
