@@ -22,6 +22,8 @@ top-w4-place          olot_tm   c733660             placement              +0.64
 route-d               qm_slice  9ac4047             sign-off               +0.755              0               +0.119 (fast)           not recorded      0                 10,664 synthesized cells
 top-route-a           olot_tm   1d1e1b8             sign-off               -0.140 (func)       -0.140          +0.113 (func)           196 edges, free   0 router markers  7619 x 1399 um die, 58,563 cells
 top-eco-a             olot_tm   1d1e1b8             sign-off, timing only  +0.127 (func)       0               +0.092 (func)           196 edges, free   0 router markers  7619 x 1399 um die, 58,565 cells
+route-e               qm_slice  1d1e1b8             sign-off               +0.299              0               +0.119 (fast)           not recorded      0                 11,044 synthesized cells, 52.4%
+top-route-b           olot_tm   1d1e1b8             sign-off               +0.101 (func)       0               +0.111 (func)           22 edges, free    see record        7619 x 1399 um die
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -30,5 +32,5 @@ Records
 * "Staging FIFO sizing of qm_slice" covers slice-w4-place, slice-w8-place and slice-w12-place.
 * "Routing and sign-off of qm_slice" covers route-a, route-b and route-c.
 * "Top-level placement" covers top-w8-place and top-w4-place.
-* "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a and top-eco-a.
+* "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b.
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.

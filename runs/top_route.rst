@@ -97,3 +97,78 @@ sign-off, top-eco-a           +0.127       +0.092       passes          ``--only
 
 The two sign-off lines of top-eco-a fail only on the pending rows of the two misses, which the run reports as
 stale, and the rows were removed. The other checks of the top were not run on this layout.
+
+Rebudgeted partition and top
+----------------------------
+
+The port budgets from flat timing of top-eco-a were applied to the partition (Partition port budgets from flat
+timing), and the partition was laid out again from synthesis on them (route-e, ``make slice-def slice-views``).
+The flow's final report of the partition fell from +1.07 ns to +0.48 ns worst slack, since the tighter input
+budgets now hold half of the flat slack. The top was then built on route-e's views (top-route-b, ``make top-gds
+top-def``). Its timing ECO found one setup miss at sign-off's slow-corner capacitance and cleared it::
+
+  eco before: setup -0.181 ns, hold 0.138 ns
+  eco: 1 cells added, 7 nets to route again
+  eco after: setup 0.114 ns, hold 0.138 ns
+
+Global routing of the top left 22 gcell edges over their adjusted capacity by 23 tracks, all with free tracks
+(196 edges in top-route-a), and detailed routing ended with 0 violations.
+
+==========================  =========  ===========  =========================================
+figure                      route-e    top-route-b  source
+==========================  =========  ===========  =========================================
+sign-off setup, func, slow  +0.299 ns  +0.101 ns    full sign-off run
+sign-off hold, func, fast   +0.119 ns  +0.111 ns    full sign-off run
+flat setup, func, slow      n/a        +0.482 ns    ``make flat-timing``
+flat hold, func, fast       n/a        +0.115 ns    ``make flat-timing``
+flat setup, shift, slow     n/a        +22.038 ns   ``make flat-timing``
+static IR drop, worst rail  0.029%     0.65%        full sign-off run
+utilisation, routed         52.38%     n/a          full sign-off run, ``make levels-report``
+==========================  =========  ===========  =========================================
+
+Sign-off lines of the partition's run (``--out build/signoff_full/qm_slice``, lines cut)::
+
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  OPEN  mutants      1 of 2 items passed: 23 of 30 caught (at least 85%)
+  SIGNOFF OPEN qm_slice (not signed off): 27 passed; open: mutants
+
+Sign-off lines of the top's run (``--out build/signoff_full/olot_tm``, lines cut)::
+
+  PASS  bench        16 of 16 items passed
+  PASS  slack        48 of 48 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  structure    7 of 7 items passed; PASS crossings 7 of 7; PASS mutants 2 of 2
+  OPEN  equiv        5 of 6 items passed: 16 of 1556 macro inputs differ (u_slice*/scan_in*)
+  OPEN  rtl          4 of 6 items passed: the same 16 inputs, 13 read-data registers undecided
+  DRC               stopped after 2 h 50 min in decks extra0 and extra4; 22 markers in the others
+
+Every check but DRC passed or ended open on a listed row by 1,762 s. Two of DRC's decks (extra0 and extra4) had
+not ended after 2 hours 50 minutes, and the run was stopped there, so it wrote no report and no record; the
+levels, goals and record checks did not run in it. The 16 macro inputs are the partitions'
+scan inputs, which the RTL ties to 0 and the layout joins to the top's chains. The configuration's [[inserted]]
+entry takes only top-level ports, so they cannot be listed, and an entry that named them stopped equivalence
+with an error (run ``--only equiv`` of top-route-b). The scan shift simulation of the routed top shifts every
+chain through them (``make scan-shift-top``: 6,217, 6,217, 6,217, 6,218 and 110 flops, 96 of 96 bits right in
+each).
+
+The top's DRC checks the partition as a black box. Its copy of the GDS (drc/checked.gds) keeps only pieces of the
+partitions' metal near their pins, and at 12 places it keeps a router patch of the partition without the vias
+that it joins. Those give markers of Metal2 width and spacing (M2.a, M2.b, all at y 1,219.8 to 1,220.4 um) and of
+Metal3 area at two pins (M3.d). The top's own GDS has the vias there. ``make drc-marker-windows`` cuts a window
+of 10 um round each marker from the top's GDS and runs the kit's main and maximal decks on it flat: no marker
+stays. Run on sign-off's copy, the same windows keep 12 of 12 (``make drc-marker-windows-rejects-bad``). The
+partition's own full run, on the same partition GDS, passed DRC with 0 markers.
+
+A first start of the top's run read a GDS written before the top was built on route-e's views, since ``make
+top-def`` does not write the GDS. Its LVS found the database and the GDS apart, the run was stopped, and
+``make layout`` now builds the GDS as well.
