@@ -1,5 +1,8 @@
 include = "signoff/olot_tm.limits.toml"
 design = "designs/olot_tm.json"
+# The strip is 10.7 mm2 and its DRC runs the kit's extra rules in tiles for over three hours: every tool's
+# time-out is taken three times over.
+patience = 3
 
 # The routed top and the routed partition's views. The landing checks place the top on views of the placed
 # partition, in a folder of their own (-D top=build/olot_tm_early -D partition_views=build/qm_slice/abstract).
