@@ -1,4 +1,33 @@
 name,figure,value
+olot_tm,bench_class_share_ratio,2.059
+olot_tm,bench_cycles,29022
+olot_tm,bench_egress_cycles_per_segment,2.122
+olot_tm,bench_egress_one_carrier_cycles_per_segment,2.975
+olot_tm,bench_flow_share_ratio,2.879
+olot_tm,bench_ingress_cycles_per_segment,2.141
+olot_tm,bench_line_rate_backlog_egress_cycles_per_segment,4.08
+olot_tm,bench_line_rate_backlog_ingress_cycles_per_segment,3.908
+olot_tm,bench_line_rate_backlog_longest_egress_gap,117
+olot_tm,bench_line_rate_idle_cycles_per_beat,1
+olot_tm,bench_one_carrier_share_ratio,2.05
+olot_tm,bench_shaped_class_share_of_rate,0.998
+olot_tm,bench_small_packets_egress_cycles_per_segment,3.934
+olot_tm,bench_small_packets_ingress_cycles_per_segment,3.286
+olot_tm,bench_workload_window_end_ns,239485
+olot_tm,bench_workload_window_start_ns,30780.8
+olot_tm,cell_area_um2,1.146e+06
+olot_tm,core_area_um2,1.05182e+07
+olot_tm,die_area_um2,1.06546e+07
+olot_tm,excepted_endpoints,6856
+olot_tm,exceptions,12
+olot_tm,hold_slack_ns,0.111217
+olot_tm,max_delays_ns,68.695
+olot_tm,period_ns,8.695
+olot_tm,power_mw,143.94
+olot_tm,setup_slack_ns,0.10126
+olot_tm,synth_cells,39861
+olot_tm,timed_endpoints,58604
+olot_tm,wire_length_um,7.26299e+06
 qm_slice,bench_class_share_ratio,2.059
 qm_slice,bench_cycles,29022
 qm_slice,bench_egress_cycles_per_segment,2.122

@@ -172,3 +172,41 @@ partition's own full run, on the same partition GDS, passed DRC with 0 markers.
 A first start of the top's run read a GDS written before the top was built on route-e's views, since ``make
 top-def`` does not write the GDS. Its LVS found the database and the GDS apart, the run was stopped, and
 ``make layout`` now builds the GDS as well.
+
+Complete runs of route-e and top-route-b
+----------------------------------------
+
+Both layouts were built again from commit 3ab2e90 (RTL of 1d1e1b8) with ``make layout`` in an empty build folder,
+and came out with the figures of the first build: partition setup +0.299 ns and hold +0.119 ns, top setup
++0.101 ns and hold +0.111 ns. The sign-off command was version 1.6d. The partition's run (``--record``, 12 jobs)
+ended OPEN on its mutants alone after 47 minutes, 23 of 30 caught as before, and its DRC with the main and extra
+rules found no marker.
+
+Two runs of the top followed, side by side: the top's configuration, with the kit's main and extra DRC rules, and
+the same configuration with the main rules alone (``signoff/olot_tm_main_decks.toml``), as a release run of over
+10,000 cells takes them. After 22 minutes, with both runs' checks and four extra-rule decks at once, the machine ran
+out of memory and the first run was killed (exit 137). It was started again alone, with three times the time-outs
+(``patience = 3``).
+
+Sign-off lines of the run with the main rules (``--out build/signoff_full/olot_tm_main``, 6 jobs, 2,321 s, lines
+cut)::
+
+  PASS  bench        16 of 16 items passed
+  PASS  slack        48 of 48 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: nothing fails under the pending row olot_tm:drc:* in signoff 1.6d: remove the row if its fault is mended
+  PASS  mutants      2 of 2 items passed
+  OPEN  equiv        5 of 6 items passed: 16 of 1556 macro inputs differ (u_slice*/scan_in)
+  OPEN  rtl          4 of 6 items passed: the same 16 inputs, 13 read-data registers undecided
+  OPEN  levels       build/signoff_full/qm_slice/report.json says OPEN
+  OPEN  goals        ingress 2.141, egress 2.122 cycles per segment (at most 2)
+  FAIL  record       nothing fails under the pending row olot_tm:record:*: remove the row
+  SIGNOFF FAIL olot_tm (not signed off): 26 passed; failed: record; open: equiv, rtl, levels, goals
+
+The record check failed only on the row that had stood for the missing record, since this run wrote the top's 29
+figures to ``runs/signoff.csv``. The row was removed after the run. With the main rules, DRC found none of the 22
+markers that the first top-route-b run had reported on the partitions' patches.
