@@ -191,6 +191,11 @@ module olot_tm_tb;
   longint ingress_held_cycles = 0;
   longint ingress_idle_cycles = 0;
   longint mac_last_accept = 0;
+  // one packet may stop for a while before one of its beats
+  int mac_pause_id = -1;
+  int mac_pause_beat = 0;
+  int mac_pause_cycles = 0;
+  int mac_pause_left = 0;
 
   function automatic void mac_flush();
     if (mac_id >= 0) begin
@@ -203,6 +208,8 @@ module olot_tm_tb;
     end
     mac_queue.delete();
     mac_id = -1;
+    mac_pause_id = -1;
+    mac_pause_left = 0;
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
@@ -219,6 +226,7 @@ module olot_tm_tb;
         if (mac_beat % 2 == 1 || mac_beat == mac_beats - 1) ingress_segments++;
         if (mac_beat == 0) mac_first_accept = cycle;
         mac_last_accept = cycle;
+        if (mac_id == mac_pause_id && mac_beat + 1 == mac_pause_beat) mac_pause_left = mac_pause_cycles;
         if (mac_beat == mac_beats - 1) begin
           model.packet_done(mac_id, cycle);
           mac_id = -1;
@@ -232,7 +240,10 @@ module olot_tm_tb;
           mac_beat = 0;
           mac_beats = model.packet_beats(mac_id);
         end
-        if (mac_id >= 0 && (mac_beat == 0 || !model.chance(mac_gap_percent))) begin
+        if (mac_pause_left > 0) begin
+          mac_pause_left--;
+          in_tvalid <= 1'b0;
+        end else if (mac_id >= 0 && (mac_beat == 0 || !model.chance(mac_gap_percent))) begin
           in_tvalid <= 1'b1;
           in_tdata <= model.beat_data(mac_id, mac_beat);
           in_tkeep <= model.beat_keep(mac_id, mac_beat);
@@ -1607,6 +1618,30 @@ module olot_tm_tb;
       apb_expect(REG_DROP_OVERSIZE, model.drop_oversize, "DROP_OVERSIZE of a packet that ran out of segments");
       apb_expect(REG_DROP_MALFORMED, model.drop_malformed, "DROP_MALFORMED of packets that ran out of segments");
     end
+    unblock_carrier(2);
+    wait_quiet();
+
+    // a packet that takes the last free segments is stored whole, even when its last segment comes after a pause
+    // that empties the staging FIFO
+    block_carrier(2);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int stored[$];
+      int fitting;
+      for (int k = 0; k < 3; k++) stored.push_back(send(make_flow(slice, 6, 2, k), 2048));
+      stored.push_back(send(make_flow(slice, 6, 2, 3), 44 * 32));
+      wait_ingress_done(stored);
+      wait_cycles(150);
+      fitting = send(make_flow(slice, 7, 2, 5), 20 * 32 - 7 * slice);
+      mac_pause_id = fitting;
+      mac_pause_beat = 38;
+      mac_pause_cycles = 24 + 8 * slice;
+      wait_mac_idle();
+      wait_cycles(150);
+      apb_expect(slice_reg(slice, FREE_SEGMENTS), 0, "FREE_SEGMENTS after a packet that took the last free segments");
+      apb_expect(slice_reg(slice, DROP_PACKETS), model.drop_packets[slice] % 65536,
+                 "DROP_PACKETS after a packet that took the last free segments");
+    end
+    mac_pause_id = -1;
     unblock_carrier(2);
     wait_quiet();
 
