@@ -1054,12 +1054,42 @@ module olot_tm_tb;
     end
   endtask
 
+  // a lone packet in an idle block, on each slice and carrier
+  // The bench does not see the grant. A lone packet takes 28 cycles from its last beat in to its first beat out,
+  // of which the grant-to-egress latency measurement gives 8, so 20 come before the grant and the bound of 9 allows 29.
+  localparam int LONE_TO_GRANT = 20;
+  localparam int GRANT_TO_EGRESS_MAX = 9;
+
+  task automatic check_lone_latency();
+    // the first grant of each class waits for the class round robin
+    for (int carrier = 0; carrier < CARRIERS; carrier++) void'(send(make_flow(0, 2, carrier, carrier), 64));
+    wait_quiet(2000, 40);
+
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        int ids[$];
+        longint first_beats;
+        longint latency;
+        first_beats = egress_first_beats[carrier];
+        ids = '{send(make_flow(slice, 1, carrier, carrier), 64)};
+        wait_ingress_done(ids);
+        for (int waited = 0; waited < 500 && egress_first_beats[carrier] == first_beats; waited++) @(posedge clk);
+        latency = egress_first_beat_cycle[carrier] - model.pkt_done_cycle[ids[0]];
+        $display("lone packet: slice %0d carrier %0d, last beat in to first beat out %0d cycles", slice, carrier, latency);
+        if (egress_first_beats[carrier] == first_beats || latency > LONE_TO_GRANT + GRANT_TO_EGRESS_MAX)
+          model.error($sformatf("slice %0d carrier %0d: a lone packet took %0d cycles from its last beat in to egress, over %0d",
+                                slice, carrier, latency, LONE_TO_GRANT + GRANT_TO_EGRESS_MAX));
+        wait_quiet(2000, 40);
+      end
+  endtask
+
   // 5. carrier order with a carrier short of credit, and an emptied flow's turn
 
   task automatic test_carrier_order();
     int flow_g;
     int flow_f;
     gen_defaults();
+    check_lone_latency();
     gen_flows = '{make_flow(0, 0, 0, 2), make_flow(0, 7, 0, 0), make_flow(1, 0, 0, 5), make_flow(1, 3, 0, 1),
                   make_flow(0, 0, 1, 4), make_flow(0, 5, 1, 7)};
     set_credit_limit(1, 130);
