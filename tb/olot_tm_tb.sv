@@ -848,22 +848,29 @@ module olot_tm_tb;
   // 2. core reset alone in mid-traffic
 
   task automatic test_reset_core();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       int quiet_flow;
+      longint egress_before;
       gen_defaults();
       workload_flows(1);
+      if (round == 4) begin
+        gen_size_mode = SIZE_FIXED;
+        gen_max_bytes = 64;
+        gen_ahead = 4;
+      end
       apb_write(REG_CLASS_QUANTUM + 16'(4 * 5), 32'h123);
       apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h345);
       apb_write(REG_TURN_BUDGET + 16'(4 * 2), 200);
       gen_on = 1'b1;
       wait_cycles(model.range(1500, 2500));
 
-      // round 0 cuts an ingress packet, round 1 an egress packet
+      // round 0 cuts an ingress packet, round 1 an egress packet, round 4 turns of small packets on every carrier
       for (int waited = 0; waited < 20000; waited++) begin
         if (round == 0 && mac_id >= 0 && mac_beat > 2 && mac_beat < mac_beats - 2) break;
         if (round == 1 && eg_beats[0].size() + eg_beats[1].size() + eg_beats[2].size() + eg_beats[3].size() > 2)
           break;
-        if (round >= 2) break;
+        if (round == 4 && eg_tvalid === 1'b1) break;
+        if (round == 2 || round == 3) break;
         @(posedge clk);
       end
 
@@ -890,10 +897,13 @@ module olot_tm_tb;
       core_reset_pulse(model.range(1, 7) * clk_period_ns / 8.0);
 
       // ports are held from the first cycle after release
-      quiet_flow = make_flow(3, 7, 3, 7);
-      void'(send(gen_flows[0], model.range(17, 200)));
-      void'(send(gen_flows[1], model.range(1, 16)));
-      request_delete(quiet_flow, 5, 1'b1);
+      egress_before = egress_beats;
+      if (round != 4) begin
+        quiet_flow = make_flow(3, 7, 3, 7);
+        void'(send(gen_flows[0], model.range(17, 200)));
+        void'(send(gen_flows[1], model.range(1, 16)));
+        request_delete(quiet_flow, 5, 1'b1);
+      end
       framer_init_pulses = 40;
       wait (access_done);
       if (access_done_time < core_release_time + INIT_CYCLES * clk_period_ns)
@@ -903,6 +913,13 @@ module olot_tm_tb;
       apb_expect(REG_TURN_BUDGET + 16'(4 * 2), 128, "TURN_BUDGET after core reset");
       apb_expect(REG_CLASS_QUANTUM + 16'(4 * 6), round >= 2 ? 32'h567 : 32'd2048,
                  round >= 2 ? "CLASS_QUANTUM written during core reset" : "CLASS_QUANTUM after core reset");
+
+      // turns cut by the reset are lost with their packets, and no word leaves until new traffic
+      if (round == 4) begin
+        wait_cycles(300);
+        if (egress_beats != egress_before)
+          model.error($sformatf("%0d egress beats after a core reset with no new traffic", egress_beats - egress_before));
+      end
       // the packets sent at the release hold credit until the framer returns it
       wait_quiet();
       apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW after credit pulses during initialisation");
