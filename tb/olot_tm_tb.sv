@@ -1486,6 +1486,59 @@ module olot_tm_tb;
       gen_defaults();
     end
 
+    // a partial delete whose walk ends as an empty turn of the same slice asks for its turn end, while the slice
+    // stores a long packet; one held credit times the empty turn, and the delay between the two is varied
+    begin
+      int flow_d;
+      int flow_e;
+      int flow_x;
+      int flow_s;
+      flow_d = make_flow(0, 3, 2, 5);
+      flow_e = make_flow(0, 2, 1, 4);
+      flow_x = make_flow(1, 2, 1, 0);
+      flow_s = make_flow(0, 4, 3, 1);
+      block_carrier(2);
+      set_credit_limit(1, 128);
+      framer_hold[1] = 1'b1;
+      void'(send(flow_d, 100));
+      void'(send(flow_d, 64));
+      for (int round = 0; round < 32; round++) begin
+        int ids[$];
+        int delay;
+        delay = (round / 2) % 4 - 1;
+
+        // the turn of flow x leaves 127 segments of credit to carrier 1, one short of TURN_BUDGET
+        ids = '{send(flow_x, 16), send(flow_d, 32)};
+        wait_ingress_done(ids);
+        wait_cycles(60);
+        ids = '{send(flow_e, 40)};
+        wait_ingress_done(ids);
+        wait_cycles(30);
+        request_delete(flow_e, 256, 1'b1);
+        wait_cycles(60);
+
+        // the stored packet's slots set the phase of the walk's reads, so it starts on either cycle of a slot
+        void'(send(flow_s, 2048));
+        wait_cycles(60 + round % 2);
+        if (delay < 0) begin
+          request_delete(flow_d, 1, 1'b1);
+          wait_cycles(-delay);
+          framer_hold[1] = 1'b0;
+        end else begin
+          framer_hold[1] = 1'b0;
+          wait_cycles(delay);
+          request_delete(flow_d, 1, 1'b1);
+        end
+        wait_cycles(100);
+        framer_hold[1] = 1'b1;
+        wait_mac_idle();
+      end
+      framer_hold[1] = 1'b0;
+      unblock_carrier(2);
+      set_credit_limit(1, 256);
+      wait_quiet();
+    end
+
     // a packet linked to a flow whose empty turn waits for seg_go, deleted before that turn is current
     begin
       int flow_g;
