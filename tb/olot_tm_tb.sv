@@ -1517,7 +1517,7 @@ module olot_tm_tb;
         request_delete(flow_e, 256, 1'b1);
         wait_cycles(60);
 
-        // the stored packet's slots set the phase of the walk's reads, so it starts on either cycle of a slot
+        // the slots of the packet being stored set the phase of the walk's reads, so it starts in either cycle of a slot
         void'(send(flow_s, 2048));
         wait_cycles(60 + round % 2);
         if (delay < 0) begin
