@@ -90,8 +90,8 @@ rows take their figures from the run records named in the cell.
        dequeue on one flow). Only in part. The windows of the link table and free list (C4, C5) have no directed
        phase, and the slice RTL has no assertions.
      - ``slice_pipeline`` passes (2,360,304 states), and C3, C4 and C5 come back with their switches off. Both
-       sign-off runs pass. The partition's mutant run leaves the link-write forwarding into a range delete (control
-       mutant 96) uncaught.
+       sign-off runs pass. The partition's mutant run on the bench of 3ab2e90 left the link-write forwarding into a
+       range delete (control mutant 96) uncaught. The bench of d04f2f8 catches it (``test=delete``).
    * - R7
      - Class queue 0 is X, F, Y. A delete empties F outside a turn, the next packet of F sends an activation, and F
        is appended a second time, which cuts Y off or closes a loop.

@@ -210,3 +210,31 @@ cut)::
 The record check failed only on the row that had stood for the missing record, since this run wrote the top's 29
 figures to ``runs/signoff.csv``. The row was removed after the run. With the main rules, DRC found none of the 22
 markers that the first top-route-b run had reported on the partitions' patches.
+
+Bench of d04f2f8 against the partition's surviving mutants
+----------------------------------------------------------
+
+The bench gained four phases from the specified behaviour: a packet that takes a slice's last free segments after
+an ingress pause is stored whole (``test=oversize``), a lone packet reaches egress within the grant-to-egress bound
+(``test=carrier_order``), a partial delete meets an empty turn's end (``test=delete``), and a core reset during
+turns of small packets leaves egress silent (``test=reset_core``). The bench cannot see the grant, so the lone
+packet's bound is 29 cycles from its last beat in: 28 cycles were seen, of which the latency measurement gives 8
+after the grant. A run of ``--only bench,mutants,coverage`` on the partition (out
+build/signoff_try/qm_slice_bench2) gave:
+
+==================  ==============  ==============
+figure              bench 3ab2e90   bench d04f2f8
+==================  ==============  ==============
+mutants, all        23 of 30        25 of 30
+mutants, control    19 of 20        20 of 20
+lines               98.9%           98.9%
+branches            97.2%           97.5%
+==================  ==============  ==============
+
+Mutants 14 and 15 and control mutant 96 are now caught. The five that survive do not act at the top's ports under
+legal use, as argued in the pending row, which rests on reasoning and on probe runs that never saw their conditions,
+not on a proof. The full runs above ran on the bench of 3ab2e90. The top's bench and mutants on the new bench ran
+outside them (``--only bench,mutants``, out build/signoff_try/olot_tm_bench2): bench 16 of 16, mutants 26 of 30
+and 18 of 20, against 27 of 30 and 18 of 20 in the full run. The new phases shift the random traffic, and top
+mutant 5 (``credit_q == 1`` stuck at 1 in the credit check of u_slice0's turn engine), which the old bench caught,
+now survives.
