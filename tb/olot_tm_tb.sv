@@ -1130,6 +1130,21 @@ module olot_tm_tb;
     wait_cycles(scaled(5000));
     wait_quiet();
 
+    // each slice short of merge credit with packets that end in a single beat
+    // the other slices fill the egress, so the slice waits on merge credit; an 80-byte packet is two two-beat
+    // segments and a one-beat one, so some credits return alone while a two-beat segment waits to be read
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int ids[$];
+      for (int carrier = 0; carrier < CARRIERS; carrier++) block_carrier(carrier);
+      for (int k = 0; k < 12; k++) ids.push_back(send(make_flow(slice, 3 + k % 2, 0, 1), 80));
+      for (int other = 1; other < SLICES; other++)
+        for (int k = 0; k < 2; k++) ids.push_back(send(make_flow((slice + other) % SLICES, 3, other, 1), 2048));
+      wait_ingress_done(ids);
+      for (int carrier = 1; carrier < CARRIERS; carrier++) unblock_carrier(carrier);
+      unblock_carrier(0);
+      wait_quiet();
+    end
+
     // a turn granted to a flow emptied by delete while the carrier has another turn
     // the slice is otherwise idle, so the delete acts within 100 cycles
     model.delete_window = 100;
