@@ -23,7 +23,7 @@ route-d               qm_slice  9ac4047             sign-off               +0.75
 top-route-a           olot_tm   1d1e1b8             sign-off               -0.140 (func)       -0.140          +0.113 (func)           196 edges, free   0 router markers  7619 x 1399 um die, 58,563 cells
 top-eco-a             olot_tm   1d1e1b8             sign-off, timing only  +0.127 (func)       0               +0.092 (func)           196 edges, free   0 router markers  7619 x 1399 um die, 58,565 cells
 route-e               qm_slice  1d1e1b8             sign-off               +0.299              0               +0.119 (fast)           not recorded      0                 11,044 synthesized cells, 52.4%
-top-route-b           olot_tm   1d1e1b8             sign-off               +0.101 (func)       0               +0.111 (func)           22 edges, free    see record        7619 x 1399 um die
+top-route-b           olot_tm   1d1e1b8             sign-off               +0.101 (func)       0               +0.111 (func)           22 edges, free    0 (main rules)    7619 x 1399 um die
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records

@@ -1,9 +1,10 @@
 Cross-level report of top-route-b and route-e
 =============================================
 
-Written by ``make levels-report LEVELS_SIGNOFF=...`` (tests/levels/levels_report.py) on 2026-12-23. The top's IR
-drop comes from a sign-off run of IR alone on top-route-b (``--only ir,goals,levels``, out
-build/signoff_try/olot_tm_ir), since the top's full run was still in its DRC decks.
+Written by ``make levels-report`` (tests/levels/levels_report.py) on 2026-12-24, from the rebuilt layouts, with
+LEVELS_BUILD=build/levels_main and LEVELS_SIGNOFF set to build/levels_main_src, a folder that links the partition's
+full run (build/signoff_full/qm_slice) and the top's run with the kit's main DRC rules
+(build/signoff_full/olot_tm_main) under the names qm_slice and olot_tm.
 
 Made by tests/levels/levels_report.py from the files named in each table; sections run: utilization, channels, ir, clock; not run: none.
 
@@ -24,12 +25,12 @@ core, the rows' bounding box   1457.76 x 1035.72 um 1509831.2 build/qm_slice/rou
 Utilization of the routed partition
 -----------------------------------
 
-================================================================= ======= =========================== ========== ========== =====================================================
+================================================================= ======= =========================== ========== ========== ==========================================
 figure                                                            value   target                      difference verdict    source
-================================================================= ======= =========================== ========== ========== =====================================================
+================================================================= ======= =========================== ========== ========== ==========================================
 (standard cells + macros) / core                                  52.38 % 52 %, at most 1 point above +0.38      met        build/qm_slice/routed.def
-sign-off utilisation_pct, cross-check (report of this routed.def) 52.38 % -                           +0.38      not judged build/signoff_full/qm_slice/report.json
-================================================================= ======= =========================== ========== ========== =====================================================
+sign-off utilisation_pct, cross-check (report of this routed.def) 52.38 % -                           +0.38      not judged build/levels_main_src/qm_slice/report.json
+================================================================= ======= =========================== ========== ========== ==========================================
 
 Partition boxes (qm_slice, size from build/qm_slice/views/qm_slice.lef)
 -----------------------------------------------------------------------
@@ -57,40 +58,41 @@ u_slice2 | u_slice3 east 39.84   at most 40 met                                 
 Static IR drop per rail
 -----------------------
 
-==== ========= ====== ======= ======== ======= =================================== ============================================================================================================
+==== ========= ====== ======= ======== ======= =================================== ======================================================================================
 rail level     drop % drop mV target % verdict worst at                            source
-==== ========= ====== ======= ======== ======= =================================== ============================================================================================================
-VDD  partition 0.0291 0.349   1.5      met     clkbuf_2_0_0_clk (925.988, 494.739) build/signoff_full/qm_slice/report.json (report of this routed.def)
-VDD  top       0.6452 7.740   1.5      met     rebuffer13689 (3527.5, 1259.19)     build/signoff_try/olot_tm_ir/report.json (report of this routed.def)
-VDD  sum       0.6743 -       3        met     -                                   build/signoff_full/qm_slice/report.json + build/signoff_try/olot_tm_ir/report.json
-VSS  partition 0.0289 0.347   1.5      met     _08105_ (1174.45, 302.152)          build/signoff_full/qm_slice/report.json (report of this routed.def)
-VSS  top       0.6053 7.260   1.5      met     rebuffer13055 (3460.69, 1270.33)    build/signoff_try/olot_tm_ir/report.json (report of this routed.def)
-VSS  sum       0.6342 -       3        met     -                                   build/signoff_full/qm_slice/report.json + build/signoff_try/olot_tm_ir/report.json
-==== ========= ====== ======= ======== ======= =================================== ============================================================================================================
+==== ========= ====== ======= ======== ======= =================================== ======================================================================================
+VDD  partition 0.0291 0.349   1.5      met     clkbuf_2_0_0_clk (925.988, 494.739) build/levels_main_src/qm_slice/report.json (report of this routed.def)
+VDD  top       0.6452 7.740   1.5      met     rebuffer13689 (3527.5, 1259.19)     build/levels_main_src/olot_tm/report.json (report of this routed.def)
+VDD  sum       0.6743 -       3        met     -                                   build/levels_main_src/qm_slice/report.json + build/levels_main_src/olot_tm/report.json
+VSS  partition 0.0289 0.347   1.5      met     _08105_ (1174.45, 302.152)          build/levels_main_src/qm_slice/report.json (report of this routed.def)
+VSS  top       0.6053 7.260   1.5      met     rebuffer13055 (3460.69, 1270.33)    build/levels_main_src/olot_tm/report.json (report of this routed.def)
+VSS  sum       0.6342 -       3        met     -                                   build/levels_main_src/qm_slice/report.json + build/levels_main_src/olot_tm/report.json
+==== ========= ====== ======= ======== ======= =================================== ======================================================================================
 
 Clock clk at the partition boundary, mode func, corner slow_1p08V_125C (ns)
 ---------------------------------------------------------------------------
 
-======== ========= ======== ===== ========= ========== ========= =================== ======================================================================
+======== ========= ======== ===== ========= ========== ========= =================== ================================================================================
 instance pin early pin late pin   total min total mean total max mean minus top mean source
-======== ========= ======== ===== ========= ========== ========= =================== ======================================================================
-u_slice0 1.221     1.350    1.286 2.275     2.402      2.471     -0.003              build/levels/olot_tm_arrivals.txt + build/levels/qm_slice_arrivals.txt
-u_slice1 1.217     1.345    1.281 2.270     2.397      2.466     -0.008              build/levels/olot_tm_arrivals.txt + build/levels/qm_slice_arrivals.txt
-u_slice2 1.243     1.374    1.309 2.297     2.425      2.494     +0.019              build/levels/olot_tm_arrivals.txt + build/levels/qm_slice_arrivals.txt
-u_slice3 1.256     1.389    1.322 2.311     2.439      2.508     +0.033              build/levels/olot_tm_arrivals.txt + build/levels/qm_slice_arrivals.txt
-======== ========= ======== ===== ========= ========== ========= =================== ======================================================================
+======== ========= ======== ===== ========= ========== ========= =================== ================================================================================
+u_slice0 1.221     1.350    1.286 2.275     2.402      2.471     -0.003              build/levels_main/olot_tm_arrivals.txt + build/levels_main/qm_slice_arrivals.txt
+u_slice1 1.217     1.345    1.281 2.270     2.397      2.466     -0.008              build/levels_main/olot_tm_arrivals.txt + build/levels_main/qm_slice_arrivals.txt
+u_slice2 1.243     1.374    1.309 2.297     2.425      2.494     +0.019              build/levels_main/olot_tm_arrivals.txt + build/levels_main/qm_slice_arrivals.txt
+u_slice3 1.256     1.389    1.322 2.311     2.439      2.508     +0.033              build/levels_main/olot_tm_arrivals.txt + build/levels_main/qm_slice_arrivals.txt
+======== ========= ======== ===== ========= ========== ========= =================== ================================================================================
 
 Clock arrivals (ns)
 -------------------
 
-======================================================================== ============ ===== ===== ====== =====================================================
+======================================================================== ============ ===== ===== ====== ==========================================
 figure                                                                   min or value mean  max   target source
-======================================================================== ============ ===== ===== ====== =====================================================
-skew between the partition pins                                          0.042        -     -     -      build/levels/olot_tm_arrivals.txt
-top registers (11257)                                                    2.330        2.405 2.512 -      build/levels/olot_tm_arrivals.txt
-partition registers from its clock port (3410)                           0.989        1.116 1.186 -      build/levels/qm_slice_arrivals.txt
-sign-off partition mean arrival, cross-check (report of this routed.def) -            1.203 -     -      build/signoff_full/qm_slice/report.json
-======================================================================== ============ ===== ===== ====== =====================================================
+======================================================================== ============ ===== ===== ====== ==========================================
+skew between the partition pins                                          0.042        -     -     -      build/levels_main/olot_tm_arrivals.txt
+top registers (11257)                                                    2.330        2.405 2.512 -      build/levels_main/olot_tm_arrivals.txt
+partition registers from its clock port (3410)                           0.989        1.116 1.186 -      build/levels_main/qm_slice_arrivals.txt
+sign-off top mean arrival, cross-check (report of this routed.def)       -            2.648 -     -      build/levels_main_src/olot_tm/report.json
+sign-off partition mean arrival, cross-check (report of this routed.def) -            1.203 -     -      build/levels_main_src/qm_slice/report.json
+======================================================================== ============ ===== ===== ====== ==========================================
 
 Notes
 -----

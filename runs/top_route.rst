@@ -236,5 +236,12 @@ legal use, as argued in the pending row, which rests on reasoning and on probe r
 not on a proof. The full runs above ran on the bench of 3ab2e90. The top's bench and mutants on the new bench ran
 outside them (``--only bench,mutants``, out build/signoff_try/olot_tm_bench2): bench 16 of 16, mutants 26 of 30
 and 18 of 20, against 27 of 30 and 18 of 20 in the full run. The new phases shift the random traffic, and top
-mutant 5 (``credit_q == 1`` stuck at 1 in the credit check of u_slice0's turn engine), which the old bench caught,
-now survives.
+mutant 5 (``credit_q == 1`` stuck at 1 in the merge credit check of u_slice0's turn engine), which the old bench
+caught, survived them. The mutant grants a two-beat segment with no merge credit in hand when a lone credit
+arrives, and the slice then floods its merge input buffer. Commit 110f84f adds a phase to ``test=carrier_order``
+that runs each slice in turn on 80-byte packets, whose single-beat segments return lone credits, while the other
+slices fill the egress. The top's mutants on that bench (``--only bench,mutants`` in CI's function run) come to 27
+of 30 again, with 18 of 20 control, and the partition's stay at 25 of 30 and 20 of 20. The catch rests on how the
+80-byte packets line up with the merge's rotation and the credit loop: packets of 48, 112 and 144 bytes in the
+same phase let the mutant survive, so the phase must be checked again after a change to the merge's arbitration or
+the slice's pipeline depth.
