@@ -208,8 +208,18 @@ cut)::
   SIGNOFF FAIL olot_tm (not signed off): 26 passed; failed: record; open: equiv, rtl, levels, goals
 
 The record check failed only on the row that had stood for the missing record, since this run wrote the top's 29
-figures to ``runs/signoff.csv``. The row was removed after the run. With the main rules, DRC found none of the 22
-markers that the first top-route-b run had reported on the partitions' patches.
+figures to ``runs/signoff.csv``. The row was removed after the run. With the main rules, DRC counted none of the
+markers that the first top-route-b run had reported on the partitions' patches, although its marker file holds the
+same 20 of M2.a and M2.b, all inside the partitions' outlines.
+
+The top's run with the extra rules as well (``--out build/signoff_full/olot_tm``, 6 jobs) ended each of its other
+checks with the verdicts of the run with the main rules (bench, slack, electrical, LVS, IR, gatesim and
+mutants pass, equivalence and the RTL check open on the rewired scan inputs). Its DRC ran the main rules and the
+kit's extra rules in six decks, one process each. The main rules and four of the extra decks ended within about 70
+minutes. Their marker files hold 20 markers of M2.a and M2.b and 2 of M3.d, all inside the partitions' outlines,
+which sign-off checks as black boxes; the run with the main rules holds the same 20. Decks extra0 and extra4 ran at
+full speed on one core each for over 3 hours 40 minutes and had not ended when the run was stopped, so the run
+wrote no report and those rules are unjudged on the top.
 
 Bench of d04f2f8 against the partition's surviving mutants
 ----------------------------------------------------------
