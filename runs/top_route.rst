@@ -255,3 +255,19 @@ of 30 again, with 18 of 20 control, and the partition's stay at 25 of 30 and 20 
 80-byte packets line up with the merge's rotation and the credit loop: packets of 48, 112 and 144 bytes in the
 same phase let the mutant survive, so the phase must be checked again after a change to the merge's arbitration or
 the slice's pipeline depth.
+
+The partition's full run on the final bench
+-------------------------------------------
+
+The partition's full run was made again on the bench of commit 9f912a2 (``--record``, 8 jobs, out
+build/signoff_full/qm_slice, about 3,500 s beside the top's DRC), so that the top's DRC, LVS and levels checks read
+a report of the bench that CI runs. It ended OPEN on its mutants alone, with 27 checks passing and the figures that
+``runs/signoff.csv`` already held (lines cut, figures added from its report)::
+
+  PASS  bench        15 of 15 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  coverage     3 of 3 items passed       lines 98.943 %, branches 97.507 %
+  PASS  lvs          12 of 12 items passed
+  PASS  drc          3 of 3 items passed       main and extra rules
+  OPEN  mutants      1 of 2 items passed: all 83.333 % (at least 85), 25 of 30 caught; control 20 of 20
+  SIGNOFF OPEN qm_slice (not signed off): 27 passed; open: mutants
