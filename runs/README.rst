@@ -34,5 +34,5 @@ Records
 * "Top-level placement" covers top-w8-place and top-w4-place.
 * "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b.
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
-* "Flow share of the registers run across seeds" covers the registers run's misses at seeds 5 and 6, which
-  are bench runs and have no row in the table.
+* "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
+  20 and 24, which are bench runs and have no row in the table.

@@ -1,5 +1,5 @@
-Flow share of the registers run across seeds
-============================================
+Flow and class shares of the registers run across seeds
+=======================================================
 
 The registers run (``test=registers``) sets flow quantum 512 bytes on one flow and 1536 bytes on another of the same
 class queue on carrier 2, lets the generator offer both for 2,000 cycles, and then expects the bytes sent in the
@@ -36,6 +36,40 @@ flow empties during the window.
 
 The simulator of ``tools/`` orders events differently and gives other traffic at the same seeds: seeds 5 and 6 pass
 there (2.553 and 2.493) and seed 7 fails (2.301), with 5 to 8 empty ends of the 1536-byte flow, by the same cause.
-A later step of the same run, in which a quarter of the class queues are shaped at a time, failed at Verilator seeds
-10 and 24 and at the simulator's seeds 2 and 4 (for example 512 bytes sent in 4,000 cycles against a floor of 600).
-That step was not examined. The other tests of the bench, gate-level simulation and seeds beyond 24 were not run.
+The other tests of the bench, gate-level simulation and seeds beyond 24 were not run.
+
+Shaped class queues
+-------------------
+
+A later step of the same run shapes a quarter of the class queues at a time at 16 bytes in 64 cycles with a burst of
+256 bytes, gives each shaped flow a quantum of 64 bytes, and expects each shaped queue to send 600 to 1,400 bytes in
+4,000 cycles. It failed at Verilator seeds 10 and 24 (512 and 576 bytes) and at the simulator's seeds 2 and 4 (576
+and 448 bytes). The same probe method was used, with the bucket, its refills and charges, and the scheduler's stage
+2 grant candidates added.
+
+The shaper works as specified. In each failing window the bucket's start value, plus 62 or 63 refills of 16 bytes,
+less the part cut at the burst, less the turn-end charges, gives its end value exactly (32 + 992 - 304 - 512 = 208
+bytes at seed 10). The OLOT-TM specification (Class DRR and shapers) makes the shaper a ceiling. It promises a
+shaped class no minimum rate, so the lower bound of 600 bytes does not follow from it. The failing queues had no
+stored packet for 818 to 2,191 of the 4,000 cycles, and their tokens sat at the burst for 864 to 2,159 cycles. The
+class scheduler gives a class one flow turn, here 64 bytes, each time the carrier's class pointer reaches it, and the
+failing carriers issued only 48 to 55 grant candidates in the window.
+
+The probe also found a fault in the scheduler. A grant's credit reservation reaches the carrier's free credit three
+cycles after the grant leaves stage 2, but the carrier counts as busy only while the grant is in stages 0 to 2. A
+candidate issued 4 or 5 cycles after the carrier's last grant therefore sees free credit that does not count that
+grant, and is dropped at stage 2 for short credit, after the carrier's class pointer has already moved past its
+class. The class loses its turn and the round robin order between classes breaks. Over the shaped windows of seeds 1
+to 24 this dropped 1,146 of 13,699 shaped-class candidates (8.4%) in the Verilator build. At seed 10 it dropped 2 of
+the failing queue's first 3 candidates::
+
+  PROBE c1 w1130 issue grant class 2 flow 2ea next 5
+  PROBE c1 w1131 current_class 2 -> 5
+  PROBE c1 w1133 stage2 grant candidate flow 2ea: candidate_valid 0 grant 0 skip 0 | listed 1 head_match 1 turn_free 1 credit_ok 0
+
+The fault was found after RTL freeze and is not mended. The top would have to be synthesized and laid out again,
+and its sign-off run repeated, so it stays listed. Keeping the carrier busy until the reservation has reached the
+free credit, or moving the class pointer only on a stage 2 grant or skip, would mend it. With that change tried in a
+scratch copy, the step still failed at 2 of 24 seeds in each simulator, and with a longer warm-up alone at 2 other
+seeds, so the bench's bound needs its own change as well. The scratch change was not run against the other tests,
+the formal model or the layout.
