@@ -221,6 +221,15 @@ which sign-off checks as black boxes; the run with the main rules holds the same
 full speed on one core each for over 3 hours 40 minutes and had not ended when the run was stopped, so the run
 wrote no report and those rules are unjudged on the top.
 
+The run was started again alone on the machine, on the same layouts and the bench of commit 9f912a2 (``--out
+build/signoff_full/olot_tm``, 6 jobs, ``--record``). Its other checks ended with the same verdicts by 2,987 s:
+bench 16 of 16, slack 48 of 48, LVS 11 of 11, gatesim 24 of 24 and mutants 2 of 2 pass, and equivalence and the RTL
+check stay open on the 16 rewired scan inputs. Of the DRC decks, the main rules and extra1, extra2, extra3 and
+extra5 ended within 85 minutes of the decks' start. Decks extra0 (5.1 GB) and extra4 (2.8 GB) ran at full speed on
+one core each and had not ended after 5 hours, when the run was stopped. It wrote no report, so the
+levels, goals and record checks did not run in it, and the rules of those two decks stay unjudged on the top. The
+partition's run, with its GDS of about 74 MB against the top's 424 MB, took 33 and 43 minutes in the same two decks.
+
 Bench of d04f2f8 against the partition's surviving mutants
 ----------------------------------------------------------
 
