@@ -22,7 +22,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff_full
 OWN_CHECKS := flat-timing flat-rebudget scan-shift-slice scan-shift-top four-state levels-report \
-  drc-marker-windows
+  drc-marker-windows drc-extra-top
 
 layout: slice-def slice-views top-gds top-def
 

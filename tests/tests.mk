@@ -68,3 +68,22 @@ drc-marker-windows:
 
 drc-marker-windows-rejects-bad:
 	$(DRC_WINDOWS) --gds $(DRC_SIGNOFF)/checked.gds --out $(TESTS_BUILD)/drc_windows_signoff_copy; test $$? -eq 1
+
+# the kit's extra DRC rules on the top's whole GDS, run hierarchically on several threads
+# Sign-off runs these rules flat on one thread, and two of its six decks of them did not end on the strip. This
+# check runs the kit's maximal deck in its deep mode on the top's own GDS, with the partitions inside it, and fails on
+# any marker or on a deck that does not end within DRC_EXTRA_MINUTES. On a small GDS with a Metal3 square under the
+# minimum area it must find that marker.
+DRC_EXTRA_THREADS ?= 4
+DRC_EXTRA_MINUTES ?= 300
+DRC_EXTRA = $(PYTHON_EXE) tests/drc/extra_rules.py --threads $(DRC_EXTRA_THREADS) --minutes $(DRC_EXTRA_MINUTES)
+
+.PHONY: drc-extra-top drc-extra-rejects-bad
+
+drc-extra-top:
+	$(DRC_EXTRA) --gds $(TOP_RESULTS)/6_final.gds --top olot_tm --out $(TESTS_BUILD)/drc_extra_top
+
+drc-extra-rejects-bad:
+	mkdir -p $(TESTS_BUILD)/drc_extra_bad
+	$(PYTHON_EXE) tests/drc/bad_gds.py $(TESTS_BUILD)/drc_extra_bad/bad.gds
+	$(DRC_EXTRA) --gds $(TESTS_BUILD)/drc_extra_bad/bad.gds --top bad --out $(TESTS_BUILD)/drc_extra_bad; test $$? -eq 1
