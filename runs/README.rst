@@ -32,7 +32,8 @@ Records
 * "Staging FIFO sizing of qm_slice" covers slice-w4-place, slice-w8-place and slice-w12-place.
 * "Routing and sign-off of qm_slice" covers route-a, route-b and route-c.
 * "Top-level placement" covers top-w8-place and top-w4-place.
-* "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b.
+* "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b,
+  with the top's full sign-off run (excerpt in ``olot_tm_signoff.txt``).
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
   20 and 24, which are bench runs and have no row in the table.

@@ -280,3 +280,39 @@ a report of the bench that CI runs. It ended OPEN on its mutants alone, with 27 
   PASS  drc          3 of 3 items passed       main and extra rules
   OPEN  mutants      1 of 2 items passed: all 83.333 % (at least 85), 25 of 30 caught; control 20 of 20
   SIGNOFF OPEN qm_slice (not signed off): 27 passed; open: mutants
+
+The top's full run with a time-out on the extra DRC decks
+---------------------------------------------------------
+
+Two earlier runs of the top with the kit's extra DRC rules wrote no report, because decks extra0 and extra4 ran for
+over 5 hours and were stopped by hand. The top's configuration took every tool's time-out three times over
+(``patience = 3``), which gives a deck 9 hours. It now takes it 1.25 times (commit 869b170): a deck then stops after
+225 minutes and DRC fails on the time-out, while the longest step of any other tool in the earlier runs (18 minutes,
+the DRC wells deck) stays well inside its own time-out. The pending row of the top's DRC names the miss with a
+'tool:' reason.
+
+The run (commit 650a528, layouts of 3ab2e90, bench of 9f912a2, ``--record``, 8 jobs, out
+build/signoff_full/olot_tm) took 11:20 to 15:27 beside one other KLayout process. It wrote its report and ends
+SIGNOFF OPEN with 25 checks passing (excerpt in ``runs/olot_tm_signoff.txt``; lines cut)::
+
+  PASS  bench        16 of 16 items passed
+  PASS  slack        48 of 48 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  equiv        5 of 6 items passed        16 rewired partition scan inputs
+  OPEN  rtl          4 of 6 items passed        the same 16 inputs, 13 read-data registers undecided
+  OPEN  drc          2 of 3 items passed, 14789 s
+        error run: klayout had not finished after 225 minutes ...; see .../drc/extra4.log
+  OPEN  levels       0 of 1 items passed        the partition's report says OPEN
+  OPEN  goals        0 of 2 items passed        ingress 2.141, egress 2.122 (at most 2)
+  N/A   record       29 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN olot_tm (not signed off): 25 passed; open: equiv, rtl, drc, levels, goals
+
+Every check but DRC ended by 2,128 s with the verdicts of the earlier runs, and the figures written to
+``runs/signoff.csv`` are unchanged. Of the DRC decks, the main rules and extra1, extra2, extra3 and extra5 ended
+between 11:41 and 12:59; extra5 marked M3.d twice, at the two Metal3 pieces of the partition that the command's
+black-box copy of the GDS cuts off from their Via2 pads (section Rebudgeted partition and top). A probe of the
+streamed GDS (klayout, shapes touching each marker) found each piece whole with its Via2 and Via3 pads, about
+0.161 um2 against the minimum of 0.144. Decks extra0 and extra4 ran from 11:41 on one core each and stopped at
+the time-out, so their rules stay unjudged by the command on the top.
