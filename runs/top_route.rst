@@ -316,3 +316,9 @@ black-box copy of the GDS cuts off from their Via2 pads (section Rebudgeted part
 streamed GDS (klayout, shapes touching each marker) found each piece whole with its Via2 and Via3 pads, about
 0.161 um2 against the minimum of 0.144. Decks extra0 and extra4 ran from 11:41 on one core each and stopped at
 the time-out, so their rules stay unjudged by the command on the top.
+
+``make drc-extra-top`` ran beside the sign-off run, from 11:26, with the kit's maximal deck in deep mode on four
+threads over the top's streamed GDS. It kept about one core busy and 6 to 7 GB, and had not ended when its time-out
+of 300 minutes stopped it, so it fails with no marker file. No check has therefore judged the rules of decks extra0
+and extra4 on the top. On the small bad GDS of ``make drc-extra-rejects-bad`` the same deck ends in 7 seconds with
+its one M3.d marker.
