@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 40000
 
 [limits]
 ir_drop_pct = 1.5
@@ -69,3 +69,11 @@ max = 2.0
 [[goal]]
 figure = "bench_egress_cycles_per_segment"
 max = 2.0
+
+[[goal]]
+figure = "bench_egress_one_carrier_cycles_per_segment"
+max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10720000
