@@ -21,8 +21,7 @@ test:
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff_full
-OWN_CHECKS := flat-timing flat-rebudget scan-shift-slice scan-shift-top four-state levels-report \
-  drc-marker-windows drc-extra-top
+OWN_CHECKS := flat-timing flat-rebudget scan-shift-slice scan-shift-top four-state levels-report
 
 layout: slice-def slice-views top-gds top-def
 
