@@ -1,13 +1,13 @@
 # scan chains of the top by location
-# Every chain starts and ends at the west edge. Chain i first runs east through chain i of each partition, from
-# west to east, and then comes back west through its share of the core clock's flops. These are cut into
-# SCAN_CORE_CHAINS layers of equal count from south to north, and each layer is swept in strips 20 um wide, up one
-# strip and down the next. The last flop is thus near the west edge, and the long return from the east end is a
-# flop-to-flop path. Chain SCAN_APB_CHAIN sweeps the pclk flops alone, so no chain crosses between the clocks.
+# The RTL runs core chain i from scan_in[i] through chain i of slices 0, 1, 2 and 3, west to east, to scan_out[i].
+# The top's own flops of the core clock are added after slice 3, so the layout rewires no partition pin. They are
+# cut into SCAN_CORE_CHAINS layers of equal count from south to north, and each layer is swept in strips 20 um
+# wide, up one strip and down the next, back to the west edge. The long return from the east end is thus a
+# flop-to-flop path. Chain SCAN_APB_CHAIN sweeps the pclk flops alone between its ports, so no chain crosses
+# between the clocks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {20.0 * $dbu}]
-set partition [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
 
 proc flops_of_clock {clock} {
   set flops {}
@@ -74,35 +74,22 @@ proc may_end {inst} {
     && ([$q getNet] eq "NULL" || [llength [[$q getNet] getBTerms]] == 0)}
 }
 
-# one chain: a list of flops and partitions, each partition entered at scan_in[chain] and left at scan_out[chain]
-proc stitch {chain order} {
+# one chain of top flops, from the net that feeds the first to the chain's scan_out port
+proc stitch {chain net order note} {
   set block [ord::get_db_block]
   set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [[[lindex $order $end] getMaster] findMTerm SCD] ne "NULL"
-         && ![may_end [lindex $order $end]]} {
+  while {$end > 0 && ![may_end [lindex $order $end]]} {
     incr end -1
   }
   if {$end == 0} {
-    utl::error FLW 50 "chain $chain has no flop or partition that may end it"
+    utl::error FLW 50 "chain $chain has no flop that may end it"
   }
   set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops 0
-  foreach item $order {
-    if {[[$item getMaster] findMTerm SCD] ne "NULL"} {
-      [$item findITerm SCD] connect $net
-      set net [net_of [$item findITerm Q] "scan_link_${chain}_[incr flops]"]
-    } else {
-      set scan_in [$item findITerm "scan_in\[$chain\]"]
-      set old [$scan_in getNet]
-      $scan_in disconnect
-      if {$old ne "NULL"} {
-        remove_unread $old
-      }
-      $scan_in connect $net
-      set net [net_of [$item findITerm "scan_out\[$chain\]"] "scan_link_${chain}_[$item getName]"]
-    }
+  foreach flop $order {
+    [$flop findITerm SCD] connect $net
+    set net [net_of [$flop findITerm Q] "scan_link_${chain}_[incr flops]"]
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
@@ -111,25 +98,34 @@ proc stitch {chain order} {
     remove_unread $old
   }
   $port connect $net
-  set parts {}
-  foreach item $order {
-    if {[[$item getMaster] findMTerm SCD] eq "NULL"} {
-      lappend parts [$item getName]
-    }
-  }
-  if {[llength $parts] == 0} {
-    set parts none
-  }
-  puts [format "scan: chain %d has %d flops of the top, passes partitions %s, and ends on %s" $chain $flops \
-    [join $parts ", "] [[lindex $order end] getName]]
+  puts [format "scan: chain %d %s, then %d flops of the top, and ends on %s" $chain $note $flops \
+    [[lindex $order end] getName]]
 }
 
-# partitions
-set slices {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $partition} {
-    lappend slices $inst
+# the partitions' part of a core chain as the RTL connects it, from scan_in[chain] to the last partition's
+# scan_out[chain]
+proc partition_chain {chain} {
+  set block [ord::get_db_block]
+  set partition [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set passed {}
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $partition && [[$iterm getMTerm] getName] eq "scan_in\[$chain\]"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend passed [$next getName]
+    set net [[$next findITerm "scan_out\[$chain\]"] getNet]
   }
+  if {[llength $passed] != 4 || $net eq "NULL"} {
+    utl::error FLW 52 "core chain $chain passes partitions [join $passed {, }] as connected, where the RTL runs it through 4"
+  }
+  list $net "passes partitions [join $passed {, }]"
 }
 
 # core chains
@@ -139,13 +135,13 @@ set count [llength $core_flops]
 if {$count < 2 * $chains} {
   utl::error FLW 51 "only $count scan flops on $::env(SCAN_CORE_CLOCK) for $chains chains"
 }
-set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $chains}]
   set layer [sweep [lrange $core_flops $first [expr {$last - 1}]]]
   set first $last
-  stitch $chain [concat $slices [lreverse [lmap member $layer {lindex $member 2}]]]
+  lassign [partition_chain $chain] net note
+  stitch $chain $net [lreverse [lmap member $layer {lindex $member 2}]] $note
 }
 
 # pclk chain
@@ -153,7 +149,9 @@ set apb_flops [flops_of_clock $::env(SCAN_APB_CLOCK)]
 if {[llength $apb_flops] < 2} {
   utl::error FLW 53 "only [llength $apb_flops] scan flops on $::env(SCAN_APB_CLOCK)"
 }
-stitch $::env(SCAN_APB_CHAIN) [lmap member [sweep $apb_flops] {lindex $member 2}]
+set chain $::env(SCAN_APB_CHAIN)
+stitch $chain [[$block findBTerm "scan_in\[$chain\]"] getNet] [lmap member [sweep $apb_flops] {lindex $member 2}] \
+  "starts at scan_in\[$chain\]"
 
 # every scan flop is on a chain
 set open 0

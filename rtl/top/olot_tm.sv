@@ -38,14 +38,18 @@ module olot_tm (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [4:0]   scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [4:0]   scan_out
 );
 
-  // scan chains are stitched after placement
-  assign scan_out = 5'd0;
+  // scan chains
+  // Core chain i runs from scan_in[i] through chain i of slices 0, 1, 2 and 3 in that order. The layout adds the
+  // top's own core flops between slice 3 and scan_out[i], and the pclk flops between scan_in[4] and scan_out[4].
+  logic [4:0][3:0] slice_scan;
+
+  assign slice_scan[0] = scan_in[3:0];
+  assign scan_out[3:0] = slice_scan[4];
+  assign scan_out[4]   = scan_in[4];
 
   // resets
   logic       core_rst_n;
@@ -131,8 +135,8 @@ module olot_tm (
     .rst_n           (slice_rst_n[0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (4'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan[0]),
+    .scan_out        (slice_scan[1]),
     .enq_valid       (enq_valid[0]),
     .enq_data        (enq_data),
     .enq_seg_last    (enq_seg_last),
@@ -181,8 +185,8 @@ module olot_tm (
     .rst_n           (slice_rst_n[1]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (4'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan[1]),
+    .scan_out        (slice_scan[2]),
     .enq_valid       (enq_valid[1]),
     .enq_data        (enq_data),
     .enq_seg_last    (enq_seg_last),
@@ -231,8 +235,8 @@ module olot_tm (
     .rst_n           (slice_rst_n[2]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (4'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan[2]),
+    .scan_out        (slice_scan[3]),
     .enq_valid       (enq_valid[2]),
     .enq_data        (enq_data),
     .enq_seg_last    (enq_seg_last),
@@ -281,8 +285,8 @@ module olot_tm (
     .rst_n           (slice_rst_n[3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (4'd0),
-    .scan_out        (),
+    .scan_in         (slice_scan[3]),
+    .scan_out        (slice_scan[4]),
     .enq_valid       (enq_valid[3]),
     .enq_data        (enq_data),
     .enq_seg_last    (enq_seg_last),
