@@ -13,22 +13,22 @@ was built on those views (top-route-b). The last column gives the flat slack of 
 layout. Run again on it, the proposal moves the budgets by up to 0.45 ns and is not applied, since the budgets are
 set once.
 
-==============================  ===========  ==========  ===============================  ===============================
-Port group                      Before (ns)  After (ns)  Flat slack, top-eco-a (ns)       Flat slack, top-route-b (ns)
-==============================  ===========  ==========  ===============================  ===============================
-staging inputs                  5.22         6.80        0.966 (enq_flow[4])              1.119 (enq_bytes[3])
-staging outputs                 5.22         4.30        5.903 (enq_credit)               5.163 (enq_credit)
-range delete inputs             5.22         7.00        0.866 (del_flow[4])              1.914 (del_flow[0])
-range delete outputs            5.22         5.10        4.243 (del_ready)                5.315 (del_ready)
-register bus inputs             5.22         6.00        2.703 (csr_wdata[8])             2.095 (csr_wdata[3])
-register bus outputs            5.22         4.90        3.854 (csr_rdata[8])             4.213 (csr_rdata[11])
-turn grants and merge inputs    5.22         6.65        1.071 (deq_allow[11])            1.940 (deq_allow[7])
-turn grants and merge outputs   5.22         6.65        1.200 (seg_valid)                1.445 (seg_valid)
-activations outputs             5.22         5.30        2.961 (evt_valid)                3.104 (evt_flow[3])
-reset inputs                    5.22         4.25        6.350 (rst_n)                    5.884 (rst_n)
-scan and test inputs            2.17         5.10        4.272 (scan_in[2])               4.332 (scan_in[3])
-scan and test outputs           2.17         4.60        5.200 (scan_out[2])              4.795 (scan_out[3])
-==============================  ===========  ==========  ===============================  ===============================
+==============================  ===========  ==========  ===============================  ===============================  =================================
+Port group                      Before (ns)  After (ns)  Flat slack, top-eco-a (ns)       Flat slack, top-route-b (ns)     Top-route-b, sign-off capacitance
+==============================  ===========  ==========  ===============================  ===============================  =================================
+staging inputs                  5.22         6.80        0.966 (enq_flow[4])              1.119 (enq_bytes[3])             0.459 (enq_bytes[3])
+staging outputs                 5.22         4.30        5.903 (enq_credit)               5.163 (enq_credit)               4.913 (enq_credit)
+range delete inputs             5.22         7.00        0.866 (del_flow[4])              1.914 (del_flow[0])              1.378 (del_flow[0])
+range delete outputs            5.22         5.10        4.243 (del_ready)                5.315 (del_ready)                5.085 (del_ready)
+register bus inputs             5.22         6.00        2.703 (csr_wdata[8])             2.095 (csr_wdata[3])             1.578 (csr_wdata[3])
+register bus outputs            5.22         4.90        3.854 (csr_rdata[8])             4.213 (csr_rdata[11])            3.838 (csr_rdata[11])
+turn grants and merge inputs    5.22         6.65        1.071 (deq_allow[11])            1.940 (deq_allow[7])             1.432 (deq_allow[7])
+turn grants and merge outputs   5.22         6.65        1.200 (seg_valid)                1.445 (seg_valid)                1.162 (seg_valid)
+activations outputs             5.22         5.30        2.961 (evt_valid)                3.104 (evt_flow[3])              2.656 (evt_flow[3])
+reset inputs                    5.22         4.25        6.350 (rst_n)                    5.884 (rst_n)                    5.785 (rst_n)
+scan and test inputs            2.17         5.10        4.272 (scan_in[2])               4.332 (scan_in[3])               4.260 (scan_in[3])
+scan and test outputs           2.17         4.60        5.200 (scan_out[2])              4.795 (scan_out[3])              4.588 (scan_out[3])
+==============================  ===========  ==========  ===============================  ===============================  =================================
 
 Before the rebudget the worst flat slack of any instance lay on a port (u_slice0, 0.866 ns on ``del_flow[4]``).
 After it every port has at least 1.119 ns, and the worst flat slack of each instance, 0.482 ns, lies inside the
@@ -40,5 +40,10 @@ The reset keeps 4.25 ns outside in mode func only. The flow times the test-mode 
 clock and keeps 20% of the period outside for it, and the scan ports keep a quarter there. In mode shift every port
 has 10 of the 40 ns outside.
 
-Both corners of the flat timing use the flow's extracted parasitics at their nominal values, so they are less
-pessimistic than sign-off's slow corner at 1.12 times the wire capacitance.
+The first flat runs took the flow's extracted parasitics at their nominal values, which is kinder than sign-off's
+corners. Flat timing now reads every SPEF with its wire capacitance scaled as sign-off scales it, by 1.12 at the
+slow corner and 0.88 at the fast one, and the last column gives the same port groups on top-route-b that way
+(``make flat-timing flat-rebudget``). The budgets were not set again. The worst flat slack of top-route-b at those
+values is 0.114 ns for setup in mode func at the slow corner and 0.114 ns for hold at the fast corner, against
+0.482 and 0.115 ns at nominal capacitance.
+

@@ -122,6 +122,9 @@ SLICE_CELL_LIB_fast := sg13g2_stdcell_fast_1p32V_m40C
 SLICE_SRAM_CORNER_slow := slow_1p08V_125C
 SLICE_SRAM_CORNER_typ := typ_1p20V_25C
 SLICE_SRAM_CORNER_fast := fast_1p32V_m55C
+SLICE_CAP_SCALE_slow := 1.12
+SLICE_CAP_SCALE_typ := 1.0
+SLICE_CAP_SCALE_fast := 0.88
 
 .PHONY: slice-def slice-views
 
@@ -137,8 +140,9 @@ $(SLICE_VIEWS)/qm_slice_views.sdc: $(call content,$(SLICE_SDC))
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
 
-$(SLICE_VIEWS)/qm_slice_%.lib: $(SLICE_VIEWS_SOURCE) $(SLICE_VIEWS)/qm_slice_views.sdc $(call content,flow/common/views.tcl)
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=$* VIEWS_ODB=$(SLICE_VIEWS_SOURCE) \
+$(SLICE_VIEWS)/qm_slice_%.lib: $(SLICE_VIEWS_SOURCE) $(SLICE_VIEWS)/qm_slice_views.sdc \
+  $(call content,flow/common/views.tcl flow/common/scaled_spef.tcl)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CORNER=$* VIEWS_CAP_SCALE=$(SLICE_CAP_SCALE_$*) VIEWS_ODB=$(SLICE_VIEWS_SOURCE) \
 	VIEWS_SDC=$(SLICE_VIEWS)/qm_slice_views.sdc VIEWS_DIR=$(SLICE_VIEWS) VIEWS_LEFS="$(SLICE_LEFS)" \
 	VIEWS_LIBS="$(PLATFORM_DIR)/lib/$(SLICE_CELL_LIB_$*).lib $(foreach m,$(SLICE_MACROS),$(SRAM_DIR)/lib/$(m)_$(SLICE_SRAM_CORNER_$*).lib)" \
 	$(if $(filter slow,$*),VIEWS_LEF_OUT=$(SLICE_VIEWS)/qm_slice.lef) \

@@ -11,7 +11,15 @@ read_db $::env(VIEWS_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS_DIR)/qm_slice_$::env(VIEWS_CORNER).spef
+
+# The views take the wire capacitance at sign-off's scale for the corner (1.12 slow, 0.88 fast), so that the top is
+# timed no kinder than the partition's own sign-off.
+source [file join [file dirname [info script]] scaled_spef.tcl]
+set extracted_dir $::env(VIEWS_DIR)/extracted
+file mkdir $extracted_dir
+write_spef $extracted_dir/qm_slice_$::env(VIEWS_CORNER).spef
+file copy -force [scaled_spef $extracted_dir/qm_slice_$::env(VIEWS_CORNER).spef $::env(VIEWS_CAP_SCALE) \
+  $extracted_dir/scaled] $::env(VIEWS_DIR)/qm_slice_$::env(VIEWS_CORNER).spef
 read_spef $::env(VIEWS_DIR)/qm_slice_$::env(VIEWS_CORNER).spef
 
 # built tree

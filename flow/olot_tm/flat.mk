@@ -9,11 +9,13 @@ FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
-FLAT_SLICE_SPEF_slow ?= $(SLICE_VIEWS)/qm_slice_slow.spef
-FLAT_SLICE_SPEF_fast ?= $(SLICE_VIEWS)/qm_slice_fast.spef
+FLAT_SLICE_SPEF_slow ?= $(SLICE_VIEWS)/extracted/qm_slice_slow.spef
+FLAT_SLICE_SPEF_fast ?= $(SLICE_VIEWS)/extracted/qm_slice_fast.spef
 FLAT_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
+FLAT_CAP_SCALE_slow := 1.12
+FLAT_CAP_SCALE_fast := 0.88
 FLAT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(foreach m,$(TOP_SRAM) $(SLICE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 FLAT_LIBS_slow := $(PLATFORM_DIR)/lib/$(CELL_LIB_slow).lib \
@@ -43,8 +45,10 @@ flat-timing: flat-netlists
 	for corner in $(FLAT_CORNERS); do \
 	  spef=$$(case $$corner in slow) echo $(FLAT_SLICE_SPEF_slow);; fast) echo $(FLAT_SLICE_SPEF_fast);; esac); \
 	  libs=$$(case $$corner in slow) echo $(FLAT_LIBS_slow);; fast) echo $(FLAT_LIBS_fast);; esac); \
+	  scale=$$(case $$corner in slow) echo $(FLAT_CAP_SCALE_slow);; fast) echo $(FLAT_CAP_SCALE_fast);; esac); \
 	  for mode in $(FLAT_MODES); do \
 	    $(FLAT_SESSION) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_CAP_SCALE=$$scale FLAT_SCALED_DIR=$(FLAT_BUILD)/spef_$$corner \
 	    FLAT_TOP_NETLIST=$(FLAT_BUILD)/olot_tm.v FLAT_PARTITION_NETLIST=$(FLAT_BUILD)/qm_slice.v \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$$spef FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
 	    $(PNR_CMD) -threads $(FLAT_THREADS) flow/olot_tm/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 \
@@ -53,6 +57,7 @@ flat-timing: flat-netlists
 	done
 	{ grep -E '^(top_database|partition_database|top_parasitics|partition_parasitics|clocks) ' \
 	    $(FLAT_BUILD)/func_slow.rpt; \
+	  grep -H '^capacitance_scale ' $(foreach c,$(FLAT_CORNERS),$(FLAT_BUILD)/func_$(c).rpt); \
 	  echo; \
 	  echo "mode   corner  setup_ns  hold_ns   instance setup_ns/hold_ns"; \
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -71,6 +76,7 @@ flat-timing-rejects-bad: flat-netlists
 	rm -f $(FLAT_BUILD)/rejects/cut_spef.rpt $(FLAT_BUILD)/rejects/missing.rpt
 	awk '/^\*D_NET/ { nets++ } nets < 2000' $(FLAT_SLICE_SPEF_slow) > $(FLAT_BUILD)/rejects/qm_slice_cut.spef
 	! $(FLAT_SESSION) FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	  FLAT_CAP_SCALE=$(FLAT_CAP_SCALE_slow) FLAT_SCALED_DIR=$(FLAT_BUILD)/rejects/spef \
 	  FLAT_TOP_NETLIST=$(FLAT_BUILD)/olot_tm.v FLAT_PARTITION_NETLIST=$(FLAT_BUILD)/qm_slice.v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_BUILD)/rejects/qm_slice_cut.spef \
 	  FLAT_REPORT=$(FLAT_BUILD)/rejects/cut_spef.rpt \
@@ -78,6 +84,7 @@ flat-timing-rejects-bad: flat-netlists
 	grep -q 'FLW-0073' $(FLAT_BUILD)/rejects/cut_spef.log
 	echo 'module qm_slice_missing; endmodule' > $(FLAT_BUILD)/rejects/qm_slice_missing.v
 	! $(FLAT_SESSION) FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	  FLAT_CAP_SCALE=$(FLAT_CAP_SCALE_slow) FLAT_SCALED_DIR=$(FLAT_BUILD)/rejects/spef \
 	  FLAT_TOP_NETLIST=$(FLAT_BUILD)/olot_tm.v FLAT_PARTITION_NETLIST=$(FLAT_BUILD)/rejects/qm_slice_missing.v \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_SLICE_SPEF_slow) \
 	  FLAT_REPORT=$(FLAT_BUILD)/rejects/missing.rpt \

@@ -38,12 +38,17 @@ if {[llength $unlinked]} {
 }
 
 # parasitics
+# Sign-off takes the wire capacitance of the extraction rules at FLAT_CAP_SCALE (1.12 slow, 0.88 fast), so each SPEF
+# is read from a copy whose capacitance unit is scaled by that factor.
+source [file join [file dirname [info script]] .. common scaled_spef.tcl]
+
 set top_spef $::env(FLAT_TOP_SPEF)
 if {$top_spef ne ""} {
-  read_spef $top_spef
+  read_spef [scaled_spef $top_spef $::env(FLAT_CAP_SCALE) $::env(FLAT_SCALED_DIR)]
 }
+set partition_spef [scaled_spef $::env(FLAT_PARTITION_SPEF) $::env(FLAT_CAP_SCALE) $::env(FLAT_SCALED_DIR)]
 foreach instance $instances {
-  read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+  read_spef -path $instance $partition_spef
 }
 
 # annotation
@@ -177,6 +182,7 @@ if {$top_spef eq ""} {
   puts $report "top_parasitics $top_spef"
 }
 puts $report "partition_parasitics $::env(FLAT_PARTITION_SPEF) on $instances"
+puts $report "capacitance_scale $::env(FLAT_CAP_SCALE)"
 puts $report "clocks $::env(FLAT_CLOCKS)"
 puts $report "leaf_cells $leaf_cells"
 puts $report [format "period_ns %.3f" $period]

@@ -36,6 +36,7 @@ def read_flat(path):
         "partition_database": r"partition_database (\S+)",
         "top_parasitics": r"top_parasitics (.+)",
         "partition_parasitics": r"partition_parasitics (.+)",
+        "capacitance_scale": rf"capacitance_scale ({NUMBER})",
         "clocks": r"clocks (ideal|propagated)",
         "leaf_cells": r"leaf_cells (\d+)",
         "period_ns": rf"period_ns ({NUMBER})",
@@ -305,7 +306,8 @@ def main():
     with open(arguments.out, "w") as out:
         out.write(f"Port budgets of qm_slice proposed from flat timing of {worst_instance}, the instance with the "
                   f"worst port slack, in mode func at the slow corner (report {arguments.flat}, top database "
-                  f"{header['top_database']}, top parasitics {header['top_parasitics']}, clocks "
+                  f"{header['top_database']}, top parasitics {header['top_parasitics']} with wire capacitance at "
+                  f"{header['capacitance_scale']} times, clocks "
                   f"{header['clocks']}). Each budget is the time the top uses outside the port plus half of the "
                   f"flat slack, rounded to {ROUND_NS:.2f} ns, against a period of {period:g} ns and a setup "
                   f"uncertainty of {uncertainty:g} ns.\n\n")
