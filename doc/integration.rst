@@ -88,9 +88,11 @@ In functional operation ``scan_en`` and ``test_mode`` must be 0. In shift both a
 ``test_mode`` bypasses the reset synchronisers, so ``rst_n`` and ``presetn`` act directly on the registers during
 test.
 
-The block has five scan chains on ``scan_in[4:0]`` and ``scan_out[4:0]``. Chains 0 to 3 are on ``clk`` and pass
-through the four partitions, and chain 4 is on ``pclk``. The chain lengths come from scan stitching and are not
-measured yet.
+The block has five scan chains on ``scan_in[4:0]`` and ``scan_out[4:0]``, shifted at 25 MHz with ``scan_en`` and
+``test_mode`` high. Chains 0 to 3 are on ``clk``. Each passes through the same chain of slices 0, 1, 2 and 3 in that
+order and then through the top's own flops. Chain 4 is on ``pclk``. The scan shift simulation of the routed layout
+at commit 651c8c3 (``make scan-shift-top``) measured 6,217 flops in chains 0 to 2, 6,218 in chain 3 and 110 in
+chain 4.
 
 Port timing budgets
 -------------------

@@ -534,8 +534,10 @@ with its test enable on ``scan_en`` so that the gates are open during shift.
 
 Scan flops replace all flops after the floorplan, and the chains are stitched by location after the first global
 placement. Each partition has four chains on ``clk``. The top has five chains, on ``scan_in[4:0]`` and
-``scan_out[4:0]`` at its west edge. Chains 0 to 3 hold the ``clk`` flops of the top, and top chain i passes through
-chain i of each partition. Chain 4 holds the ``pclk`` flops alone, so no chain crosses between the clocks. No chain
+``scan_out[4:0]`` at its west edge. The top's RTL connects the partitions into chains 0 to 3: top chain i enters at
+``scan_in[i]`` and passes through chain i of slices 0, 1, 2 and 3 in that order. The layout adds the top's own
+``clk`` flops only between slice 3 and ``scan_out[i]``, so it rewires no partition pin and equivalence compares every
+partition input with the RTL. Chain 4 holds the ``pclk`` flops alone, so no chain crosses between the clocks. No chain
 ends on the first stage of a synchroniser, so that stage drives no scan output and keeps its short path to the
 second stage. The scan shift simulation of the routed layouts (``make scan-shift-slice scan-shift-top``) measures 851 flops in
 each partition chain, and 6,217, 6,217, 6,217, 6,218 and 110 in top chains 0 to 4.
