@@ -187,10 +187,14 @@ module scheduler
   // carrier credit
   logic signed [10:0] credit [4];
   logic [3:0]         credit_ok;
+  logic [3:0]         reservation_pending;
+  logic [3:0][8:0]    credit_needed;
+  logic [3:0]         credit_ready;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       credit_ok[c] = (credit[c] >= $signed({3'd0, turn_budget[c]}));
+      credit_ready[c] = (credit[c] >= $signed({2'd0, credit_needed[c]}));
       credit_free[c] = credit[c][10] ? 10'd0 : credit[c][9:0];
     end
   end
@@ -276,7 +280,7 @@ module scheduler
       candidate_busy[c] = (stage0.valid && (stage0.kind == OP_GRANT) && (stage0.flow[4:3] == 2'(c))) ||
                           (stage1.valid && (stage1.kind == OP_GRANT) && (stage1.flow[4:3] == 2'(c))) ||
                           (stage2.valid && (stage2.kind == OP_GRANT) && (stage2.flow[4:3] == 2'(c)));
-      candidate_ready[c] = turn_free[c] && credit_ok[c] && !candidate_busy[c] && grantable[{2'(c), current_class[c]}];
+      candidate_ready[c] = turn_free[c] && credit_ready[c] && !candidate_busy[c] && grantable[{2'(c), current_class[c]}];
     end
   end
 
@@ -750,10 +754,14 @@ module scheduler
   // carrier credit, with the turn and register changes gathered into one registered step
   logic [3:0]               eg_credit_q;
   logic signed [3:0][11:0]  credit_step;
+  logic [3:0]               step_granted;
+  logic [3:0][7:0]          step_budget;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_step <= '0;
+      step_granted <= '0;
+      step_budget <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
         logic signed [11:0] step;
@@ -768,6 +776,8 @@ module scheduler
           step = step + 12'($signed(limit_delta));
         end
         credit_step[c] <= step;
+        step_granted[c] <= grant3_valid && (grant3_carrier == 2'(c));
+        step_budget[c] <= grant3_budget;
       end
     end
   end
@@ -795,6 +805,31 @@ module scheduler
         end
       end
     end
+  end
+
+  // a grant reaches the free credit three cycles after stage 2, so a candidate issued in the two cycles before must
+  // also cover the budget still on its way, or it is dropped at stage 2 after its class has lost its turn
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [7:0] reserved;
+      reserved = 8'd0;
+      if (grant3_valid && (grant3_carrier == 2'(c))) begin
+        reserved = grant3_budget;
+      end else if (step_granted[c]) begin
+        reserved = step_budget[c];
+      end
+      reservation_pending[c] = (grant3_valid && (grant3_carrier == 2'(c))) || step_granted[c];
+      credit_needed[c] = {1'b0, turn_budget[c]} + {1'b0, reserved};
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_reservation
+    reservation_single: assert property (@(posedge clk) disable iff (!rst_n)
+                                         !(grant3_valid && (grant3_carrier == 2'(c)) && step_granted[c]));
+    credit_behind_reservation: assert property (@(posedge clk) disable iff (!rst_n)
+                                                $past(issue.valid && (issue.kind == OP_GRANT) &&
+                                                      (carrier_pick == 2'(c)) && reservation_pending[c], 3)
+                                                |-> credit_ok[c]);
   end
 
   // class deficit round robin per carrier
