@@ -195,6 +195,13 @@ The flow at the head of a class queue is granted a turn with an allowance of its
 quantum added, without a grant, so it costs no round trip to a slice. At a turn end with ``seg_end_empty`` the flow
 is removed and its deficit cleared. After any other turn end the flow moves to the tail with the remaining deficit.
 
+The quantum ratio holds only between flows that stay backlogged, which means that none of them ends a turn empty
+over the interval. Each round then gives every such flow its quantum. A turn that is not ended by its budget stops
+at the first packet boundary at which the allowance is no longer positive, so it leaves a deficit between zero and
+minus one largest packet. Over an interval of n rounds a backlogged flow therefore sends n times its quantum to
+within one quantum and one largest packet. A flow that ends a turn empty is removed and its unused allowance
+cleared. It has no claim on the rounds in which it was not listed, and the other flows of its class take them.
+
 Budget-ended turns
 ~~~~~~~~~~~~~~~~~~
 
@@ -210,6 +217,15 @@ Within a carrier the eight classes are served by deficit round robin with ``CLAS
 bytes every 64 cycles up to ``SHAPER_BURST`` and is charged the bytes of each turn end. The charge comes after the
 turn, so a bucket can fall below zero by up to one turn.
 
+The shaper is a ceiling and promises no minimum rate. Over any interval of t cycles a shaped class sends at most
+``SHAPER_BURST`` plus ``SHAPER_RATE`` for each of the t/64 refills and one more, plus two turns, one that overdraws
+the bucket and one still under way at the end of the interval. Below that ceiling the class gets what the class DRR
+gives it while it holds packets. The round robin between classes gives each class with a positive deficit one flow
+turn each time the carrier's class pointer reaches it. The pointer moves on from a class that can be served when a
+grant candidate of that class is issued. A candidate is issued only while the free credit covers ``TURN_BUDGET``
+together with any reservation still on its way, so it is not dropped later for short credit and the class keeps its
+turn.
+
 Carrier credit
 ~~~~~~~~~~~~~~
 
@@ -219,8 +235,9 @@ with the block because the two share ``rst_n``. The framer pulses ``eg_credit`` 
 since the reset and has since freed, and the count is held at ``CREDIT_LIMIT`` at most.
 
 A carrier gets a grant only while its free credit covers ``TURN_BUDGET``. The budget is reserved at the grant, and
-the part not used returns with the turn end. Because a turn holds its credit before it starts, no segment waits for
-credit in the slice or the merge.
+the part not used returns with the turn end. The reservation reaches the free credit three cycles after the grant,
+and a grant candidate issued in the meantime must find credit for both its own budget and the one on its way.
+Because a turn holds its credit before it starts, no segment waits for credit in the slice or the merge.
 
 Outstanding turns
 ~~~~~~~~~~~~~~~~~

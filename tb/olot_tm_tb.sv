@@ -2015,10 +2015,15 @@ module olot_tm_tb;
     end
     gen_defaults();
 
-    // FLOW_QUANTUM sets the share between flows of a class, while the other carriers are busy
+    // FLOW_QUANTUM sets the share between backlogged flows of a class, while the other carriers are busy
+    // both flows are offered more than carrier 2 sends, and stay stored in the model above the 40 and 88 segments
+    // that one turn of quantum 512 or 1536 bytes can hold in packets of 64 to 512 bytes, so neither ends a turn empty
     begin
       int flow_p;
       int flow_q;
+      int low_p;
+      int low_q;
+      int waited;
       longint p_bytes;
       longint q_bytes;
       real ratio;
@@ -2026,8 +2031,10 @@ module olot_tm_tb;
       flow_q = make_flow(2, 3, 2, 4);
       set_flow_quantum(flow_p, 32);
       set_flow_quantum(flow_q, 96);
-      gen_flows = '{flow_p, flow_q, flow_p, flow_q, make_flow(0, 6, 0, 1), make_flow(1, 6, 1, 2),
+      gen_flows = '{flow_p, flow_p, flow_q, flow_q, flow_q, flow_q, make_flow(0, 6, 0, 1), make_flow(1, 6, 1, 2),
                     make_flow(3, 6, 3, 3), make_flow(2, 6, 1, 5)};
+      gen_flow_segments[flow_p] = 128;
+      gen_flow_segments[flow_q] = 224;
       gen_size_mode = SIZE_UNIFORM;
       gen_min_bytes = 64;
       gen_max_bytes = 512;
@@ -2035,14 +2042,29 @@ module olot_tm_tb;
       framer_interval[2] = 5;
       gen_on = 1'b1;
       wait_cycles(scaled(2000));
+      waited = 0;
+      while ((model.flow_segments(flow_p) < 96 || model.flow_segments(flow_q) < 160) && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
       p_bytes = model.flow_sent_bytes[flow_p];
       q_bytes = model.flow_sent_bytes[flow_q];
-      wait_cycles(scaled(8000));
+      low_p = model.flow_segments(flow_p);
+      low_q = model.flow_segments(flow_q);
+      repeat (scaled(8000)) begin
+        @(posedge clk);
+        low_p = (model.flow_segments(flow_p) < low_p) ? model.flow_segments(flow_p) : low_p;
+        low_q = (model.flow_segments(flow_q) < low_q) ? model.flow_segments(flow_q) : low_q;
+      end
       p_bytes = model.flow_sent_bytes[flow_p] - p_bytes;
       q_bytes = model.flow_sent_bytes[flow_q] - q_bytes;
       ratio = (p_bytes == 0) ? 1000.0 : real'(q_bytes) / real'(p_bytes);
       $display("registers: flow of quantum 512 sent %0d bytes, flow of quantum 1536 sent %0d bytes", p_bytes, q_bytes);
+      $display("registers: stored segments at least %0d and %0d in the window, after %0d cycles to build them", low_p,
+               low_q, waited);
       $display("FIGURE flow_share_ratio %0.3f", ratio);
+      if (low_p <= 40 || low_q <= 88)
+        model.error($sformatf("share step: flows held only %0d and %0d segments, not kept backlogged", low_p, low_q));
       if (ratio < 2.4 || ratio > 3.6)
         model.error($sformatf("bytes of flow quantum 1536 to flow quantum 512 came to %0.3f, expected about 3", ratio));
       wait_quiet();
@@ -2128,7 +2150,8 @@ module olot_tm_tb;
         sent[q] = model.flow_sent_bytes[flows[q]] - sent[q];
         if ((q & 3) == phase) begin
           shaped_bytes[q >> 3] += sent[q];
-          if (sent[q] > 16 * window / 64 + 256 + 2 * 64 + 16 || sent[q] < 16 * window / 64 * 6 / 10)
+          // the shaper is a ceiling with no minimum rate: the burst, one refill more than the window holds and two turns
+          if (sent[q] > 16 * window / 64 + 256 + 2 * 64 + 16)
             model.error($sformatf("shaped class queue %0d sent %0d bytes in %0d cycles at a rate of 16 bytes in 64", q,
                                   sent[q], window));
         end else begin
