@@ -165,4 +165,7 @@ was not tried.
 Synthesis, layout, timing and equivalence were not rerun for the new logic on the issue path, which adds a 9-bit sum
 and compare ahead of the carrier pick. Coverage, mutants and gate-level simulation were not run. Seeds beyond 24 and
 the other tests at seeds other than their own were not run. A register write that lowers ``CREDIT_LIMIT`` or raises
-``TURN_BUDGET`` while a candidate is in stages 0 to 2 can still drop it, and no test provokes that case.
+``TURN_BUDGET`` while a candidate is in stages 0 to 2 can still drop it, and no test provokes that case. The first
+shaper step of the registers run still expects its shaped class to send at least half its rate in 10,000 cycles.
+That follows from the specification only while the class stays backlogged, which the step does not check, and it
+passed at all 24 seeds.
