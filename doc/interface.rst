@@ -206,6 +206,13 @@ Partition ports
 The partition has no parameter: ``SEG_FIFO_WORDS`` (staging words) and ``MERGE_WORDS`` (merge input buffer,
 in beats) are constants of the project's package shared by both levels.
 
+``rst_n`` passes one more register stage inside the partition, so the partition's logic leaves reset at the
+second rising edge of ``clk`` after ``rst_n`` rises. While ``rst_n`` is low, and in the cycle after it rises, the
+partition takes no transfer whatever its inputs carry: a beat on ``enq_valid``, a request on ``del_valid`` or
+``csr_valid``, a grant on ``deq_valid`` and a pulse on ``seg_credit`` are ignored, and ``seg_go`` is not read.
+``enq_credit``, ``del_ready``, ``csr_rvalid``, ``seg_valid`` and ``evt_valid`` are low from the assertion of
+``rst_n`` until the slice has written its tables, at least 256 cycles after ``rst_n`` rises.
+
 ==========================  ====  =====  =====  =====================================================
 port                        dir   width  edge   function
 ==========================  ====  =====  =====  =====================================================
@@ -269,6 +276,12 @@ the segmenter sends one only while it holds a credit for that slice. The segment
 When initialisation ends the slice sends ``SEG_FIFO_WORDS`` pulses of ``enq_credit``, one a cycle, and then one
 for each word it frees.
 
+An abort marker is sent only while a packet is open, after at least one of its segments. A packet that the slice
+has already dropped for lack of space is counted once in ``DROP_PACKETS`` when its abort marker follows, and an
+aborted packet is not counted there otherwise. All 256 segments can be allocated, so ``FREE_SEGMENTS`` can reach
+0, and a segment that finds it at 0 drops its packet. A packet is linked to its flow within 48 cycles of its last
+beat, because the staging FIFO holds ``SEG_FIFO_WORDS`` words and enqueue gets at least one slot in two.
+
 Range delete (``del_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -301,7 +314,8 @@ travels on the turn's last word. A turn that sends nothing ends with a word of `
 once ``seg_go`` marks the turn current. The merge passes no beat for that word to egress.
 
 The slice sends a word only while it holds a credit for its merge input buffer. Its count starts at
-``MERGE_WORDS`` after reset, and each ``seg_credit`` pulse returns one. Enqueue and dequeue share the data SRAMs in
+``MERGE_WORDS`` after reset, and each ``seg_credit`` pulse returns one. A slice that holds a single credit
+may wait for a second before it sends a two-beat segment, because it sends the beats of a segment together. Enqueue and dequeue share the data SRAMs in
 two-cycle slots. The slice keeps a lead count, which rises by one for each slot that enqueue
 takes while dequeue waits and falls by one, down to 0, for each slot that dequeue takes. Enqueue wins a slot that
 both want while the lead is under 64, and dequeue wins it otherwise. Under lasting contention the slots therefore
