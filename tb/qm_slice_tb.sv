@@ -395,9 +395,9 @@ module qm_slice_tb;
           del_finished[f] >= t_grant[turn]) begin
         late_end_words++;
       end else if (!seg_turn_last || t_segs[turn] != 0 || t_pkt[turn] >= 0)
-        fail($sformatf("turn %0d: word without data that does not end an empty turn (last %0b, %0d segments sent, allowance %0d, budget %0d, empty %0b, budget end %0b, grant %0d, delete of flow %0d from %0d to %0d)",
-                       turn, seg_turn_last, t_segs[turn], t_allow[turn] - t_bytes[turn], t_budget[turn] - t_segs[turn],
-                       seg_end_empty, seg_end_budget, t_grant[turn], f, del_issued[f], del_finished[f]));
+        fail($sformatf("turn %0d: word without data (turn end %0b) after %0d segments, last data word at cycle %0d, next packet of flow %0d stored at cycle %0d, delete of the flow from cycle %0d to %0d",
+                       turn, seg_turn_last, t_segs[turn], t_last_data[turn], f, (flow_q[f].size() != 0) ? p_done[flow_q[f][0]] : -1,
+                       del_issued[f], del_finished[f]));
     end else begin
       int id;
       int offset;
