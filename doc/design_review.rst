@@ -4,7 +4,7 @@ Design review
 The plan of OLOT-TM was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 are the faults found, all fixed in the plan. The decisions
 that followed changed the architecture and were reviewed in the same way, and rows S1 to S5 give those cases with
-their outcome. The plan as it stands is the OLOT-TM specification. Bench runs are named by their plusargs.
+their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze. The plan as it stands is the OLOT-TM specification. Bench runs are named by their plusargs.
 
 The result column is read from the bench logs of two runs at seed 1 and from one run of ``make model`` at commit
 bf46508. The runs are the partition's full sign-off run at commit 5418e63, on the layout rebuilt against the applied
@@ -210,3 +210,15 @@ rows take their figures from the run records named in the cell.
      - ``test=reset_core``, ``test=oversize``
      - Both sign-off runs pass both tests, including the checks of ``CREDIT_FREE`` and ``CREDIT_OVERFLOW`` after
        pulses during initialisation and over the limit.
+   * - F1
+     - A turn is sending a flow with more packets linked, and a delete of the flow arrives as the last word of a
+       packet is read. The turn sends that word without a turn end and so goes on, the delete then takes the next
+       packet, and the turn ends with a data-less word. The specification (Model checking) puts the next packet in
+       service from that last word, out of the delete's reach.
+     - low
+     - Open, not mended after RTL freeze. No byte is lost, the turn end fields match what was sent and the merge
+       passes no beat for the data-less word, so the cost is one merge word and its credit.
+     - partition bench ``test=delete_race``. The sign-off run ``test=delete,seed=3`` counts these ends instead of
+       failing.
+     - ``test=delete_race`` fails at seeds 1 and 3 (2 and 3 turns, the next packet linked 34 to 481 cycles before
+       the last data word), and passes at seed 2. ``test=delete,seed=3`` counts 3 such ends.
