@@ -211,9 +211,9 @@ rows take their figures from the run records named in the cell.
      - Both sign-off runs pass both tests, including the checks of ``CREDIT_FREE`` and ``CREDIT_OVERFLOW`` after
        pulses during initialisation and over the limit.
    * - F1
-     - A turn is sending a flow with more packets linked, and a delete of the flow arrives as the last word of a
-       packet is read. The turn sends that word without a turn end and so goes on, the delete then takes the next
-       packet, and the turn ends with a data-less word. The specification (Model checking) puts the next packet in
+     - A turn is sending a flow with more packets linked while a delete of that flow is in progress, issued 4 to
+       49 cycles before the last word of a packet leaves the slice. The turn sends that word without a turn end and
+       so goes on, the delete takes the next packet, and the turn ends with a data-less word. The specification (Model checking) puts the next packet in
        service from that last word, out of the delete's reach.
      - low
      - Open, not mended after RTL freeze. No byte is lost, the turn end fields match what was sent and the merge
