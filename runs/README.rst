@@ -37,3 +37,5 @@ Records
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
   20 and 24, which are bench runs and have no row in the table.
+* "Partition bench of qm_slice" covers the partition's own bench, its mutant and coverage runs and the delete
+  fault that it found, which are bench runs and have no row in the table.
