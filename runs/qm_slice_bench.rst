@@ -22,8 +22,8 @@ carrier follows the last turn end of that carrier at the merge by at least two c
   ``seg_keep``, ``seg_seg_last`` and ``seg_pkt_last`` match the packet's length.
 * Turns: words come only for the carrier's current turn and while ``seg_go`` was high, a packet starts only with
   positive allowance and a budget of 64 segments or more, the turn end fields (flow, bytes, segments, deficit,
-  empty, budget) match what was sent, a turn does not end early, and an empty end leaves no packet that was linked
-  before the grant.
+  empty, budget) match what was sent, a turn does not end early, and an empty end leaves no packet whose last beat
+  came 48 cycles or more before the grant.
 * Credit: no word beyond ``MERGE_WORDS`` plus the pulses returned. With ``seg_credit`` held, exactly
   ``MERGE_WORDS`` words leave, and two more pulses let exactly one two-beat segment through.
 * Deletes: after each delete the bench reads ``DEL_SEGMENTS``. Packets never sent must match the deletes run by
@@ -128,4 +128,6 @@ Not run
 
 The partition bench runs only in the sign-off command's RTL simulation, for coverage and mutants. It was not run
 on the synthesized or routed netlist, nor in the simulator of ``tools/``. It does not measure throughput, and it
-does not cover the scan ports, which it holds at 0.
+does not cover the scan ports, which it holds at 0. It does not judge ``seg_end_budget`` on a turn that also ends
+empty, which the interface manual leaves open, and its merge model drains words at random without interleaving the
+carriers of other slices.
