@@ -315,11 +315,13 @@ once ``seg_go`` marks the turn current. The merge passes no beat for that word t
 
 The slice sends a word only while it holds a credit for its merge input buffer. Its count starts at
 ``MERGE_WORDS`` after reset, and each ``seg_credit`` pulse returns one. A slice that holds a single credit
-may wait for a second before it sends a two-beat segment, because it sends the beats of a segment together. Enqueue and dequeue share the data SRAMs in
-two-cycle slots. The slice keeps a lead count, which rises by one for each slot that enqueue
-takes while dequeue waits and falls by one, down to 0, for each slot that dequeue takes. Enqueue wins a slot that
-both want while the lead is under 64, and dequeue wins it otherwise. Under lasting contention the slots therefore
-alternate once the lead has reached 64, and a maximum packet still enters at line rate.
+may wait for a second before it sends a two-beat segment, because it sends the beats of a segment together.
+
+Enqueue and dequeue share the data SRAMs in two-cycle slots. The slice keeps a lead count, which rises by one for
+each slot that enqueue takes while dequeue waits and falls by one, down to 0, for each slot that dequeue takes.
+Enqueue wins a slot that both want while the lead is under 64, and dequeue wins it otherwise. Under lasting
+contention the slots therefore alternate once the lead has reached 64, and a maximum packet still enters at line
+rate.
 
 Activations (``evt_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
