@@ -85,6 +85,13 @@ line coverage     98.94% (936 of 946)  99.15% (938 of 946)
 branch coverage   97.51% (352 of 361)  98.06% (354 of 361)
 ================  ===================  ===================
 
+A third run at commit 08d485f, with that pending row removed, gives the same figures and passes (1,169 s)::
+
+  PASS  bench        15 of 15 items passed, 993 s
+  PASS  coverage     3 of 3 items passed, 993 s
+  PASS  mutants      2 of 2 items passed, 1169 s
+        note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
 The partition bench's ``test=reset`` catches mutant 16, the lost reset of the grant input register, with the
 grant that it presents in the last cycles of reset. The other mutants caught by both benches are first caught by
 the top's runs, which come first. The pending row of the mutants was removed, as the command asks. An extra bench
