@@ -38,8 +38,8 @@ carrier follows the last turn end of that carrier at the merge by at least two c
   the cycle after it rises, the bench presents a staging beat, a delete, a register write, a grant, a credit pulse
   and ``seg_go`` on all carriers. No output may be active, the first staging credits come one a cycle no sooner
   than 256 cycles after reset, the counters and ``FLOW_LIMIT`` read their reset values, and traffic after the
-  reset must come out whole. After the last reset a segment is sent in the cycle in which the first staging credit
-arrives. The registers are read once all four initial credits are in, not in the first cycle.
+  reset must come out whole. After the last reset a segment is sent in the cycle in which the first staging
+  credit arrives. The registers are read once all four initial credits are in, not in the first cycle.
 
 The interface manual was silent on five rules that the bench needs, and they now stand in its Partition ports
 section: the reset stage inside the partition and the inputs it ignores, that an abort marker follows an open
