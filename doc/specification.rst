@@ -288,12 +288,16 @@ The models settled these points, which hold for the RTL too:
   turn end through the scheduler to a new grant at that slice. With that order broken, a slice sends a word of a
   turn that is not yet current (counterexample C2). The merge asserts the order.
 * A slice decides whether a turn goes on as the last word of a packet is read. From then on the next packet is in
-  service, so a delete cannot take it. A delete and a turn on one flow are served one after the other.
+  service, so a delete cannot take it. A delete and a turn on one flow are served one after the other. The RTL
+  misses this point when a delete of the flow is already waiting as that word leaves: the delete takes the next
+  packet and the turn ends with a data-less word (design review row F1, partition bench run
+  ``test=delete_race``).
 * A flow in a turn stays in its class queue, as its head or as the flow after the head. A carrier's second turn
   goes to the flow after the head, and a flow whose turn ended on its budget keeps its place.
 * A held activation lists the flow again at the tail with a deficit of 0.
 * The data-less turn-end word takes a merge credit like a data word.
-* The free list takes freed chains at its tail and keeps one segment in reserve that is never allocated.
+* The free list takes freed chains at its tail. The model keeps one segment in reserve that is never allocated,
+  while the RTL allocates all 256, so ``FREE_SEGMENTS`` can reach 0 (partition bench run ``test=drops``).
 * The slice's ports to its tables are served in the order enqueue, dequeue, delete.
 
 With forwarding switched off, each model finds the fault that the review predicted: a stale prefetched list link
