@@ -26,7 +26,7 @@ export SCAN_SYNC_FIRST_STAGE = *stage1*
 # floorplan
 # The core inset lies on the 0.48 um sites and the 0.42 um tracks. The cells' area grows by about
 # ROUTED_CELL_GROWTH from the scan netlist to routing (clock tree, port and hold buffers, repair).
-export PARTITION_HEIGHT = 1050
+export PARTITION_HEIGHT = 1195
 export CORE_INSET = 7.68 7.56
 export UTILIZATION_TARGET = 52
 export ROUTED_CELL_GROWTH = 1.15
@@ -38,13 +38,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # macros
-# The data channel carries the data SRAMs' 128 inputs and 128 outputs east to the corridor. The flow table and
-# link SRAMs stand one halo apart on each side, so no cells are caught between them. Each SRAM's read registers
-# stay in a band READ_REGISTER_BAND high along its pin edge.
+# The data channel carries the data SRAMs' 128 inputs and 128 outputs east to the corridor. The row gap under the
+# flow table holds its read registers, and each SRAM's read registers stay in a band READ_REGISTER_BAND high along
+# its pin edge. SOUTH_LOGIC_HEIGHT is the least height left under the link SRAM for the turn engines.
 export NORTH_LOGIC_HEIGHT = 150
 export DATA_CHANNEL_HEIGHT = 110
 export SRAM_ROW_GAP = 45.36
-export SRAM_SPACING = 20
+export SOUTH_LOGIC_HEIGHT = 150
 export CORRIDOR_WIDTH = 170
 export MACRO_PLACE_HALO = 10 10
 export READ_REGISTER_BAND = 30

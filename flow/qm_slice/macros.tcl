@@ -1,11 +1,13 @@
 # SRAM floorplan
 # The data SRAMs face each other across the data channel: the upper one in R0 has its pins on its lower edge and
-# the lower one in MX on its upper edge. The flow table and link SRAMs below them face the south logic. All sit
-# against the west edge, which leaves one vertical corridor to the east for the north to south nets.
+# the lower one in MX on its upper edge. The flow table and link SRAMs stand in a column below them, both in R0,
+# with the link SRAM lowest, next to the turn engines whose next-address loop runs through it. All sit against the
+# west edge, which leaves one vertical corridor to the east for the north to south nets.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
 set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 
@@ -56,8 +58,8 @@ foreach inst [list $data_upper $data_lower $flow_table $link] name {data_upper d
 }
 
 lassign [size_of $data_upper] data_width data_height
-lassign [size_of $flow_table] flow_width row_height
-lassign [size_of $link] link_width
+lassign [size_of $flow_table] flow_width flow_height
+lassign [size_of $link] link_width link_height
 
 # data SRAMs
 set data_upper_y [expr {$core_uy - $::env(NORTH_LOGIC_HEIGHT) - $data_height}]
@@ -66,17 +68,24 @@ set data_lower_y [expr {$data_upper_y - $::env(DATA_CHANNEL_HEIGHT) - $data_heig
 place_sram $data_lower $core_lx $data_lower_y MX
 
 # flow table and link SRAMs
-set row_y [expr {$data_lower_y - $::env(SRAM_ROW_GAP) - $row_height}]
-place_sram $flow_table $core_lx $row_y R0
-set link_x [expr {$core_lx + $flow_width + $::env(SRAM_SPACING)}]
-place_sram $link $link_x $row_y R0
+# The flow table stands two halos under the lower data SRAM, whose pins face the other way, so no rows are caught
+# between them. The row gap under it holds its read registers.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set flow_y [expr {$data_lower_y - 2 * $halo_y - $flow_height}]
+place_sram $flow_table $core_lx $flow_y R0
+set link_y [expr {$flow_y - $::env(SRAM_ROW_GAP) - $link_height}]
+place_sram $link $core_lx $link_y R0
+if {$link_y - $core_ly < $::env(SOUTH_LOGIC_HEIGHT)} {
+  utl::error FLW 4 [format "south logic under the link SRAM is %.1f um, under %s um" [expr {$link_y - $core_ly}] \
+    $::env(SOUTH_LOGIC_HEIGHT)]
+}
 
-# corridor
-set corridor [expr {$core_ux - $link_x - $link_width}]
+# corridor beside the widest SRAM
+set corridor [expr {$core_ux - $core_lx - max($data_width, $flow_width, $link_width)}]
 if {$corridor < $::env(CORRIDOR_WIDTH)} {
   utl::error FLW 2 [format "corridor beside the SRAM rows is %.1f um, under %s um" $corridor $::env(CORRIDOR_WIDTH)]
 }
-puts [format "macro corridor %.1f um" $corridor]
+puts [format "macro corridor %.1f um, south logic %.1f um" $corridor [expr {$link_y - $core_ly}]]
 
 # read registers
 # Read data is registered at the macro, and the data SRAMs leave about 1 ns of the period after their access time.
