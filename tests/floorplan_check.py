@@ -15,8 +15,14 @@ SOUTH = ["deq_*", "seg_*", "evt_*", "scan_*", "test_mode", "clk", "rst_n"]
 # targets
 UTILIZATION_PCT = 52.0
 UTILIZATION_GROWTH_PCT = 6.0
-HEIGHT_UM = 1050.0
+HEIGHT_UM = 1195.0
 HEIGHT_TOLERANCE = 0.02
+PARTITION_AREA_MAX_UM2 = 1560000.0
+STRIP_AREA_MAX_UM2 = 10720000.0
+STRIP_ASPECT = 4.5
+STRIP_ASPECT_TOLERANCE = 0.25
+CHANNEL_MAX_UM = 40.0
+PARTITIONS = 4
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 ORIENTATIONS = {"N": "R0", "FS": "MX"}
@@ -83,7 +89,9 @@ def read_def(path):
         if not words:
             continue
         if section is None:
-            if words[0] == "UNITS":
+            if words[0] == "DESIGN":
+                design["name"] = words[1]
+            elif words[0] == "UNITS":
                 design["dbu"] = float(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
@@ -143,13 +151,14 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--settings", default="flow/qm_slice/config.mk")
     parser.add_argument("--lef", action="append", help="default: the platform's and the SRAMs' LEF")
+    parser.add_argument("--strip", help="the top's placed DEF, for the strip's outline and channels")
     args = parser.parse_args()
     if not args.def_file:
         if not args.build:
             parser.error("name a build folder or --def")
         args.def_file = os.path.join(args.build, "placed.def")
 
-    for path in [args.def_file, args.settings] + (args.lef or []):
+    for path in [args.def_file, args.settings] + (args.lef or []) + ([args.strip] if args.strip else []):
         if not os.path.exists(path):
             print("FAIL %s is missing\nfloorplan check: 1 failures" % path)
             return 1
@@ -188,6 +197,10 @@ def main():
     die_height = (die[3] - die[1]) / dbu
     figures["height_um"] = die_height
     need(abs(die_height - HEIGHT_UM) <= HEIGHT_UM * HEIGHT_TOLERANCE, "height %.1f um is not about %.0f um" % (die_height, HEIGHT_UM))
+    die_width = (die[2] - die[0]) / dbu
+    figures["width_um"] = die_width
+    need(die_width * die_height <= PARTITION_AREA_MAX_UM2,
+         "partition die of %.0f um2 exceeds %.0f um2" % (die_width * die_height, PARTITION_AREA_MAX_UM2))
     rows = design["rows"]
     need(rows, "no rows")
     core = [min(float(r[3]) for r in rows) / dbu, min(float(r[4]) for r in rows) / dbu, 0.0, 0.0]
@@ -234,9 +247,8 @@ def main():
         need(macros[lower][1][2] == "FS", "lower data SRAM %s is not MX" % lower)
         need(macros[table[0]][1][2] == "N" and macros[link[0]][1][2] == "N", "flow table and link SRAMs are not R0")
         need(boxes[upper][1] > boxes[lower][3], "no data channel between the data SRAMs")
-        row_top = max(boxes[table[0]][3], boxes[link[0]][3])
-        need(boxes[lower][1] > row_top, "flow table and link SRAMs are not under the data SRAMs")
-        need(abs(boxes[table[0]][1] - boxes[link[0]][1]) < 0.01, "flow table and link SRAMs are not side by side")
+        need(boxes[lower][1] > boxes[table[0]][3], "flow table SRAM is not under the data SRAMs")
+        need(boxes[table[0]][1] > boxes[link[0]][3], "link SRAM is not under the flow table SRAM")
     for a in boxes:
         for b in boxes:
             if a < b:
@@ -373,6 +385,32 @@ def main():
     widest = max((len(loads[n]) for n in sce_nets), default=0)
     figures["scan_enable_nets"] = len(sce_nets)
     need(widest <= SCAN_FANOUT_MAX, "scan enable net with %d loads is not buffered" % widest)
+
+    # strip
+    if args.strip:
+        strip = read_def(args.strip)
+        strip_dbu = strip["dbu"]
+        box = strip["die"]
+        width, height = (box[2] - box[0]) / strip_dbu, (box[3] - box[1]) / strip_dbu
+        figures["strip_um"] = "%.1f x %.1f" % (width, height)
+        figures["strip_aspect"] = width / height
+        need(abs(width / height - STRIP_ASPECT) <= STRIP_ASPECT_TOLERANCE,
+             "strip aspect %.2f:1 is not about %.1f:1" % (width / height, STRIP_ASPECT))
+        need(width * height <= STRIP_AREA_MAX_UM2, "strip die of %.0f um2 exceeds %.0f um2" % (width * height, STRIP_AREA_MAX_UM2))
+        slices = []
+        for name, (master, place) in strip["components"].items():
+            if master == design.get("name", "qm_slice") and place is not None:
+                x, y = place[0] / strip_dbu, place[1] / strip_dbu
+                slices.append((x, y, x + die_width, y + die_height))
+        need(len(slices) == PARTITIONS, "%d placed partitions in the strip, not %d" % (len(slices), PARTITIONS))
+        slices.sort()
+        channels = [b[0] - a[2] for a, b in zip(slices, slices[1:])]
+        # the widest gap is the centre column
+        if len(channels) >= 2:
+            channels.remove(max(channels))
+            figures["channels_um"] = ["%.1f" % c for c in channels]
+            for channel in channels:
+                need(0 <= channel <= CHANNEL_MAX_UM, "channel of %.1f um between partitions, at most %.0f um" % (channel, CHANNEL_MAX_UM))
 
     for name, value in figures.items():
         print("%s %s" % (name, "%.1f" % value if isinstance(value, float) else value))

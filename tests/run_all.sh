@@ -55,6 +55,9 @@ check slice_equivalence make slice-equivalence
 check slice_equivalence_finds_fault make slice-equivalence-bad
 check early_qm_slice signoff_verdict build/ci/early_qm_slice signoff/qm_slice.toml --early build/qm_slice/placed.def
 check top_placement make top-place TOP_THREADS=4 PARTITION_VIEWS=placed
+check strip_floorplan make strip-floorplan-check PARTITION_VIEWS=placed
+check strip_floorplan_rejects_bad_input fails python3 tests/floorplan_check.py --def build/qm_slice/placed.def \
+  --strip tests/cases/floorplan_bad_strip.def
 check scan_shift_slice make scan-shift-slice SCAN_SLICE_DB="$placed_slice"
 check scan_shift_top make scan-shift-top PARTITION_VIEWS=placed SCAN_SLICE_DB="$placed_slice"
 check scan_shift_rejects_bad make scan-shift-rejects-bad SCAN_SLICE_DB="$placed_slice"

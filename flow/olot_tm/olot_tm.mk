@@ -158,6 +158,13 @@ $(TOP_BUILD)/routed.png: $(TOP_BUILD)/routed.def $(call content,flow/common/pict
 	openroad -no_splash -exit flow/common/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/routed_picture.log; exit 1)
 
+# the strip's outline and channels, beside the placed partition's own floorplan check
+.PHONY: strip-floorplan-check
+
+strip-floorplan-check: $(TOP_BUILD)/placed.def $(SLICE_BUILD)/placed.def
+	python3 tests/floorplan_check.py --def $(SLICE_BUILD)/placed.def --settings $(SLICE_CONFIG) \
+	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) --strip $<
+
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 top-cts: $(TOP_RESULTS)/4_cts.odb
