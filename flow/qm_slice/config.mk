@@ -38,9 +38,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # macros
-# The data channel carries the data SRAMs' 128 inputs and 128 outputs east to the corridor. The row gap under the
-# flow table holds its read registers, and each SRAM's read registers stay in a band READ_REGISTER_BAND high along
-# its pin edge. SOUTH_LOGIC_HEIGHT is the least height left under the link SRAM for the turn engines.
+# The data channel carries the data SRAMs' 128 inputs and 128 outputs east to the corridor. Each SRAM's read
+# registers stay in a band READ_REGISTER_BAND high along its pin edge. SOUTH_LOGIC_HEIGHT is the least height left
+# under the link SRAM for the turn engines.
 export NORTH_LOGIC_HEIGHT = 150
 export DATA_CHANNEL_HEIGHT = 110
 export SRAM_ROW_GAP = 45.36

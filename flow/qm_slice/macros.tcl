@@ -1,8 +1,9 @@
 # SRAM floorplan
 # The data SRAMs face each other across the data channel: the upper one in R0 has its pins on its lower edge and
-# the lower one in MX on its upper edge. The flow table and link SRAMs stand in a column below them, both in R0,
-# with the link SRAM lowest, next to the turn engines whose next-address loop runs through it. All sit against the
-# west edge, which leaves one vertical corridor to the east for the north to south nets.
+# the lower one in MX on its upper edge. The flow table and link SRAMs stand in two rows below them, both in R0
+# and facing the south logic. The data SRAMs and the flow table sit against the west edge, which leaves a vertical
+# corridor to the east for the north to south nets. The link SRAM is lowest, against the east edge among the turn
+# engines, whose next-address loop runs through it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -69,19 +70,22 @@ place_sram $data_lower $core_lx $data_lower_y MX
 
 # flow table and link SRAMs
 # The flow table stands two halos under the lower data SRAM, whose pins face the other way, so no rows are caught
-# between them. The row gap under it holds its read registers.
+# between them. The link SRAM takes the east end of the next row, so the flow table's read registers have open rows
+# under its pins.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set flow_y [expr {$data_lower_y - 2 * $halo_y - $flow_height}]
 place_sram $flow_table $core_lx $flow_y R0
 set link_y [expr {$flow_y - $::env(SRAM_ROW_GAP) - $link_height}]
-place_sram $link $core_lx $link_y R0
+set link_x [expr {$core_ux - $link_width}]
+place_sram $link $link_x $link_y R0
 if {$link_y - $core_ly < $::env(SOUTH_LOGIC_HEIGHT)} {
   utl::error FLW 4 [format "south logic under the link SRAM is %.1f um, under %s um" [expr {$link_y - $core_ly}] \
     $::env(SOUTH_LOGIC_HEIGHT)]
 }
 
-# corridor beside the widest SRAM
-set corridor [expr {$core_ux - $core_lx - max($data_width, $flow_width, $link_width)}]
+# corridors
+# East of the data SRAMs and the flow table, and west of the link SRAM.
+set corridor [expr {min($core_ux - $core_lx - max($data_width, $flow_width), $link_x - $core_lx)}]
 if {$corridor < $::env(CORRIDOR_WIDTH)} {
   utl::error FLW 2 [format "corridor beside the SRAM rows is %.1f um, under %s um" $corridor $::env(CORRIDOR_WIDTH)]
 }
