@@ -29,8 +29,11 @@ export SCAN_APB_CLOCK = pclk
 export SCAN_APB_CHAIN = 4
 
 # floorplan
+# The strip height is taken from its die-area goal at the planned aspect. The partition's own height
+# (PARTITION_HEIGHT in its settings) is that height less the two routing bands.
 export PARTITION_MASTER = qm_slice
-export STRIP_HEIGHT = 1400
+export STRIP_AREA = 10720000
+export STRIP_ASPECT = 4.5
 export CENTRE_WIDTH = 750
 export CENTRE_UTILIZATION = 60
 export ROUTED_CELL_GROWTH = 1.15

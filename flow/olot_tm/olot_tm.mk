@@ -165,6 +165,13 @@ strip-floorplan-check: $(TOP_BUILD)/placed.def $(SLICE_BUILD)/placed.def
 	python3 tests/floorplan_check.py --def $(SLICE_BUILD)/placed.def --settings $(SLICE_CONFIG) \
 	  $(foreach lef,$(SLICE_LEFS),--lef $(lef)) --strip $<
 
+# use of Metal3 and Metal5 in the routing bands, at the edges of the centre column
+.PHONY: band-use
+
+band-use: $(TOP_BUILD)/routed.def
+	python3 flow/olot_tm/band_use.py --def $< --lef $(SLICE_ABSTRACT)/qm_slice.lef --limit $(shell sed -n \
+	  's/^export BAND_TRACK_USE = //p' $(TOP_CONFIG))
+
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png
 top-cts: $(TOP_RESULTS)/4_cts.odb

@@ -1,6 +1,6 @@
 # strip outline
-# The height is fixed by the neighbours. The width holds four partitions, the centre column, a channel between
-# the two partitions on each side and a margin at each end.
+# The height gives a strip of STRIP_AREA the aspect STRIP_ASPECT. The width holds four partitions, the centre
+# column, a channel between the two partitions on each side and a margin at each end.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +28,8 @@ if {$partition_count != 4} {
 }
 
 lassign $::env(CORE_INSET) inset_x inset_y
-set rows [expr {int(($::env(STRIP_HEIGHT) - 2 * $inset_y) / $row_height)}]
+set strip_height [expr {sqrt($::env(STRIP_AREA) / $::env(STRIP_ASPECT))}]
+set rows [expr {int(($strip_height - 2 * $inset_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 
 # centre column
@@ -68,5 +69,9 @@ set die_width [expr {$core_width + 2 * $inset_x}]
 set die_height [expr {$core_height + 2 * $inset_y}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $inset_x $inset_y [expr {$inset_x + $core_width}] [expr {$inset_y + $core_height}]]
-puts [format "outline: partition %.2f um wide, die %.2f x %.2f um (%.2f:1), %d rows" \
-  $partition_width $die_width $die_height [expr {$die_width / $die_height}] $rows]
+puts [format "outline: partition %.2f um wide, die %.2f x %.2f um (%.2f:1, %.0f um2), %d rows" \
+  $partition_width $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $rows]
+if {$die_width * $die_height > $::env(STRIP_AREA)} {
+  utl::error FLW 34 [format "strip of %.0f um2 exceeds its goal of %s um2" [expr {$die_width * $die_height}] \
+    $::env(STRIP_AREA)]
+}
