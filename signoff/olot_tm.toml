@@ -41,14 +41,16 @@ sources.VDD = [
   ["TopMetal2", 1.00, 762.06], ["TopMetal2", 1.00, 807.06], ["TopMetal2", 1.00, 852.06], ["TopMetal2", 1.00, 897.06],
   ["TopMetal2", 1.00, 942.06], ["TopMetal2", 1.00, 987.06], ["TopMetal2", 1.00, 1032.06], ["TopMetal2", 1.00, 1077.06],
   ["TopMetal2", 1.00, 1122.06], ["TopMetal2", 1.00, 1167.06], ["TopMetal2", 1.00, 1212.06], ["TopMetal2", 1.00, 1257.06],
-  ["TopMetal2", 1.00, 1302.06], ["TopMetal2", 1.00, 1347.06], ["TopMetal2", 7618.04, 42.06], ["TopMetal2", 7618.04, 87.06],
-  ["TopMetal2", 7618.04, 132.06], ["TopMetal2", 7618.04, 177.06], ["TopMetal2", 7618.04, 222.06], ["TopMetal2", 7618.04, 267.06],
-  ["TopMetal2", 7618.04, 312.06], ["TopMetal2", 7618.04, 357.06], ["TopMetal2", 7618.04, 402.06], ["TopMetal2", 7618.04, 447.06],
-  ["TopMetal2", 7618.04, 492.06], ["TopMetal2", 7618.04, 537.06], ["TopMetal2", 7618.04, 582.06], ["TopMetal2", 7618.04, 627.06],
-  ["TopMetal2", 7618.04, 672.06], ["TopMetal2", 7618.04, 717.06], ["TopMetal2", 7618.04, 762.06], ["TopMetal2", 7618.04, 807.06],
-  ["TopMetal2", 7618.04, 852.06], ["TopMetal2", 7618.04, 897.06], ["TopMetal2", 7618.04, 942.06], ["TopMetal2", 7618.04, 987.06],
-  ["TopMetal2", 7618.04, 1032.06], ["TopMetal2", 7618.04, 1077.06], ["TopMetal2", 7618.04, 1122.06], ["TopMetal2", 7618.04, 1167.06],
-  ["TopMetal2", 7618.04, 1212.06], ["TopMetal2", 7618.04, 1257.06], ["TopMetal2", 7618.04, 1302.06], ["TopMetal2", 7618.04, 1347.06],
+  ["TopMetal2", 1.00, 1302.06], ["TopMetal2", 1.00, 1347.06], ["TopMetal2", 1.00, 1392.06], ["TopMetal2", 1.00, 1437.06],
+  ["TopMetal2", 1.00, 1482.06], ["TopMetal2", 1.00, 1527.06], ["TopMetal2", 6761.24, 42.06], ["TopMetal2", 6761.24, 87.06],
+  ["TopMetal2", 6761.24, 132.06], ["TopMetal2", 6761.24, 177.06], ["TopMetal2", 6761.24, 222.06], ["TopMetal2", 6761.24, 267.06],
+  ["TopMetal2", 6761.24, 312.06], ["TopMetal2", 6761.24, 357.06], ["TopMetal2", 6761.24, 402.06], ["TopMetal2", 6761.24, 447.06],
+  ["TopMetal2", 6761.24, 492.06], ["TopMetal2", 6761.24, 537.06], ["TopMetal2", 6761.24, 582.06], ["TopMetal2", 6761.24, 627.06],
+  ["TopMetal2", 6761.24, 672.06], ["TopMetal2", 6761.24, 717.06], ["TopMetal2", 6761.24, 762.06], ["TopMetal2", 6761.24, 807.06],
+  ["TopMetal2", 6761.24, 852.06], ["TopMetal2", 6761.24, 897.06], ["TopMetal2", 6761.24, 942.06], ["TopMetal2", 6761.24, 987.06],
+  ["TopMetal2", 6761.24, 1032.06], ["TopMetal2", 6761.24, 1077.06], ["TopMetal2", 6761.24, 1122.06], ["TopMetal2", 6761.24, 1167.06],
+  ["TopMetal2", 6761.24, 1212.06], ["TopMetal2", 6761.24, 1257.06], ["TopMetal2", 6761.24, 1302.06], ["TopMetal2", 6761.24, 1347.06],
+  ["TopMetal2", 6761.24, 1392.06], ["TopMetal2", 6761.24, 1437.06], ["TopMetal2", 6761.24, 1482.06], ["TopMetal2", 6761.24, 1527.06],
 ]
 sources.VSS = [
   ["TopMetal2", 1.00, 19.56], ["TopMetal2", 1.00, 64.56], ["TopMetal2", 1.00, 109.56], ["TopMetal2", 1.00, 154.56],
@@ -58,15 +60,16 @@ sources.VSS = [
   ["TopMetal2", 1.00, 739.56], ["TopMetal2", 1.00, 784.56], ["TopMetal2", 1.00, 829.56], ["TopMetal2", 1.00, 874.56],
   ["TopMetal2", 1.00, 919.56], ["TopMetal2", 1.00, 964.56], ["TopMetal2", 1.00, 1009.56], ["TopMetal2", 1.00, 1054.56],
   ["TopMetal2", 1.00, 1099.56], ["TopMetal2", 1.00, 1144.56], ["TopMetal2", 1.00, 1189.56], ["TopMetal2", 1.00, 1234.56],
-  ["TopMetal2", 1.00, 1279.56], ["TopMetal2", 1.00, 1324.56], ["TopMetal2", 1.00, 1369.56], ["TopMetal2", 7618.04, 19.56],
-  ["TopMetal2", 7618.04, 64.56], ["TopMetal2", 7618.04, 109.56], ["TopMetal2", 7618.04, 154.56], ["TopMetal2", 7618.04, 199.56],
-  ["TopMetal2", 7618.04, 244.56], ["TopMetal2", 7618.04, 289.56], ["TopMetal2", 7618.04, 334.56], ["TopMetal2", 7618.04, 379.56],
-  ["TopMetal2", 7618.04, 424.56], ["TopMetal2", 7618.04, 469.56], ["TopMetal2", 7618.04, 514.56], ["TopMetal2", 7618.04, 559.56],
-  ["TopMetal2", 7618.04, 604.56], ["TopMetal2", 7618.04, 649.56], ["TopMetal2", 7618.04, 694.56], ["TopMetal2", 7618.04, 739.56],
-  ["TopMetal2", 7618.04, 784.56], ["TopMetal2", 7618.04, 829.56], ["TopMetal2", 7618.04, 874.56], ["TopMetal2", 7618.04, 919.56],
-  ["TopMetal2", 7618.04, 964.56], ["TopMetal2", 7618.04, 1009.56], ["TopMetal2", 7618.04, 1054.56], ["TopMetal2", 7618.04, 1099.56],
-  ["TopMetal2", 7618.04, 1144.56], ["TopMetal2", 7618.04, 1189.56], ["TopMetal2", 7618.04, 1234.56], ["TopMetal2", 7618.04, 1279.56],
-  ["TopMetal2", 7618.04, 1324.56], ["TopMetal2", 7618.04, 1369.56],
+  ["TopMetal2", 1.00, 1279.56], ["TopMetal2", 1.00, 1324.56], ["TopMetal2", 1.00, 1369.56], ["TopMetal2", 1.00, 1414.56],
+  ["TopMetal2", 1.00, 1459.56], ["TopMetal2", 1.00, 1504.56], ["TopMetal2", 6761.24, 19.56], ["TopMetal2", 6761.24, 64.56],
+  ["TopMetal2", 6761.24, 109.56], ["TopMetal2", 6761.24, 154.56], ["TopMetal2", 6761.24, 199.56], ["TopMetal2", 6761.24, 244.56],
+  ["TopMetal2", 6761.24, 289.56], ["TopMetal2", 6761.24, 334.56], ["TopMetal2", 6761.24, 379.56], ["TopMetal2", 6761.24, 424.56],
+  ["TopMetal2", 6761.24, 469.56], ["TopMetal2", 6761.24, 514.56], ["TopMetal2", 6761.24, 559.56], ["TopMetal2", 6761.24, 604.56],
+  ["TopMetal2", 6761.24, 649.56], ["TopMetal2", 6761.24, 694.56], ["TopMetal2", 6761.24, 739.56], ["TopMetal2", 6761.24, 784.56],
+  ["TopMetal2", 6761.24, 829.56], ["TopMetal2", 6761.24, 874.56], ["TopMetal2", 6761.24, 919.56], ["TopMetal2", 6761.24, 964.56],
+  ["TopMetal2", 6761.24, 1009.56], ["TopMetal2", 6761.24, 1054.56], ["TopMetal2", 6761.24, 1099.56], ["TopMetal2", 6761.24, 1144.56],
+  ["TopMetal2", 6761.24, 1189.56], ["TopMetal2", 6761.24, 1234.56], ["TopMetal2", 6761.24, 1279.56], ["TopMetal2", 6761.24, 1324.56],
+  ["TopMetal2", 6761.24, 1369.56], ["TopMetal2", 6761.24, 1414.56], ["TopMetal2", 6761.24, 1459.56], ["TopMetal2", 6761.24, 1504.56],
 ]
 
 [[macro]]
