@@ -474,17 +474,17 @@ The last two columns come from the first flat timing.
 Floorplan
 ---------
 
-The block is a strip about 1,400 um high, set by its neighbours, with the MAC to the north and the framer to the
-south, and about 4.5:1 in aspect. Slices 0 and 1 lie west of a top-level centre column of about 750 um, and slices
-2 and 3 east of it, so the farthest slice is about half the strip from the scheduler. Channels between neighbouring
-partitions are 40 um.
+The block is a strip between the MAC to the north and the framer to the south. Its height is set from its die-area
+goal so that it is about 4.5:1, which gives 1,542.24 um (Strip height). Slices 0 and 1 lie west of a top-level
+centre column, and slices 2 and 3 east of it, so the farthest slice is about half the strip from the scheduler.
+Channels between neighbouring partitions are at most 40 um.
 
 Over a partition the top has only TopMetal1, which runs north and south, so the top routes east and west in two
-bands. The north band, about 130 um high, carries the segment bus, the deletes and the register bus to the north
-edge of each slice, and the APB bus from the west edge. The south band, about 200 um high, carries the segment
+bands. The north band, 162.54 um high, carries the segment bus, the deletes and the register bus to the north
+edge of each slice, and the APB bus from the west edge. The south band, 170.10 um high, carries the segment
 streams, the turn grants and the activations between the south edges of the slices and the centre column, and the
 clock trunk. Each band is sized from its net count so that Metal3 and Metal5 are at most 70% used (Derived sizes and
-margins). The partition is about 1,050 um high, between the bands.
+margins). The partition is 1,194.48 um high, between the bands.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +496,9 @@ margins). The partition is about 1,050 um high, between the bands.
      - segmenter and discard logic at the north pins, the two scheduler SRAMs facing each other across the scheduler
        logic, egress merge at the south pins
    * - partition
-     - 512x64 (R0) over a data channel and 512x64 (MX) under it, then the 256x32 and 256x16 side by side (R0) facing
-       the south logic. Staging FIFO and enqueue north of the SRAMs, turn engines and output registers south of them.
+     - 512x64 (R0) over a data channel and 512x64 (MX) under it, all at the west edge. Under them the 256x32 (R0) at
+       the west edge, and in the next row the 256x16 (R0) at the east edge among the turn engines, both facing the
+       south logic. Staging FIFO and enqueue north of the SRAMs, turn engines and output registers south of them.
        A vertical corridor of at least 170 um beside each SRAM row.
 
 Macros are placed in R0 or MX only. Metal1 to Metal4 are blocked over the SRAMs, so the corridors carry the nets
@@ -598,73 +599,93 @@ per-queue state, so its centre column is about twice as wide as planned.
    * - centre column and strip
      - top-w4-place
      - 1,492 um column, core 7,502 x 1,383 um, about 5.4:1
-   * - use of Metal3 and Metal5 in the bands
-     - global route of the top
-     - not yet run
+   * - use of Metal3 and Metal5 in the bands at the centre column
+     - top-aspect-a, routed (``make band-use``)
+     - at most 50.4% north and 60.7% south
 
 Derived sizes and margins
 -------------------------
+
+Strip height
+~~~~~~~~~~~~
+
+The partition and strip outlines that 52% partition utilisation gives from the areas measured at RTL freeze are the
+die-area goals: at most 1,560,000 um² for ``qm_slice`` and 10,720,000 um² for ``olot_tm`` (Die-area goals). A strip
+of area A at 4.5:1 is (A / 4.5)^1/2 high, so the goal of the top gives 1,543.4 um. Whole rows of 3.78 um within
+that height and the 7.56 um core insets make the strip 1,542.24 um high, with a core of 404 rows (1,527.12 um).
 
 Routing bands
 ~~~~~~~~~~~~~
 
 Metal3 and Metal5 both run east and west at a pitch of 0.42 um, so a band offers 4.76 tracks per um of height, or
 3.33 nets per um at 70% use. The count is taken where a band is fullest, at the edge of the centre column, which all
-nets of the two slices on that side cross.
+nets of the two slices on that side cross. Each slice's branch of a shared bus counts as a net of its own, because
+repair gives every branch its own buffered net. The floorplan script counts the nets from the partition's pins and
+the top's west pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 10 15 15
+   :widths: 15 35 10 15 25
 
    * - band
      - nets at the column edge
      - nets
      - needed at 70%
-     - planned, use
+     - height, planned use
    * - north
-     - segment bus 146, delete fields 17, register write fields 21, per-slice signals 2 x 22, APB 85
-     - 313
-     - 94 um
-     - 130 um, 51%
+     - north pins of two slices, APB and ``pclk``
+     - 499
+     - 149.7 um
+     - 162.54 um, 64.5%
    * - south
-     - all south ports of two slices, 2 x 255, clock included
-     - 510
-     - 153 um
-     - 200 um, 54%
+     - south pins of two slices, clock, reset and scan
+     - 524
+     - 157.2 um
+     - 170.10 um, 64.7%
 
-The north count takes the segment, delete and register write fields as one bus tapped by all four slices, as the
-band is planned. With a separate copy for each slice the north band would carry about 497 nets and need about
-150 um. The south count takes each port separately and has no such condition.
+The bands need 306.9 um together, and the partition leaves them 332.64 um of the core, shared in proportion to
+their needs in whole rows. The margin of about 8% is kept for the repeaters that repair places in the bands.
 
 Partition height and width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two bands leave 1,070 um of the 1,400 um strip, and the partition is planned at about 1,050 um. Its
-width W follows from the first synthesis at 52% utilisation, counted as standard cells plus macros over the core.
-With the partition height H and the standard-cell area A, W = (A + 0.454 mm²) / (0.52 x H). The lowest SRAM row
-holds 702.83 + 419.95 = 1,122.78 um of macros, so a corridor of 170 um sets a least width of about 1,293 um.
+The strip's core of 1,527.12 um less the bands' need leaves at most 1,220 um for the partition. The partition is
+set at 1,195 um, which gives 312 rows, a core 1,179.36 um high and an outline 1,194.48 um high with the 7.56 um
+core insets. Its width W follows from synthesis at 52% utilisation, counted as standard cells plus macros over the
+core. With the core height H, the standard-cell area A after scan replacement and a growth of 1.15 to the routed
+layout, W = (A x 1.15 + 0.454 mm²) / (0.52 x H). The synthesis of run slice-aspect-c gives A = 287,746 um², so the
+core is 1,280.16 um wide on the 0.48 um site, and the outline is 1,295.52 x 1,194.48 um (1,547,473 um²).
+
+The SRAMs stand in one column at the west edge. From the north, the core holds 150 um of north logic, the two data
+SRAMs (191.34 um each) across a data channel of 110 um, two halos of 10 um, the flow table SRAM (136.97 um), a row
+gap of 45.36 um and the link SRAM (136.97 um), which leaves 197.40 um of south logic. The widest SRAM (784.48 um)
+leaves a corridor of 495.68 um to its east, and the link SRAM at the east edge leaves 860.16 um to its west, both
+over the least corridor of 170 um.
+
+Centre column and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre column holds the scheduler SRAMs (0.301 mm²) and the top's own cells at 60% utilisation after a growth of
+1.15. With 993,671 um² of top cells after scan replacement (run top-aspect-a) over the core height of 1,527.12 um,
+it is 1,444.80 um wide on the site grid. The channel between the two partitions on each side is 40 um, which the
+site grid places at 39.84 um, and each end of the strip keeps a margin of 20 um.
 
 Strip width
 ~~~~~~~~~~~
 
-The strip is the centre column, four partitions and a 40 um channel between the two partitions on each side, about
-C + 4 W + 80 um with the column width C and a channel of 40 um on each side. The planning estimate of about 6,500 um
-(4.6:1) corresponds to a column of 750 um and W of about 1,420 um, or about 0.32 mm² of standard cells in each
-partition. The first placements gave W = 1,458 um and C = 1,492 um, so the strip is about 7,540 um (Size).
+The strip's core is C + 4 W + 2 x 40 um + 2 x 20 um with the column width C and the partition width W, so
+1,444.80 + 4 x 1,295.52 + 80 + 40 = 6,746.88 um, and the strip is 6,762.24 x 1,542.24 um (10,428,997 um²) with its
+7.68 um insets. That is 4.38:1. The strip is narrower than 4.5:1 at the height of its goal because it fills 97%
+of the goal area, and the two outlines stay within both die-area goals.
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Die-area goals
+~~~~~~~~~~~~~~
 
 The RTL is frozen at commit 1d1e1b8. The partition routed on it with the applied port budgets (run route-e) has
-336,932 um2 of standard cells and 453,992 um2 of SRAMs in a core of 1,457.76 x 1,035.72 um, which is 52.38%
-utilisation. At exactly 52% the same areas need a core of 1,521,008 um2. With the core height of 1,035.72 um and
-the 0.48 um site, the core is 1,468.80 um wide, so the partition outline is 1,484.16 x 1,050.84 um with its
-7.68 um and 7.56 um core insets.
-
-The routed strip (run top-route-b) is 7,618.08 x 1,398.60 um with partitions 1,473.12 um wide. Four partitions of
-1,484.16 um make it 7,662.24 x 1,398.60 um, about 5.5:1. These two outlines are the die-area goal at RTL freeze.
-The strip is wider than the planning estimate of about 6,500 um, because the top's own logic came to about 2.8
-times its estimate (Size) and the centre column to about 2,500 um.
+336,932 um² of standard cells and 453,992 um² of SRAMs, which at exactly 52% need a core of 1,521,008 um². The
+partition of 1,050.84 um height then measured 1,484.16 x 1,050.84 um (1,559,635 um²), and the strip of that run,
+widened to those partitions, 7,662.24 x 1,398.60 um (10,716,237 um²). These two areas, rounded up, are the
+die-area goals.
 
 Merge input buffer
 ~~~~~~~~~~~~~~~~~~
