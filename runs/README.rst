@@ -24,6 +24,10 @@ top-route-a           olot_tm   1d1e1b8             sign-off               -0.14
 top-eco-a             olot_tm   1d1e1b8             sign-off, timing only  +0.127 (func)       0               +0.092 (func)           196 edges, free   0 router markers  7619 x 1399 um die, 58,565 cells
 route-e               qm_slice  1d1e1b8             sign-off               +0.299              0               +0.119 (fast)           not recorded      0                 11,044 synthesized cells, 52.4%
 top-route-b           olot_tm   1d1e1b8             sign-off               +0.101 (func)       0               +0.111 (func)           22 edges, free    0 (main rules)    7619 x 1399 um die
+slice-aspect-a        qm_slice  5418e63             placement              +0.647              0               -0.479 (no repair yet)  not recorded      not run           1280 x 1179 um core, 50.9%
+slice-aspect-b        qm_slice  5418e63             sign-off, timing only  -0.097              -0.097          +0.115 (fast)           589 on 244 edges  0 router markers  52.6% routed
+slice-aspect-c        qm_slice  5418e63             sign-off, timing only  +0.201              0               +0.094 (fast)           509 on 201 edges  0 router markers  16,477 cells, 52.3%
+top-aspect-a          olot_tm   5418e63             sign-off, timing only  +0.118 (func)       0               +0.119 (func)           57 edges, free    0 router markers  6762 x 1542 um die, 58,409 cells
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -34,6 +38,7 @@ Records
 * "Top-level placement" covers top-w8-place and top-w4-place.
 * "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b,
   with the top's full sign-off run (excerpt in ``olot_tm_signoff.txt``).
+* "Strip aspect of the floorplan" covers slice-aspect-a, slice-aspect-b, slice-aspect-c and top-aspect-a.
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
   20 and 24, which are bench runs and have no row in the table.
