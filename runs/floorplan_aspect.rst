@@ -113,11 +113,18 @@ shift  fast    +26.367  +0.139  u_slice3
 both channels 39.84 um (at most 40 um), and ended with an error because those reports hold no utilisation figure
 and no IR check.
 
+The partition's power and IR checks (``signoff run signoff/qm_slice.toml --only power,ir``) on slice-aspect-c
+passed with its regenerated feed points::
+
+  PASS  power        3 of 3 items passed, 354 s
+  PASS  ir           2 of 2 items passed, 460 s
+  drop/VDD 0.035083 % (at most 1.5), 0.421 mV; drop/VSS 0.024 % (at most 1.5), 0.288 mV; power 23.128 mW
+
 Not run
 -------
 
-* Full sign-off of either level on the new layouts: DRC, LVS, antenna, grid, power, IR drop, gatesim, equivalence
-  and the rest. The regenerated feed points of both ``[power]`` tables have not been through an IR run.
+* Full sign-off of either level on the new layouts: DRC, LVS, antenna, grid, gatesim, equivalence and the rest.
+  The top's power and IR checks with its regenerated feed points were not run.
 * The scan shift simulations, the four-state simulation and the equivalence check on the new layouts.
 * The whole CI run (``make test``). Of its checks, slice-place, the partition's landing and floorplan checks, the
   strip's floorplan check on the early top (4.4:1, channels 39.8 um) and both bad-input cases of the floorplan
