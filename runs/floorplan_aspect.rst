@@ -124,7 +124,9 @@ Not run
 -------
 
 * Full sign-off of either level on the new layouts: DRC, LVS, antenna, grid, gatesim, equivalence and the rest.
-  The top's power and IR checks with its regenerated feed points were not run.
+  The top's power and IR checks (``--only power,ir``) ended in an error, because they read the partition's full
+  sign-off report (``build/signoff_full/qm_slice/report.json``), which no run on the new layout has written. The
+  top's drop with its regenerated feed points is therefore unchecked.
 * The scan shift simulations, the four-state simulation and the equivalence check on the new layouts.
 * The whole CI run (``make test``). Of its checks, slice-place, the partition's landing and floorplan checks, the
   strip's floorplan check on the early top (4.4:1, channels 39.8 um) and both bad-input cases of the floorplan
