@@ -4,7 +4,8 @@ Design review
 The plan of OLOT-TM was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 are the faults found, all fixed in the plan. The decisions
 that followed changed the architecture and were reviewed in the same way, and rows S1 to S5 give those cases with
-their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze. The plan as it stands is the OLOT-TM specification. Bench runs are named by their plusargs.
+their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze. Rows P1 to P6 come from the review of
+the reshaped floorplan (OLOT-TM specification, Floorplan), worked from the requirements and the specification alone. The plan as it stands is the OLOT-TM specification. Bench runs are named by their plusargs.
 
 The result column is read from the bench logs of two runs at seed 1 and from one run of ``make model`` at commit
 bf46508. The runs are the partition's full sign-off run at commit 5418e63, on the layout rebuilt against the applied
@@ -222,3 +223,52 @@ rows take their figures from the run records named in the cell.
        failing.
      - ``test=delete_race`` fails at seeds 1 and 3 (2 and 3 turns, the next packet linked 34 to 481 cycles before
        the last data word), and passes at seed 2. ``test=delete,seed=3`` counts 3 such ends.
+   * - P1
+     - The centre column's width follows from its cells at 60% utilisation with the SRAMs left out of the ratio.
+       Counted as the partition counts it (cells plus SRAMs over the core), the column would be 1,576.32 um wide,
+       not 1,444.80 um, and is 65.4% full.
+     - medium
+     - Not changed. The column's ratio is the top's own placement density, not a target of the requirements, and
+       the routed top of run top-aspect-a meets setup and hold with no router DRC. The specification states the
+       ratio's definition.
+     - run top-aspect-a (runs record "Floorplan for the strip aspect")
+     - Routed with 0 router markers, setup +0.118 ns and hold +0.119 ns at sign-off's timing checks.
+   * - P2
+     - The partition's width assumes cells grow by 1.15 from synthesis to routing, while the routed run on the
+       frozen RTL grew them by 1.171, which would put the partition at 52.39% against 52%.
+     - medium
+     - None needed. The routed partition is measured, not estimated, and lands at 52.32% (``make levels-report``),
+       within the target of 52% and at most 1 point above.
+     - ``make levels-report`` on run slice-aspect-c
+     - 52.32% routed.
+   * - P3
+     - The wire from the scheduler to the farthest slice's pins is 3.38 to 4.03 mm, not about 3 mm, which costs
+       1.35 to 1.61 ns on Metal3.
+     - low
+     - None needed. It fits the 5.22 ns outside the partition, and the grant-to-egress latency stays 8 cycles.
+     - flat timing (``make flat-timing``), latency measurement (``tests/latency``)
+     - Flat setup positive in both modes at sign-off's capacitance, latency 8 cycles.
+   * - P4
+     - The APB bus (at least 72 nets) enters on the west edge, beside slice 0, where the 20.16 um end margin holds
+       about 67 nets at 70% use.
+     - medium
+     - Not changed. The west pins sit in the bands' rows, and the routed top has no overflow left and no router
+       markers. The CI pin check does not yet hold the west pins to the bands.
+     - global and detailed route of run top-aspect-a
+     - 57 edges over in global route, all with free tracks, and 0 router markers after detailed routing.
+   * - P5
+     - A straight north-south path through all three SRAM rows of the partition is 75.73 um wide, not 170 um, so
+       the corridor is not continuous.
+     - low
+     - Not changed. Nets jog beside the flow-table SRAM, where the rows leave room, and the partition routes with
+       no router markers. The specification states the corridor row by row.
+     - global and detailed route of run slice-aspect-c
+     - 201 edges over in global route, all with free tracks, and 0 router markers.
+   * - P6
+     - Small slips in the outline's arithmetic: the channels summed as 80 um against two of 39.84 um, and an end
+       margin that is not a whole number of sites.
+     - low
+     - The scripts round the margin to sites and measure the channels; the figures of the outline are those of the
+       routed layout.
+     - ``make levels-report``, CI floorplan checks
+     - Channels 39.84 um, at most 40.

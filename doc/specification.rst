@@ -683,13 +683,15 @@ The SRAMs stand in one column at the west edge. From the north, the core holds 1
 SRAMs (191.34 um each) across a data channel of 110 um, two halos of 10 um, the flow table SRAM (136.97 um), a row
 gap of 45.36 um and the link SRAM (136.97 um), which leaves 197.40 um of south logic. The widest SRAM (784.48 um)
 leaves a corridor of 495.68 um to its east, and the link SRAM at the east edge leaves 860.16 um to its west, both
-over the least corridor of 170 um.
+over the least corridor of 170 um. The corridors are judged row by row: a straight north-south path through all
+three SRAM rows is only about 76 um wide, so nets jog beside the flow-table SRAM.
 
 Centre column and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The centre column holds the scheduler SRAMs (0.301 mm²) and the top's own cells at 60% utilisation after a growth of
-1.15. With 993,671 um² of top cells after scan replacement (run top-aspect-a) over the core height of 1,527.12 um,
+1.15, where the ratio counts the cells alone over the column's area less the SRAMs. Counted as the partition counts
+it, with the SRAMs in both terms, the column is about 65% full. With 993,671 um² of top cells after scan replacement (run top-aspect-a) over the core height of 1,527.12 um,
 it is 1,444.80 um wide on the site grid. The channel between the two partitions on each side is 40 um, which the
 site grid places at 39.84 um, and each end of the strip keeps a margin of 20 um.
 
