@@ -272,3 +272,127 @@ rows take their figures from the run records named in the cell.
        routed layout.
      - ``make levels-report``, CI floorplan checks
      - Channels 39.84 um, at most 40.
+
+Handover change
+---------------
+
+The change that lets a carrier's next turn send its first words ahead into a handover buffer at the merge (OLOT-TM
+specification, Handover) was reviewed in the same way against the requirements and the specification of commit
+0044e27, which also held a receive-aware class choice and a rule that ahead slots never win a contested slot. Rows
+T1 to T12 are the faults found. The change was not adopted (run record "Handover buffer at the merge (not
+adopted)"), so a fix in its rows stands on branch ``handover-buffer`` only. Rows T1, T6 and T7 concern the design
+as built: T1 bounds one carrier's egress, and the interface text of T6 is mended on the main line too. The result column is read from the bench logs of the runs named in the run record
+"Handover buffer at the merge (not adopted)" and from ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 22 22 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - T1
+     - One carrier over four slices with line-rate ingress spread evenly. Only one turn sends at a time, and a
+       quarter of the ingress lands on the slice of that turn, so that slice has D/2 slots for N - 4 dequeues and
+       D/8 enqueues. A 64-segment turn then takes at least 160 cycles, 2.5 cycles a segment, whatever the slot
+       rule. With ingress off, 2.0 is the exact slot ceiling of one slice.
+     - high
+     - None in this change. Two slices would have to dequeue for one carrier at once, which needs a reorder store
+       of a whole turn for each carrier (up to 128 segments, about 35,000 flip-flops). Requirement 2 for one
+       carrier is recorded as not met, with this bound as its cause.
+     - ``test=one_carrier`` (figure only)
+     - 2.913 cycles a segment at seed 1 and about 2.84 over seeds 1 to 8, against 3.015 and about 2.99 before.
+       Not met.
+   * - T2
+     - One carrier with turns of 4 beats alternating between slices 0 and 1. The owner sends its whole turn ahead,
+       the third turn is granted only after the first ends, and it starts under ``seg_go`` about 12 cycles later,
+       about 6 cycles a segment.
+     - high
+     - None in this change. Covering the grant round trip needs three or four outstanding turns per carrier,
+       which changes the scheduler's turn table and the slice's turn state. The limit for short turns stands as
+       in Outstanding turns.
+     - ``test=small_packets`` (figure only)
+     - Not measured for this case. The sign-off bench on commit 97e04a3 passed 16 of 16 items (run record "Handover buffer at the merge (not adopted)").
+   * - T3
+     - The expected idle cycles of the throughput accounting add up to about 530 of 24,000, which gives 2.025
+       cycles a segment, not 2.0, and the change acts on none of the causes of its third row.
+     - high
+     - Fixed in the specification. The accounting now gives the measured figures and states that requirement 2
+       is not met.
+     - ``test=workload``
+     - 2.14 in and 2.135 out at seed 1. Not met.
+   * - T4
+     - The receive-aware check looked at the head flow, while a carrier's second turn goes to the flow after the
+       head, which can lie in the receiving slice.
+     - medium
+     - The receive-aware class choice was taken out of the design. On its prototype the workload ran slower at
+       seeds 1 to 3 (run record "Handover buffer at the merge (not adopted)").
+     - none, the rule is gone
+     - not applicable
+   * - T5
+     - A class whose head lies in a slice that receives back-to-back packets is passed over for the rest of the
+       carrier's round (up to about 1,800 cycles), not one packet.
+     - medium
+     - As T4, the rule was taken out.
+     - none, the rule is gone
+     - not applicable
+   * - T6
+     - The interface said that ``TURN_BUDGET`` less ``seg_end_segments`` returns at a turn end, so a write of
+       ``TURN_BUDGET`` between grant and turn end would lose or create credit.
+     - medium
+     - Fixed in the interface text. The scheduler already keeps the budget reserved at each grant with its turn
+       (``turn_budget_held``) and returns that less the segments sent. The interface now says so.
+     - ``test=registers`` writes ``TURN_BUDGET`` while traffic runs. Only in part, since no phase writes it
+       between a grant and its turn end on purpose.
+     - The sign-off bench on commit 97e04a3 passed 16 of 16 items (run record "Handover buffer at the merge (not adopted)").
+   * - T7
+     - A core reset alone returns ``CREDIT_LIMIT`` to 256, so a framer whose buffer is smaller can be overrun
+       before software writes the register again.
+     - medium
+     - None in this change, which does not touch it. The specification already states that configuration
+       registers must be written again after a core reset. The case stays open for the integration notes.
+     - none
+     - not run
+   * - T8
+     - The handover cases said that a range delete kills an ahead slot, while a packet with a segment read for
+       egress is never deleted. Under one reading the packet read ahead would be deleted and leave without its
+       tail.
+     - medium
+     - Fixed in the specification. A segment read ahead has been read for egress, its packet is in service and is
+       sent whole, and the delete starts at the packet after it. The RTL keeps the ahead turn in the same turn
+       state as a current one, so the slice's delete rules apply unchanged.
+     - ``test=delete``. Only in part, since no phase aims a delete at an owner with words in the handover buffer.
+     - The sign-off bench on commit 97e04a3 passed 16 of 16 items (run record "Handover buffer at the merge (not adopted)").
+   * - T9
+     - An owner whose slice receives a long packet keeps the empty handover buffer after it becomes current, for up
+       to 64 contested slots, while other carriers hand over without it.
+     - low
+     - None. The rule that ahead slots never win a contested slot was taken out, because it made one carrier
+       slower (run record), so the owner reads ahead like any dequeue. The wait is bounded by the lead count.
+     - ``test=line_rate``, ``test=workload``
+     - The sign-off bench on commit 97e04a3 passed 16 of 16 items (run record "Handover buffer at the merge (not adopted)").
+   * - T10
+     - With the buffer given to the lowest carrier that qualifies, carrier 3 seldom owns it.
+     - low
+     - Fixed. Carriers take the buffer in rotation from the one after its last owner.
+     - ``test=workload`` (per-carrier segment counts)
+     - The sign-off bench on commit 97e04a3 passed 16 of 16 items (run record "Handover buffer at the merge (not adopted)").
+   * - T11
+     - A third turn granted on the owner's slice while the owner is current with words in the handover buffer
+       puts words of a turn that is not current into an input buffer, against the stated invariant.
+     - low
+     - Fixed in the specification. The invariant now allows the next turn on the same slice behind the current
+       one, and such a word waits behind at most ``HANDOVER_WORDS`` beats of its own carrier.
+     - message model (``messages_handover``), ``test=one_carrier``
+     - ``messages_handover`` passes (2,009,204 states), and C6 and C7 come back with their switches. The sign-off bench on commit 97e04a3 passed 16 of 16 items (run record "Handover buffer at the merge (not adopted)").
+   * - T12
+     - The Size section was not updated for the handover buffer of about 1,100 flip-flops, and it quotes the top
+       at 2.6 and 2.8 times its estimate.
+     - low
+     - The run record gives the size of the change. Synthesis was not run for it, and the Size table is left
+       with the figures of its own runs.
+     - none
+     - not run

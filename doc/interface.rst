@@ -337,7 +337,8 @@ Each class queue is a list of flows in activation order. Within a carrier the sc
 round robin with ``CLASS_QUANTUM``. A class with ``SHAPER_RATE`` not 0 is served only while its token bucket is not
 negative. Buckets gain ``SHAPER_RATE`` bytes every 64 cycles up to ``SHAPER_BURST`` and lose the bytes of each turn
 end. A carrier gets a grant only while its free credit covers ``TURN_BUDGET``, which is then reserved. The unused
-part (``TURN_BUDGET`` less ``seg_end_segments``) returns at the turn end.
+part of the budget reserved at that grant (less ``seg_end_segments``) returns at the turn end, so a write to
+``TURN_BUDGET`` takes effect from the next grant.
 
 A flow's turn gets the allowance deficit plus quantum. A flow whose deficit plus quantum is not positive is moved
 to the tail of its queue with the quantum added, without a grant. At a turn end the flow is removed if the end was

@@ -39,7 +39,8 @@ Records
 * "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b,
   with the top's full sign-off run (excerpt in ``olot_tm_signoff.txt``).
 * "Strip aspect of the floorplan" covers slice-aspect-a, slice-aspect-b, slice-aspect-c and top-aspect-a.
-* "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes.
+* "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes,
+  and "Handover buffer at the merge (not adopted)" the later attempts on the slot rule and the turn handover.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
   20 and 24, which are bench runs and have no row in the table.
 * "Partition bench of qm_slice" covers the partition's own bench, its mutant and coverage runs and the delete

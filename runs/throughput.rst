@@ -138,3 +138,103 @@ where the kill fired once in 64 seeds with the fix, and it did not occur in 32 s
 Coverage, mutants, gate-level simulation and the four-state simulation were not run. In ``test=one_carrier`` seed 5
 still fails its own condition that the flows of the budget case stay backlogged (7 of 8 seeds pass, against 2 of 8
 before). Seed 1 passes.
+
+Handover buffer at the merge (not adopted)
+==========================================
+
+This run tried to remove the two causes that the record above leaves open: the slot rule on the receiving slice and
+the handover gap at the merge, in which the next turn of a carrier starts only after the current one has ended there.
+The change tried is the handover buffer, specified in the OLOT-TM specification, section Handover, of commit
+e737942 on branch ``handover-buffer``. It is not part of the signed-off design: it was neither synthesized nor laid
+out, it gains for one carrier alone, and it adds two partition ports and about 1,100 flip-flops at the top, so the
+main line keeps the merge without it. The next turn of a carrier on
+another slice reads up to 8 beats ahead into one buffer at the merge, which leaves first when the current turn ends,
+so that turn follows without the 7 idle cycles. A slice gives an ahead slot only when none of its current turns can
+use the slot.
+
+Cause
+-----
+
+The design review of the change (rows T1 and T2) shows that one carrier over four slices cannot reach 2.0 cycles a
+segment out while ingress runs at line rate over the four slices. Only one turn of the carrier sends at a time, a
+quarter of the ingress lands on its slice, and that slice has one slot every 2 cycles for both. A turn of 64 segments
+then takes at least 160 cycles, about 2.5 cycles a segment, whatever the slot rule, and 2.0 is the exact ceiling
+even with ingress off. Reaching 2.0 would take two slices dequeuing for one carrier at once, with a reorder store of
+a whole turn for each carrier (about 35,000 flip-flops). The remaining loss of ``test=one_carrier`` lies above that
+bound, in the slot rule: a packet that arrives at the slice of the current turn holds that turn for up to 64 slots.
+
+In the workload the four carriers already filled each other's handover gaps, so the buffer gains little there. The
+slot rule still causes most of the loss, and none of the attempts below removed it without a larger loss elsewhere.
+The cycle-cause table of the record above was not made again, because its probe is not kept and was not rebuilt
+for this run. The bench's own count of cycles with ``in_tready`` low went from 1,758 to 1,761 at seed 1.
+
+Attempts
+--------
+
+Each attempt was a private build of the bench and the RTL (Verilator, the sign-off bench's sources), run with
+``+test=workload`` and ``+test=one_carrier``. Attempts 1 to 4 were built on the scheduler before the fix for grant
+candidates dropped on short credit was merged, and the last two rows after it. Figures are cycles a segment in and
+out for the workload and out for one carrier.
+
+====  =========================================================  ==========================  ==================
+row   RTL                                                        workload, seeds 1 / 2 / 3   one carrier, seed 1
+====  =========================================================  ==========================  ==================
+0     before, scheduler before the merge                         2.141, 2.122 / 2.183,       2.975
+                                                                 2.179 / 2.228, 2.240
+1     handover buffer, ahead slots like any dequeue slot         2.170, 2.165 / 2.115,       2.837
+                                                                 2.111 / 2.175, 2.178
+2     1 with grants that pass over classes whose head flow lies  2.219, 2.199 / 2.222,       2.690
+      in the receiving slice                                     2.226 / 2.215, 2.209
+3     2 with dequeue first while the merge holds at most one     2.659, 2.662 / 2.720,       2.515
+      word outside the slice (bounded by a dequeue lead of 64)   2.721 / not run
+4     1 with ahead slots that never win a contested slot and     2.139, 2.169 / 2.108,       3.131
+      do not raise the lead                                      2.125 / 2.171, 2.191
+====  =========================================================  ==========================  ==================
+
+The receive-aware grants of row 2 helped one carrier and slowed the workload at every seed tried. Row 3 gave one
+carrier most, but its test of need fires nearly always in the workload, where the merge buffers run almost empty, so
+ingress stalls behind dequeue. Row 4 left the owner without slots on a receiving slice and lost one carrier's gain.
+Rows 2 to 4 were not kept. Row 1 took slots from the other carriers' current turns on the owner's slice, which the
+kept design avoids by giving ahead slots the lowest place in the slice's rotation.
+
+Results
+-------
+
+Seeds 1 to 8 of both tests on private builds of the RTL of commit c065afa (before) and of this change (after), with
+the same bench and scheduler. Every run passed.
+
+=========  ===============  ===============  ===========  ===========
+seed       workload before  workload after   one carrier  one carrier
+                                             before       after
+=========  ===============  ===============  ===========  ===========
+1          2.141, 2.122     2.140, 2.135     3.015        2.913
+2          2.183, 2.179     2.151, 2.177     2.961        2.793
+3          2.116, 2.115     2.111, 2.131     3.063        2.813
+4          2.156, 2.203     2.139, 2.169     3.046        2.660
+5          2.166, 2.173     2.151, 2.145     3.227        3.041
+6          2.163, 2.155     2.202, 2.195     2.903        2.764
+7          2.138, 2.150     2.084, 2.089     2.776        2.756
+8          2.116, 2.124     2.188, 2.187     2.911        2.990
+mean       2.147, 2.153     2.146, 2.154     2.988        2.841
+=========  ===============  ===============  ===========  ===========
+
+One carrier gains about 5% on the mean and at 7 of 8 seeds. The workload is unchanged on the mean, and at seed 1 its
+egress is 0.013 cycle a segment slower. The sign-off bench on commit 97e04a3 (``signoff run signoff/olot_tm.toml
+--only design,bench -j 3``) passed 16 of 16 items and gave the same seed-1 figures: 2.14 and 2.135 in the workload
+and 2.913 for one carrier. Its short-turn phase of ``test=one_carrier`` passed at seeds 1 and 2 on a private build.
+
+The change adds the handover buffer of 8 words of 138 bits at the top (about 1,100 flip-flops, with their clock
+gates), a 4-bit count and an ahead bit in each slot stage of the slice, and two partition ports (``seg_ahead``,
+``seg_ahead_word``). Synthesis was not run for it, so no cell count is given.
+
+The latency check (``tests/latency``) on commit 97e04a3 measured 8 cycles from grant to the first egress beat for all
+16 slices and carriers, against the bound of 9, as before.
+
+Open and unchecked
+------------------
+
+Requirement 2 is not met. The workload stays at about 2.15 cycles a segment each way, mostly for the slot rule, and
+one carrier at about 2.84, against a bound of about 2.5 that the slot structure sets. The message model checks the
+handover with one carrier, one packet per flow and a buffer of one word only. Counterexamples C6 and C7 of the model
+have no directed bench case, and no bench phase aims a range delete at an owner with words in the handover buffer.
+Coverage, mutants, synthesis, timing and the four-state simulation were not run on the change.
