@@ -125,7 +125,15 @@ proc partition_chain {chain} {
   if {[llength $passed] != 4 || $net eq "NULL"} {
     utl::error FLW 52 "core chain $chain passes partitions [join $passed {, }] as connected, where the RTL runs it through 4"
   }
-  list $net "passes partitions [join $passed {, }]"
+
+  # The last partition's scan output gets a net of its own, since the net that it drove to scan_out[chain] bears
+  # the port's name, and a netlist written later would read that name as the port again.
+  set last [[$block findInst [lindex $passed end]] findITerm "scan_out\[$chain\]"]
+  $last disconnect
+  set own [odb::dbNet_create $block "scan_link_${chain}_partitions"]
+  $last connect $own
+  remove_unread $net
+  list $own "passes partitions [join $passed {, }]"
 }
 
 # core chains
