@@ -11,10 +11,11 @@ Flow IDs
 --------
 
 The classifier sets the flow ID in ``in_tuser`` with its fields as fixed in OLOT-TM interface, Terms. The slice,
-carrier and class of a flow follow from its ID alone. The block reaches one segment in and one out every two cycles
-when the traffic spans at least two slices and the turns of at least two carriers are active. The rate of one
-carrier alone is limited by the handover between its turns, and it is not measured yet (bench run
-``test=one_carrier``).
+carrier and class of a flow follow from its ID alone. The block is specified for one segment in and one out every two
+cycles when the traffic spans at least two slices and the turns of at least two carriers are active. The bench's
+sustained workload measures 2.141 cycles a segment in and 2.122 out (closure run, seed 1), which misses that rate.
+One carrier alone reaches 3.015 cycles a segment out (bench run ``test=one_carrier``), because only one of its turns
+sends at a time and the slice of that turn also takes its share of the ingress.
 
 Clocks
 ------
