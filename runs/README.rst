@@ -28,6 +28,8 @@ slice-aspect-a        qm_slice  5418e63             placement              +0.64
 slice-aspect-b        qm_slice  5418e63             sign-off, timing only  -0.097              -0.097          +0.115 (fast)           589 on 244 edges  0 router markers  52.6% routed
 slice-aspect-c        qm_slice  5418e63             sign-off, timing only  +0.201              0               +0.094 (fast)           509 on 201 edges  0 router markers  16,477 cells, 52.3%
 top-aspect-a          olot_tm   5418e63             sign-off, timing only  +0.118 (func)       0               +0.119 (func)           57 edges, free    0 router markers  6762 x 1542 um die, 58,409 cells
+slice-closure         qm_slice  8beaeff             sign-off, PASS         +0.201              0               +0.094 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.3%
+top-closure           olot_tm   a0a6567             sign-off, OPEN         +0.358 (func)       0               +0.073 (func)           not recorded      0 (main rules)    6764 x 1542 um die, 57,886 cells
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -39,6 +41,8 @@ Records
 * "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b,
   with the top's full sign-off run (excerpt in ``olot_tm_signoff.txt``).
 * "Strip aspect of the floorplan" covers slice-aspect-a, slice-aspect-b, slice-aspect-c and top-aspect-a.
+* "Closure run" covers slice-closure and top-closure, the sign-off of both levels from a clean checkout (excerpts
+  in ``qm_slice_signoff.txt`` and ``olot_tm_signoff.txt``).
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes,
   and "Handover buffer at the merge (not adopted)" the later attempts on the slot rule and the turn handover.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
