@@ -69,5 +69,8 @@ extraction's nominal value.
 Not run
 -------
 
+The lock check was not applicable in the clean checkout, which had no copy of the locked limits beside it to
+compare with, and its line is left out of the excerpts. The landing checks compare the lock and pass.
+
 ``make handoff`` was not run on this build. The partition bench's run ``test=delete_race`` stays out of sign-off
 and fails as listed in ``signoff/pending``. No release run (``signoff run --release``) was made.
