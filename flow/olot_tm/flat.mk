@@ -1,10 +1,9 @@
-# flat timing of the top with its partition instances
-# The top's and the partition's netlists are linked into one design, with the partition's SPEF read once for each
-# instance, and every mode and corner is timed in a session of its own. The saved databases are read as they are
-# and the layout flow is never started, so a missing database fails the run. The placed top can be timed too, with
-# FLAT_TOP_DB set to its placed database, FLAT_TOP_SPEF empty and FLAT_CLOCKS set to ideal.
+# flat timing of the top
+# The saved databases are read as they are and the layout flow is never started, so a missing database fails the
+# run.
 FLAT_BUILD ?= $(TOP_BUILD)/flat
 FLAT_THREADS ?= 2
+# a placed top takes its placed database, an empty FLAT_TOP_SPEF and FLAT_CLOCKS=ideal
 FLAT_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_CLOCKS ?= propagated

@@ -1,6 +1,6 @@
-# flat timing of the top with every partition instance, in one mode at one corner
+# flat timing, one mode and corner
 # The partition's netlist is read as module qm_slice, so its instances are timed cell by cell and their
-# constraints are not read. The top's clocks reach the partition's registers through the partition's tree.
+# constraints are not read.
 foreach lef $::env(FLAT_LEFS) {
   read_lef $lef
 }
@@ -247,11 +247,9 @@ foreach instance $instances {
 }
 
 # partition ports
-# A port's worst slack is that of its worst load on the far side: the cells inside behind an input, and the
-# top's cells, top ports or other partitions behind an output. Pin slacks stand in for a path search through
-# each port, since path points of later searches in one session come back unreadable after about a thousand
-# of them. The boundary time of an input is the arrival at that worst load, and that of an output the required
-# time at its driver inside on the same edge, so the whole boundary net counts as the top's wire.
+# A port takes the slack of its worst load on the far side rather than a path search through it, because path
+# points come back unreadable after about a thousand searches in one session. The boundary time is taken at the
+# partition's own cell, so the whole boundary net counts as the top's wire.
 puts $report "\nsection ports"
 puts $report "instance port direction setup_ns boundary_ns hold_ns"
 foreach instance $instances {

@@ -125,9 +125,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_FLOW) do-5_3_fillcell do-5_route.sdc
 
 # timing ECO on the routed top
-# Sign-off times the slow corner at 1.12 times the extraction rules' wire capacitance and the fast corner at 0.88
-# times, so the routed top is timed and repaired once more at those values, in mode func, and its changed nets are
-# routed again. The result stands in place of the stock copy of the filled database.
+# The result replaces the stock copy of the filled database.
 ECO_SETTINGS := ECO_CAP_SCALE_SLOW=1.12 ECO_CAP_SCALE_FAST=0.88 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
   ECO_CAP_MARGIN=3 ECO_SLEW_MARGIN=0
 
