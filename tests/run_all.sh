@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# every check of a landing; prints one line a check and a closing count
+# landing checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

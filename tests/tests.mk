@@ -1,6 +1,5 @@
-# simulation checks of the netlists and the RTL
-# The scan checks read the saved layout databases and never start the layout flow, so a missing database fails
-# them. The top's check takes its routed database where there is one, and its placed one otherwise.
+# simulation checks
+# The scan checks never start the layout flow, so a missing database fails them.
 TESTS_BUILD ?= $(CURDIR)/build/tests
 TESTS_THREADS ?= 3
 SIMULATE := bash tools/simulate.sh

@@ -293,7 +293,7 @@ def main():
         if not entries:
             rows.append((name, f"{before:.2f}", f"{before:.2f} (no timed path)", "-"))
             continue
-        # The budget that leaves the top and the partition equal slack on their worst ports.
+        # equal-slack budget
         most_outside = max(outside for outside, slack, port in entries)
         least_total = min(outside + slack for outside, slack, port in entries)
         after = ROUND_NS * math.floor((most_outside + least_total) / 2 / ROUND_NS + 0.5)

@@ -1,4 +1,4 @@
-# clock arrivals of one routed level at one corner, as a small table for the cross-level report
+# clock arrivals of one level
 foreach lib $::env(ARRIVAL_LIBS) {
   read_liberty $lib
 }

@@ -1,6 +1,6 @@
-# targets across the partition and the top that sign-off does not judge
-# The report reads the routed databases, DEFs and sign-off reports as they are and never starts the layout flow
-# or sign-off, so a missing or older input fails it or is named in its table.
+# cross-level targets
+# The report never starts the layout flow or sign-off, so a missing or older input fails it or is named in its
+# table.
 LEVELS_BUILD ?= $(CURDIR)/build/levels
 LEVELS_THREADS ?= 2
 LEVELS_SIGNOFF ?= $(CURDIR)/build/signoff_full
