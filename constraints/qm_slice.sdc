@@ -36,12 +36,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # port budgets
-# Each group's budget is the time that the routed top uses outside its ports plus half of the flat slack of the
-# worst instance, so that the top and the partition keep equal slack there (Partition port budgets from flat
-# timing). rst_n meets only the partition's own reset stage in functional operation. In test mode it reaches
-# every register's reset directly, and the flow times that bypass at the functional clock, so there it keeps 80%
-# of the period for the reset tree. In shift mode every port has 10 of the 40 ns outside. Times count from the
-# mean clock arrival at the registers.
+# Each group's budget is the routed top's time outside the port plus half the worst instance's flat slack, so
+# that both levels keep equal slack (Partition port budgets from flat timing). With test_mode free in the flow's
+# mode, rst_n also reaches every register's reset directly, so it keeps 80% of the period for the reset tree.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set staging_in 6.80

@@ -1,7 +1,6 @@
 # antenna diodes at the ports
-# The top may see the partition through an abstract without antenna values, and its wires can then break the
-# antenna rule on the gates behind the pins unseen. Each input gets a diode beside its pin, and each output one
-# beside the gate that drives it. The diodes are kept from later repair.
+# The top may see the partition through an abstract without antenna values, so its wires could break the antenna
+# rule unseen. The diodes are kept from later repair.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set core [$block getCoreArea]

@@ -1,7 +1,6 @@
 # clock tree
-# The cells' fanout limit of 8 binds the tree too. Skew is bounded because port registers must stay near the
-# mean arrival that the port budgets count from. CTS_ARGS replaces every stock option, so clustering and the
-# repair of long clock nets are named again. Hold into the SRAMs needs a margin.
+# Skew is bounded because the port budgets count from the mean arrival. CTS_ARGS replaces every stock option, so
+# clustering and the repair of long clock nets are named again. Hold into the SRAMs needs a margin.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
@@ -14,9 +13,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 15
 
 # global route and antennas
-# The top may see the partition through an abstract without antenna values, so every port gets a diode before
-# global routing. The stock repair after global routing is replaced by one that keeps a margin below the ratio
-# limits.
+# The stock antenna repair is replaced by one that keeps a margin below the ratio limits, because the detailed
+# routes run longer than the guides.
 export ANTENNA_CELL = sg13g2_antennanp
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/port_diodes.tcl
 export SKIP_ANTENNA_REPAIR = 1

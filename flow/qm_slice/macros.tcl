@@ -1,9 +1,6 @@
 # SRAM floorplan
-# The data SRAMs face each other across the data channel: the upper one in R0 has its pins on its lower edge and
-# the lower one in MX on its upper edge. The flow table and link SRAMs stand in two rows below them, both in R0
-# and facing the south logic. The data SRAMs and the flow table sit against the west edge, which leaves a vertical
-# corridor to the east for the north to south nets. The link SRAM is lowest, against the east edge among the turn
-# engines, whose next-address loop runs through it.
+# The data SRAMs and the flow table sit against the west edge to leave a corridor for the north to south nets.
+# The link SRAM sits among the turn engines, because their next-address loop runs through it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -92,9 +89,8 @@ if {$corridor < $::env(CORRIDOR_WIDTH)} {
 puts [format "macro corridor %.1f um, south logic %.1f um" $corridor [expr {$link_y - $core_ly}]]
 
 # read registers
-# Read data is registered at the macro, and the data SRAMs leave about 1 ns of the period after their access time.
-# Placed freely, their read registers went up to 570 um south towards the merge logic, and the wire from the
-# macro missed setup at the slow corner. Each SRAM's read registers are held to a band along its pin edge.
+# Each SRAM's read registers are held to a band along its pin edge. Placed freely, they went up to 570 um south
+# and missed setup at the slow corner, since the data SRAMs leave only about 1 ns after their access time.
 proc read_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
