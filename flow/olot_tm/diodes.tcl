@@ -2,9 +2,8 @@
 source [file join [file dirname [info script]] .. common port_diodes.tcl]
 
 # antenna diodes at the partitions
-# The partition's view has no antenna values, so the router can't see the gates behind a partition input, nor
-# count the partition's driver on the nets that it drives. Each partition input gets a diode beside its pin, and
-# each gate that a partition output drives gets one beside it. The diodes are kept from later repair.
+# The partition's view has no antenna values, so the router can't see the gates behind a partition pin. The
+# diodes are kept from later repair.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 set core [$block getCoreArea]

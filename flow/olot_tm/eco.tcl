@@ -1,8 +1,6 @@
 # timing ECO on the routed top
-# The flow's repair times the routes at the extraction rules' nominal capacitance, while sign-off takes 1.12 times
-# that at the slow corner and 0.88 times at the fast one. A long net that meets timing in the flow can then miss at
-# sign-off, so the routed database is timed here with each corner's scaled capacitance, repaired, and routed
-# again where it changed.
+# The routed top is repaired again at sign-off's scaled wire capacitance (1.12 slow, 0.88 fast), because a long
+# net that meets timing at the nominal value in the flow can miss at sign-off.
 define_corners slow fast
 foreach lib $::env(ECO_LIBS_SLOW) {
   read_liberty -corner slow $lib

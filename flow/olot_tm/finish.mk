@@ -1,7 +1,5 @@
 # clock tree
-# The tree balances the partitions' clock pins, whose insertion delay the partition's timing view gives, against
-# the top's own registers. Leaves keep to the cells' fanout limit of 8. The port budgets of the top count from the
-# mean clock arrival, so the constraints are read again once the tree is built.
+# The port budgets count from the mean clock arrival, so the constraints are read again once the tree is built.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)

@@ -1,8 +1,6 @@
 # partitions and scheduler SRAMs
-# Each routing band is sized from the nets that cross the west edge of the centre column in it, which are the
-# nets of slices 0 and 1 on that edge of the partitions and the west pins routed along it, so that Metal3 and
-# Metal5 are at most BAND_TRACK_USE used there. The height the partitions leave is shared by the two bands in
-# proportion to their needs.
+# Each routing band is sized from the nets crossing the west edge of the centre column, so that Metal3 and
+# Metal5 are at most BAND_TRACK_USE used there.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tech [$db getTech]

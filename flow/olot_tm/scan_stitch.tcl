@@ -1,10 +1,6 @@
-# scan chains of the top by location
-# The RTL runs core chain i from scan_in[i] through chain i of slices 0, 1, 2 and 3, west to east, to scan_out[i].
-# The top's own flops of the core clock are added after slice 3, so the layout rewires no partition pin. They are
-# cut into SCAN_CORE_CHAINS layers of equal count from south to north, and each layer is swept in strips 20 um
-# wide, up one strip and down the next, back to the west edge. The long return from the east end is thus a
-# flop-to-flop path. Chain SCAN_APB_CHAIN sweeps the pclk flops alone between its ports, so no chain crosses
-# between the clocks.
+# top scan chains by location
+# The top's core flops are added after slice 3, so the layout rewires no partition pin. The pclk flops have a
+# chain of their own, so no chain crosses between the clocks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {20.0 * $dbu}]
