@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# runs a bench in Poppy in four states, with the options below and the sources
+# one bench in four states
 set -uo pipefail
 
 options=()
