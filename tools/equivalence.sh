@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# gatesyn reference and eqcheck job for one netlist; make passes the design through EQUIV_* variables
+# equivalence job for one netlist
 set -uo pipefail
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so the job runs in the

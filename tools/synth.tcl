@@ -1,4 +1,4 @@
-# gatesyn script for one level; make passes the design through SYNTH_* variables
+# synthesis of one level
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT_DIR)
 file mkdir $out
