@@ -10,10 +10,10 @@ the top's DRC on the kit's main rules.
 Partition
 ---------
 
-The partition's run (slice-closure) ended ``SIGNOFF PASS qm_slice: 28 passed``, its last check (DRC) ending 2,712 s after the start, the kit's
-extra DRC rules included. The partition bench brings the mutants to 26 of 30 (86.7%) and the control mutants to 20 of
-20. Setup slack is +0.201 ns at the slow corner and hold slack +0.094 ns at the fast corner, the die is 1,547,473 um²
-against its goal of 1,560,000 um², and the routed utilisation is 52.32%.
+The partition's run (slice-closure) ended ``SIGNOFF PASS qm_slice: 28 passed``. Its last check (DRC, with the kit's
+extra rules) ended 2,712 s after the start. The partition bench brings the mutants to 26 of 30 (86.7%) and the
+control mutants to 20 of 20. Setup slack is +0.201 ns at the slow corner and hold slack +0.094 ns at the fast corner,
+the die is 1,547,473 um² against its goal of 1,560,000 um², and the routed utilisation is 52.32%.
 
 Top
 ---
@@ -32,11 +32,11 @@ folder. Only the top's stages from placement were redone, so the partition's dat
 stand. The top's sign-off and the project's own checks then ran as ``make signoff`` runs them, at commit a0a6567,
 which adds only the throughput rows of ``signoff/pending`` and records to d53618c.
 
-The top's run (top-closure) ended ``SIGNOFF OPEN olot_tm: 28 passed; open: goals``, 2,262 s after its start for its last check (DRC). DRC passes on
-the kit's main rules, LVS, equivalence and the RTL check pass, and the levels check passes on the partition's PASS.
-The goals left open are the workload's throughput (2.141 in and 2.122 out, at most 2.0) and one carrier's egress
-(3.015, at most 2.0). Their causes and attempts stand in ``signoff/pending`` and in the record "Throughput of the
-sustained workload". The die-area goal is met.
+The top's run (top-closure) ended ``SIGNOFF OPEN olot_tm: 28 passed; open: goals``, and its last check (DRC) ended
+2,262 s after the start. DRC passes on the kit's main rules, LVS, equivalence and the RTL check pass, and the levels
+check passes on the partition's PASS. The goals left open are the workload's throughput (2.141 in and 2.122 out, at
+most 2.0) and one carrier's egress (3.015, at most 2.0). Their causes and attempts stand in ``signoff/pending`` and
+in the record "Throughput of the sustained workload". The die-area goal is met.
 
 Own checks
 ----------

@@ -13,14 +13,14 @@ The strip is 1,398.6 um high, from the neighbours. The bands were sized from the
 slice's pins counted as nets of their own, because repair buffers each slice's branch of a shared bus separately.
 That gives 499 nets in the north band and 524 in the south band, which need 149.7 um and 157.2 um at 70% of the
 Metal3 and Metal5 tracks. The height left over was shared in that ratio, so the north band is 162.5 um and the south
-band 170.1 um. With the plan's count of 315 and 489 nets (a shared bus counted once) the bands came out at 132 um and
-200 um, but a trial global route then used 75% of Metal5 at the north edge of the centre column.
+band 170.1 um. With the earlier estimate of 315 and 489 nets (a shared bus counted once) the bands came out at 132 um
+and 200 um, but a trial global route then used 75% of Metal5 at the north edge of the centre column.
 
-The centre column holds 35,900 cells of the top's own logic (10,706 registers), against the 14,000 that the plan
-estimated. Most of it is the merge's 32 input words and the scheduler's per-queue state. Sized for 60% utilisation
-with 15% growth, the column is 1,492 um wide, against the planned 750 um. With the 4-word partition of 1,458 um the
-core is 7,502 x 1,383 um and the die about 7.54 mm wide, so the strip is about 5.4 to 1 against the requirement of
-about 4.5 to 1. This is an open item.
+The centre column holds 35,900 cells of the top's own logic (10,706 registers), against the 14,000 first estimated.
+Most of it is the merge's 32 input words and the scheduler's per-queue state. Sized for 60% utilisation with 15%
+growth, the column is 1,492 um wide, against the 750 um first estimated. With the 4-word partition of 1,458 um the
+core is 7,502 x 1,383 um and the die about 7.54 mm wide, so the strip is about 5.4 to 1 against the goal of about
+4.5 to 1. This is an open item.
 
 Results
 -------
