@@ -51,13 +51,13 @@ round of hold repair on the extracted routes (route-c) added 470 hold buffers an
 Figures
 -------
 
-Setup is at the slow corner, hold at the fast corner. Flow figures come from ``make slice-stage-reports``
-(placement estimates with ideal clocks at placement, the tree from CTS on, global-route estimates, extraction with
-the flow's nominal rules at the final stage). Sign-off figures come from the sign-off command (maximum RC at the
-slow corner, minimum at the fast). Overflow is the global router's excess over the derated layer capacity, in
-tracks on gcell edges; every such edge still had free tracks. DRC counts the detailed router's markers in the
-flow and the kit's KLayout deck at sign-off. Cell area leaves out fill and the SRAMs (453,992 um2), and
-utilisation counts cells and SRAMs over the core of 1457.76 x 1035.72 um.
+Setup is at the slow corner, hold at the fast corner. Flow figures come from ``make slice-stage-reports`` (placement
+estimates with ideal clocks at placement, the tree from CTS on, global-route estimates, extraction with the flow's
+nominal rules at the final stage). Sign-off figures come from the sign-off command (maximum RC at the slow corner,
+minimum at the fast). Overflow is the global router's excess over the derated layer capacity, in tracks on gcell
+edges, and every such edge still had free tracks. DRC counts the detailed router's markers in the flow and the kit's
+KLayout deck at sign-off. Cell area leaves out fill and the SRAMs (453,992 um2), and utilisation counts cells and
+SRAMs over the core of 1457.76 x 1035.72 um.
 
 ========  ============  =========  ========  ========  ================  =====  ==========  ======  ===========
 run       stage         WNS (ns)   TNS (ns)  hold      overflow          DRC    cell area   cells   utilisation
@@ -112,10 +112,11 @@ Not checked
 * Density rules and metal fill: the flow adds no metal fill, and sign-off ran without ``[decks] density``.
 * The port diodes in the top's GDS under the stricter antenna deck, which only the top's layout can show.
 * The SRAMs' insides, which DRC and LVS take as black boxes, and their ``A_DLY`` and ``B_DLY`` pins.
-* The scan chains, which sign-off does not trace; equivalence ran with ``scan_en`` at 0, without the scan outputs.
+* The scan chains, which sign-off does not trace. Equivalence ran with ``scan_en`` at 0 and without the scan
+  outputs.
 * The partition's Liberty views against its layout, and timing flat with the top. The views come from the routed
   database with the flow's nominal extraction rules and propagated clocks, one corner a session.
-* Current density in the grid; the drop analysis is static, from ideal supplies at the feed points.
+* Current density in the grid. The drop analysis is static, from ideal supplies at the feed points.
 * The credit-loop RTL of commit 0c963d7, which reached the slice after these runs. The same flow on it (``make
   slice-gds slice-def slice-stage-reports SLICE_BUILD=$PWD/build/qm_slice_head``) was judged only by the slack,
   electrical, clock, antenna and routing checks, which passed with setup +0.755 ns and hold +0.119 ns.

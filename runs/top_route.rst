@@ -152,14 +152,13 @@ Sign-off lines of the top's run (``--out build/signoff_full/olot_tm``, lines cut
   OPEN  rtl          4 of 6 items passed: the same 16 inputs, 13 read-data registers undecided
   DRC               stopped after 2 h 50 min in decks extra0 and extra4; 22 markers in the others
 
-Every check but DRC passed or ended open on a listed row by 1,762 s. Two of DRC's decks (extra0 and extra4) had
-not ended after 2 hours 50 minutes, and the run was stopped there, so it wrote no report and no record; the
-levels, goals and record checks did not run in it. The 16 macro inputs are the partitions'
-scan inputs, which the RTL ties to 0 and the layout joins to the top's chains. The configuration's [[inserted]]
-entry takes only top-level ports, so they cannot be listed, and an entry that named them stopped equivalence
-with an error (run ``--only equiv`` of top-route-b). The scan shift simulation of the routed top shifts every
-chain through them (``make scan-shift-top``: 6,217, 6,217, 6,217, 6,218 and 110 flops, 96 of 96 bits right in
-each).
+Every check but DRC passed or ended open on a listed row by 1,762 s. Two of DRC's decks (extra0 and extra4) had not
+ended after 2 hours 50 minutes, and the run was stopped there, so it wrote no report and no record, and the levels,
+goals and record checks did not run in it. The 16 macro inputs are the partitions' scan inputs, which the RTL ties to
+0 and the layout joins to the top's chains. The configuration's [[inserted]] entry takes only top-level ports, so
+they cannot be listed, and an entry that named them stopped equivalence with an error (run ``--only equiv`` of
+top-route-b). The scan shift simulation of the routed top shifts every chain through them (``make scan-shift-top``:
+6,217, 6,217, 6,217, 6,218 and 110 flops, 96 of 96 bits right in each).
 
 The top's DRC checks the partition as a black box. Its copy of the GDS (drc/checked.gds) keeps only pieces of the
 partitions' metal near their pins, and at 12 places it keeps a router patch of the partition without the vias
@@ -213,22 +212,22 @@ markers that the first top-route-b run had reported on the partitions' patches, 
 same 20 of M2.a and M2.b, all inside the partitions' outlines.
 
 The top's run with the extra rules as well (``--out build/signoff_full/olot_tm``, 6 jobs) ended each of its other
-checks with the verdicts of the run with the main rules (bench, slack, electrical, LVS, IR, gatesim and
-mutants pass, equivalence and the RTL check open on the rewired scan inputs). Its DRC ran the main rules and the
-kit's extra rules in six decks, one process each. The main rules and four of the extra decks ended within about 70
-minutes. Their marker files hold 20 markers of M2.a and M2.b and 2 of M3.d, all inside the partitions' outlines,
-which sign-off checks as black boxes; the run with the main rules holds the same 20. Decks extra0 and extra4 ran at
-full speed on one core each for over 3 hours 40 minutes and had not ended when the run was stopped, so the run
-wrote no report and those rules are unjudged on the top.
+checks with the verdicts of the run with the main rules (bench, slack, electrical, LVS, IR, gatesim and mutants pass,
+equivalence and the RTL check open on the rewired scan inputs). Its DRC ran the main rules and the kit's extra rules
+in six decks, one process each. The main rules and four of the extra decks ended within about 70 minutes. Their
+marker files hold 20 markers of M2.a and M2.b and 2 of M3.d, all inside the partitions' outlines, which sign-off
+checks as black boxes. The run with the main rules holds the same 20. Decks extra0 and extra4 ran at full speed on
+one core each for over 3 hours 40 minutes and had not ended when the run was stopped, so the run wrote no report and
+those rules are unjudged on the top.
 
 The run was started again alone on the machine, on the same layouts and the bench of commit 9f912a2 (``--out
-build/signoff_full/olot_tm``, 6 jobs, ``--record``). Its other checks ended with the same verdicts by 2,987 s:
-bench 16 of 16, slack 48 of 48, LVS 11 of 11, gatesim 24 of 24 and mutants 2 of 2 pass, and equivalence and the RTL
-check stay open on the 16 rewired scan inputs. Of the DRC decks, the main rules and extra1, extra2, extra3 and
-extra5 ended within 85 minutes of the decks' start. Decks extra0 (5.1 GB) and extra4 (2.8 GB) ran at full speed on
-one core each and had not ended after 5 hours, when the run was stopped. It wrote no report, so the
-levels, goals and record checks did not run in it, and the rules of those two decks stay unjudged on the top. The
-partition's run, with its GDS of about 74 MB against the top's 424 MB, took 33 and 43 minutes in the same two decks.
+build/signoff_full/olot_tm``, 6 jobs, ``--record``). Its other checks ended with the same verdicts by 2,987 s: bench
+16 of 16, slack 48 of 48, LVS 11 of 11, gatesim 24 of 24 and mutants 2 of 2 pass, and equivalence and the RTL check
+stay open on the 16 rewired scan inputs. Of the DRC decks, the main rules and extra1, extra2, extra3 and extra5 ended
+within 85 minutes of the decks' start. Decks extra0 (5.1 GB) and extra4 (2.8 GB) ran at full speed on one core each
+and had not ended after 5 hours, when the run was stopped. It wrote no report, so the levels, goals and record checks
+did not run in it, and the rules of those two decks stay unjudged on the top. The partition's run, with its GDS of
+about 74 MB against the top's 424 MB, took 33 and 43 minutes in the same two decks.
 
 Bench of d04f2f8 against the partition's surviving mutants
 ----------------------------------------------------------
@@ -285,7 +284,7 @@ The top's full run with a time-out on the extra DRC decks
 ---------------------------------------------------------
 
 Two earlier runs of the top with the kit's extra DRC rules wrote no report, because decks extra0 and extra4 ran for
-over 5 hours and were stopped by hand. The top's configuration took every tool's time-out three times over
+over 5 hours and were stopped. The top's configuration took every tool's time-out three times over
 (``patience = 3``), which gives a deck 9 hours. It now takes it 1.25 times (commit 869b170): a deck then stops after
 225 minutes and DRC fails on the time-out, while the longest step of any other tool in the earlier runs (18 minutes,
 the DRC wells deck) stays well inside its own time-out. The pending row of the top's DRC names the miss with a
@@ -293,7 +292,7 @@ the DRC wells deck) stays well inside its own time-out. The pending row of the t
 
 The run (commit 650a528, layouts of 3ab2e90, bench of 9f912a2, ``--record``, 8 jobs, out
 build/signoff_full/olot_tm) took 11:20 to 15:27 beside one other KLayout process. It wrote its report and ends
-SIGNOFF OPEN with 25 checks passing (excerpt in ``runs/olot_tm_signoff.txt``; lines cut)::
+SIGNOFF OPEN with 25 checks passing (excerpt in ``runs/olot_tm_signoff.txt``, lines cut)::
 
   PASS  bench        16 of 16 items passed
   PASS  slack        48 of 48 items passed
@@ -311,11 +310,11 @@ SIGNOFF OPEN with 25 checks passing (excerpt in ``runs/olot_tm_signoff.txt``; li
 
 Every check but DRC ended by 2,128 s with the verdicts of the earlier runs, and the figures written to
 ``runs/signoff.csv`` are unchanged. Of the DRC decks, the main rules and extra1, extra2, extra3 and extra5 ended
-between 11:41 and 12:59; extra5 marked M3.d twice, at the two Metal3 pieces of the partition that the command's
+between 11:41 and 12:59, and extra5 marked M3.d twice, at the two Metal3 pieces of the partition that the command's
 black-box copy of the GDS cuts off from their Via2 pads (section Rebudgeted partition and top). A probe of the
 streamed GDS (klayout, shapes touching each marker) found each piece whole with its Via2 and Via3 pads, about
-0.161 um2 against the minimum of 0.144. Decks extra0 and extra4 ran from 11:41 on one core each and stopped at
-the time-out, so their rules stay unjudged by the command on the top.
+0.161 um2 against the minimum of 0.144. Decks extra0 and extra4 ran from 11:41 on one core each and stopped at the
+time-out, so their rules stay unjudged by the command on the top.
 
 ``make drc-extra-top`` ran beside the sign-off run, from 11:26, with the kit's maximal deck in deep mode on four
 threads over the top's streamed GDS. It kept about one core busy and 6 to 7 GB, and had not ended when its time-out
