@@ -22,10 +22,10 @@ without an egress beat and of 2,947 of the 3,102 cycles with ``in_tready`` low.
 Three losses came from the RTL itself:
 
 * The merge credit loop took 9 cycles for each pair of credits, against 8 words in the merge input buffer, so a
-  slice that fed egress alone sent 8 beats in 9 cycles. The derivation in the specification (Derived sizes and
-  margins, Merge input buffer) gives about five cycles.
+  slice that fed egress alone sent 8 beats in 9 cycles. The derivation in the OLOT-TM specification (Derived sizes
+  and margins, Merge input buffer) gives about five cycles.
 * The staging credit loop took 8 cycles from a credit being spent to its return being usable, against 8 beats in
-  4 words, so every one-beat segment stalled ingress. The derivation in the specification (Slice operation,
+  4 words, so every one-beat segment stalled ingress. The derivation in the OLOT-TM specification (Slice operation,
   Staging FIFO) gives about five cycles.
 * The segmenter took no beat in the cycle in which a packet's one-beat last segment followed a second beat, so
   ``in_tready`` fell for a cycle at most packets of an odd number of beats.
@@ -33,8 +33,8 @@ Three losses came from the RTL itself:
 The trace also showed a fault. A follow read takes its address from the link word as the macro returns it, before
 forwarding. When a packet is linked to a flow whose tail segment is being read as the first segment of a turn, the
 tail write of that link falls in the same cycle, and the follow reads the old pointer into the free list. The run
-``test=workload +seed=12`` sent a packet of 255 beats and failed on that. The forwarding rule of the specification
-(Memories) covers this read.
+``test=workload +seed=12`` sent a packet of 255 beats and failed on that. The forwarding rule of the OLOT-TM
+specification (Memories) covers this read.
 
 Fix
 ---
@@ -144,13 +144,12 @@ Handover buffer at the merge (not adopted)
 
 This run tried to remove the two causes that the record above leaves open: the slot rule on the receiving slice and
 the handover gap at the merge, in which the next turn of a carrier starts only after the current one has ended there.
-The change tried is the handover buffer, specified in the OLOT-TM specification, section Handover, of commit
-e737942 on branch ``handover-buffer``. It is not part of the signed-off design: it was neither synthesized nor laid
-out, it gains for one carrier alone, and it adds two partition ports and about 1,100 flip-flops at the top, so the
-main line keeps the merge without it. The next turn of a carrier on
-another slice reads up to 8 beats ahead into one buffer at the merge, which leaves first when the current turn ends,
-so that turn follows without the 7 idle cycles. A slice gives an ahead slot only when none of its current turns can
-use the slot.
+The change tried is the handover buffer, specified in the OLOT-TM specification, section Handover, of commit e737942
+on branch ``handover-buffer``. It is not part of the signed-off design. It was neither synthesized nor laid out, it
+gains for one carrier alone, and it adds two partition ports and about 1,100 flip-flops at the top, so the main line
+keeps the merge without it. The next turn of a carrier on another slice reads up to 8 beats ahead into one buffer at
+the merge, which leaves first when the current turn ends, so that turn follows without the 7 idle cycles. A slice
+gives an ahead slot only when none of its current turns can use the slot.
 
 Cause
 -----
