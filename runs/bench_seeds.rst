@@ -77,15 +77,15 @@ the formal model or the layout.
 Class turns kept and checks held to the specification
 -----------------------------------------------------
 
-The lost class turn came from the issue stage reading a free credit that did not yet count the carrier's last
-grant. The grant leaves stage 2, passes the stage 3 register and the registered credit step, and reaches the free
-credit three cycles later, while the carrier counts as busy only while the grant is in stages 0 to 2. The issue
-stage now computes, for each carrier, the budget still on its way (the stage 3 grant or the credit step) and
-issues a candidate only while the free credit covers ``TURN_BUDGET`` plus that budget. A candidate that would have
-been dropped now waits until the reservation has landed and the credit covers its own budget, its class keeps the
-pointer, and a carrier with credit to spare issues as early as before. Moving the class pointer only on a stage 2 grant or skip was not chosen. The pointer can also move
-in those three cycles when its class stops being grantable, so a late move would need its own ordering rules, and a
-dropped candidate would still cost an issue slot.
+The lost class turn came from the issue stage reading a free credit that did not yet count the carrier's last grant.
+The grant leaves stage 2, passes the stage 3 register and the registered credit step, and reaches the free credit
+three cycles later, while the carrier counts as busy only while the grant is in stages 0 to 2. The issue stage now
+computes, for each carrier, the budget still on its way (the stage 3 grant or the credit step) and issues a candidate
+only while the free credit covers ``TURN_BUDGET`` plus that budget. A candidate that would have been dropped now
+waits until the reservation has landed and the credit covers its own budget, its class keeps the pointer, and a
+carrier with credit to spare issues as early as before. Moving the class pointer only on a stage 2 grant or skip was
+not chosen. The pointer can also move in those three cycles when its class stops being grantable, so a late move
+would need its own ordering rules, and a dropped candidate would still cost an issue slot.
 
 The condition the probe looked for stays in the scheduler as the assertion ``credit_behind_reservation``: a grant
 candidate issued while a reservation of its carrier is on its way must find ``credit_ok`` at stage 2. A second

@@ -1,12 +1,12 @@
 Partition bench of qm_slice
 ===========================
 
-The partition was tested only in place, through the top's bench, which caught 25 of the 30 mutants that the
-sign-off command draws (at least 26 needed). The five survivors need port sequences that the top never makes, and
-one of them, the lost reset of the grant input register (mutant 16), needs a grant presented while the partition is
-in reset. The partition bench ``qm_slice_tb`` (``tb/qm_slice_tb.sv``) drives the ports of one ``qm_slice`` as the
-top does, and also at the limits that the OLOT-TM interface manual allows. It is written from the interface manual
-and the specification, and its model is a scoreboard inside the bench.
+The partition was tested only in place, through the top's bench, which caught 25 of the 30 mutants that the sign-off
+command draws (at least 26 needed). The five survivors need port sequences that the top never makes, and one of them,
+the lost reset of the grant input register (mutant 16), needs a grant presented while the partition is in reset. The
+partition bench ``qm_slice_tb`` (``tb/qm_slice_tb.sv``) drives the ports of one ``qm_slice`` as the top does, and
+also at the limits that the OLOT-TM interface allows. It is written from the OLOT-TM interface and specification, and
+its model is a scoreboard inside the bench.
 
 What the bench checks
 ---------------------
@@ -41,11 +41,10 @@ carrier follows the last turn end of that carrier at the merge by at least two c
   reset must come out whole. After the last reset a segment is sent in the cycle in which the first staging
   credit arrives. The registers are read once all four initial credits are in, not in the first cycle.
 
-The interface manual was silent on five rules that the bench needs, and they now stand in its Partition ports
-section: the reset stage inside the partition and the inputs it ignores, that an abort marker follows an open
-packet and how drops around it are counted, that all 256 segments can be allocated, that a packet is linked within
-48 cycles of its last beat, and that a slice may hold a single merge credit until a second lets it send a two-beat
-segment.
+The OLOT-TM interface was silent on five rules that the bench needs, and they now stand in its Partition ports
+section: the reset stage inside the partition and the inputs it ignores, that an abort marker follows an open packet
+and how drops around it are counted, that all 256 segments can be allocated, that a packet is linked within 48 cycles
+of its last beat, and that a slice may hold a single merge credit until a second lets it send a two-beat segment.
 
 Runs
 ----
@@ -98,12 +97,12 @@ the top's runs, which come first. The pending row of the mutants was removed, as
 does not count at a release, where the top's bench alone gives 83.3%, so a release run will miss the bar again
 unless the partition bench becomes the design's own bench.
 
-The four survivors need sequences that the interface manual rules out or that no port shows:
+The four survivors need sequences that the OLOT-TM interface rules out or that no port shows:
 
 * 5 changes only a turn whose discard bit is set, which needs a head read of the flow in flight when a delete of
   that flow commits. The delete holds those reads from its request to its commit.
 * 20 and 32 change only two turns of one carrier in one slice on the same flow, and the scheduler has at most two
-  turns of a carrier outstanding, on different flows (interface manual, Turns).
+  turns of a carrier outstanding, on different flows (OLOT-TM interface, Turns).
 * 33 tags idle link reads as dequeue reads, a tag that only a dequeue read takes.
 
 Failures on bad input
@@ -125,16 +124,16 @@ data-less word when a delete of its flow takes the next packet, which had been l
   next packet of flow 61 stored at cycle 1224, delete of the flow from cycle 1343 to 1512
   BENCH FAIL delete_race: 3 errors
 
-The specification (Model checking) puts that packet in service from the last word and out of a delete's reach. No
-byte is lost and the turn end fields match what was sent, so the sign-off run ``test=delete,seed=3`` counts these
-ends (3 of 1,207 turns) and checks the rest. The fault is row F1 of the design review and stays on the pending
+The OLOT-TM specification (Model checking) puts that packet in service from the last word and out of a delete's
+reach. No byte is lost and the turn end fields match what was sent, so the sign-off run ``test=delete,seed=3`` counts
+these ends (3 of 1,207 turns) and checks the rest. The fault is row F1 of the design review and stays on the pending
 list with its failing run. It was found after RTL freeze and the RTL was not changed.
 
 Not run
 -------
 
-The partition bench runs only in the sign-off command's RTL simulation, for coverage and mutants. It was not run
-on the synthesized or routed netlist, nor in the simulator of ``tools/``. It does not measure throughput, and it
-does not cover the scan ports, which it holds at 0. It does not judge ``seg_end_budget`` on a turn that also ends
-empty, which the interface manual leaves open, and its merge model drains words at random without interleaving the
-carriers of other slices.
+The partition bench runs only in the sign-off command's RTL simulation, for coverage and mutants. It was not run on
+the synthesized or routed netlist, nor in the simulator of ``tools/``. It does not measure throughput, and it does
+not cover the scan ports, which it holds at 0. It does not judge ``seg_end_budget`` on a turn that also ends empty,
+which the OLOT-TM interface leaves open, and its merge model drains words at random without interleaving the carriers
+of other slices.
