@@ -211,7 +211,7 @@ end;
 
 -- free list
 
--- a freed chain is linked behind the old tail.
+-- a freed chain is linked behind the old tail
 -- Contents that no unit may read (free segments, empty flows) are left undefined, so a read of one is an error.
 procedure push_free(first: pointer_t; last: pointer_t; n: count_t; released: owner_t; f: flow_t);
 var e: link_entry; k: count_t;
