@@ -27,7 +27,7 @@ HANDOFF_FILES := olot_tm.gds olot_tm_gds_cells.txt olot_tm.lef olot_tm.v \
   qm_slice.lef qm_slice.v \
   $(foreach c,$(HANDOFF_CORNERS),qm_slice_$(c).lib qm_slice_$(c).spef) \
   $(foreach m,$(HANDOFF_MODES),qm_slice_$(m).sdc) \
-  port_budgets.csv
+  port_budgets.csv olot_tm_pins.rst qm_slice_pins.rst
 
 # databases and the partition's views, never made here
 $(HANDOFF_TOP_ODB) $(HANDOFF_SLICE_ODB) $(HANDOFF_TOP_GDS) $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v:
@@ -99,6 +99,15 @@ $(HANDOFF_DIR)/port_budgets.csv: $(foreach l,olot_tm qm_slice,$(foreach m,$(HAND
   $(call content,flow/common/budget_table.py)
 	python3 flow/common/budget_table.py --out $@ $(foreach l,olot_tm qm_slice,$(foreach m,$(HANDOFF_MODES),\
 	  --sdc $(l):$(m):$(HANDOFF_DIR)/$(l)_$(m).sdc))
+
+# pin maps by interface, for the integration manual
+HANDOFF_PINS_olot_tm := clocks_and_resets=clk,pclk,rst_n,presetn ingress=in_* discard=dis_* egress=eg_* APB=p* \
+  test=scan_*,test_mode
+HANDOFF_PINS_qm_slice := clock_and_reset=clk,rst_n staging=enq_* range_delete=del_* register_bus=csr_* \
+  turn_grants=deq_*,seg_go,seg_credit merge=seg_* activations=evt_* test=scan_*,test_mode
+
+$(HANDOFF_DIR)/%_pins.rst: $(HANDOFF_DIR)/%.lef $(call content,flow/common/pin_map.py)
+	python3 flow/common/pin_map.py $< --macro $* $(foreach i,$(HANDOFF_PINS_$*),--interface '$(i)') > $@
 
 # commit, databases, capacitance scale of each SPEF and a checksum of every file
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
