@@ -102,16 +102,16 @@ def main():
         interface = interface_of(base)
         rows.append((order.get(interface, len(order)), min(group["along"]), interface, ports, direction, edge, layer, span))
 
-    print(".. list-table::")
-    print("   :header-rows: 1")
-    print("   :widths: 14 30 10 10 12 24")
-    print()
-    for heading in ("interface", "ports", "direction", "edge", "layer", "position (um)"):
-        print(f"   {'*' if heading == 'interface' else ' '} - {heading}")
-    for row in sorted(rows):
-        for index, cell in enumerate(row[2:]):
-            print(f"   {'*' if index == 0 else ' '} - {cell}")
-
+    table = [("interface", "ports", "direction", "edge", "layer", "position (um)")]
+    table += [row[2:] for row in sorted(rows)]
+    widths = [max(len(line[column]) for line in table) for column in range(len(table[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    for index, line in enumerate(table):
+        print("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+        if index == 0:
+            print(rule)
+    print(rule)
 
 if __name__ == "__main__":
     main()
