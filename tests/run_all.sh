@@ -65,6 +65,9 @@ check four_state make four-state
 check four_state_rejects_bad make four-state-rejects-bad
 check flat_rebudget_rejects_bad make flat-rebudget-rejects-bad
 check levels_report_rejects_bad make levels-report-rejects-bad
+check budget_table_rejects_unparsed fails python3 flow/common/budget_table.py \
+  --sdc olot_tm:func:tests/cases/budget_unparsed.sdc --out "$log_dir/budget_unparsed.csv"
+check gds_cells_finds_empty_cell "${PYTHON_EXE:-python3}" tests/cases/gds_cells_check.py
 check early_olot_tm signoff_verdict build/ci/early_olot_tm signoff/olot_tm.toml --early build/olot_tm_early/placed.def -D top=build/olot_tm_early -D partition_views=build/qm_slice/abstract
 
 echo "failed:${failed_names:- none}"

@@ -63,7 +63,9 @@ def read_level(level, mode, path):
             if match:
                 clock, period, port = match.groups()
                 periods[clock] = float(period)
-                ports.setdefault(port, {})["note"] = f"source of clock {clock}"
+                entry = ports.setdefault(port, {})
+                entry["note"] = f"source of clock {clock}"
+                entry.setdefault("direction", "input")
         else:
             continue
         if not match:
@@ -123,7 +125,8 @@ def main():
         level, mode, path = item.split(":", 2)
         periods, ports, unparsed = read_level(level, mode, path)
         problems += unparsed
-        table += rows(level, mode, periods, ports)
+        if not unparsed:
+            table += rows(level, mode, periods, ports)
     if problems:
         print("\n".join(problems[:10]), file=sys.stderr)
         print(f"{len(problems)} problems", file=sys.stderr)
