@@ -74,7 +74,7 @@ module qm_delete (
   logic       stop;
   logic       inflight;
 
-  // the packet in service is sent whole; the turn holds at its end
+  // a turn that has read a segment keeps a packet in service until it ends
   always_comb begin
     in_service = 1'b0;
     for (int c = 0; c < 4; c++) begin

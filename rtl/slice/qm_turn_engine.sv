@@ -92,6 +92,7 @@ module qm_turn_engine
     logic        read_req;
     logic        discard;
     logic        end_pushed;
+    logic        serving;
     logic [7:0]  flow;
     logic [13:0] allow;
     logic [7:0]  budget;
@@ -169,7 +170,6 @@ module qm_turn_engine
   logic [3:0] head_soon;
   logic [3:0] blocked;
   logic [3:0] in_packet;
-  logic       retire_blocked;
   logic       head_kill;
   logic       slot1_head_q;
   logic [1:0] winner;
@@ -231,13 +231,13 @@ module qm_turn_engine
       // the first segment is read with the head pointer still in the flow
       // table's read register; a stale or empty head kills that read
       blocked[c] = del_hold && del_flow == active_q[c].flow;
-      in_packet[c] = active_q[c].valid && (in1 || in2 || in3 || active_q[c].packet_count != 7'd0);
+      in_packet[c] = active_q[c].valid && (in1 || in2 || in3 || active_q[c].serving);
       head_soon[c] = read_access && read_access_carrier == 2'(c) && active_q[c].valid
                      && active_q[c].state == WaitHead && active_q[c].flow == read_access_flow
                      && !active_q[c].discard && !blocked[c] && !in1 && !in2 && !in3;
       follow_ok[c] = in2 && active_q[c].state == Send && active_q[c].remaining != 9'd0;
       eligible[c] = active_q[c].valid && seg_go[c]
-                    && (follow_ok[c] || (!in1 && !in2 && !in3 && ((active_q[c].state == Send && !(blocked[c] && active_q[c].packet_count == 7'd0)) || head_soon[c])))
+                    && (follow_ok[c] || (!in1 && !in2 && !in3 && ((active_q[c].state == Send && (active_q[c].serving || !blocked[c])) || head_soon[c])))
                     && credit_ready;
     end
   end
@@ -281,7 +281,6 @@ module qm_turn_engine
   assign turn_end = retire && retire_end
                     && (turn_empty || allow_new[13] || allow_new == 14'd0 || turn_budget);
   assign two_beats = retire_bytes > 6'd16;
-  assign retire_blocked = retire && retire_end && !turn_end && blocked[retire_carrier];
 
   // a follow read takes its address from the link word before forwarding. A tail
   // write in the same cycle leaves that address stale, and the follow is killed.
@@ -393,7 +392,9 @@ module qm_turn_engine
         a.remaining = a.remaining - 9'd1;
       end
 
+      // once a segment is out, a packet stays in service until the turn ends
       if (retire && retire_carrier == 2'(c)) begin
+        a.serving = 1'b1;
         a.ptr = retire_next;
         a.allow = allow_new;
         a.bytes = bytes_new;
@@ -407,7 +408,7 @@ module qm_turn_engine
         if (turn_end) begin
           active_free[c] = 1'b1;
         end
-        if ((retire_blocked || follow_stale) && follow_inflight && !turn_end) begin
+        if (follow_stale && !turn_end) begin
           a.remaining = a.remaining + 9'd1;
         end
       end
@@ -446,6 +447,7 @@ module qm_turn_engine
           a.read_req = p.read_req;
           a.discard = p.discard;
           a.end_pushed = 1'b0;
+          a.serving = 1'b0;
           a.ptr = p.head;
           a.packet_first = p.head;
           a.remaining = p.count;
@@ -468,6 +470,7 @@ module qm_turn_engine
           a.read_req = ~grant_bypass;
           a.discard = 1'b0;
           a.end_pushed = 1'b0;
+          a.serving = 1'b0;
           a.segments = '0;
           a.bytes = '0;
           a.packet_count = '0;
@@ -541,7 +544,7 @@ module qm_turn_engine
       slot1_head_q <= slot_grant & slot_head;
       slot1_q.kill <= 1'b0;
       slot2_q <= slot1_q;
-      if (((turn_end || retire_blocked || follow_stale) && follow_inflight) || head_kill) begin
+      if (((turn_end || follow_stale) && follow_inflight) || head_kill) begin
         slot2_q.kill <= 1'b1;
       end
       slot3_q <= slot2_q;
