@@ -198,8 +198,6 @@ module qm_slice_tb;
   int budget_turns = 0;
   int foreign_turns = 0;
   int evt_count = 0;
-  int late_end_words = 0;
-  bit strict_delete = 1'b0;
 
   // deletes
   int d_flow[$];
@@ -391,10 +389,7 @@ module qm_slice_tb;
       fail($sformatf("carrier %0d word inside a segment of carrier %0d", c, open_segment_carrier));
 
     if (seg_keep == 0) begin
-      if (seg_turn_last && t_segs[turn] != 0 && t_pkt[turn] < 0 && !strict_delete &&
-          del_finished[f] >= t_grant[turn]) begin
-        late_end_words++;
-      end else if (!seg_turn_last || t_segs[turn] != 0 || t_pkt[turn] >= 0)
+      if (!seg_turn_last || t_segs[turn] != 0 || t_pkt[turn] >= 0)
         fail($sformatf("turn %0d: word without data (turn end %0b) after %0d segments, last data word at cycle %0d, next packet of flow %0d stored at cycle %0d, delete of the flow from cycle %0d to %0d",
                        turn, seg_turn_last, t_segs[turn], t_last_data[turn], f, (flow_q[f].size() != 0) ? p_done[flow_q[f][0]] : -1,
                        del_issued[f], del_finished[f]));
@@ -1161,19 +1156,12 @@ module qm_slice_tb;
     case (test_name)
       "turns": test_turns();
       "credit": test_credit();
-      "delete": test_delete();
-      "delete_race": begin
-        strict_delete = 1'b1;
-        test_delete();
-      end
+      "delete", "delete_race": test_delete();
       "drops": test_drops();
       "reset": test_reset();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
-    if (late_end_words != 0)
-      $display("%s: %0d turns that sent data ended with a data-less word after a delete of their flow", test_name,
-               late_end_words);
     $display("%s: %0d packets stored, %0d sent, %0d dropped, %0d turns (%0d empty, %0d on budget, %0d foreign)",
              test_name, stored_packets, dequeued_packets, dropped_packets, turns_done, empty_turns,
              budget_turns, foreign_turns);
