@@ -92,7 +92,6 @@ module qm_turn_engine
     logic        read_req;
     logic        discard;
     logic        end_pushed;
-    logic        serving;
     logic [7:0]  flow;
     logic [13:0] allow;
     logic [7:0]  budget;
@@ -157,6 +156,8 @@ module qm_turn_engine
   logic     beat2_valid_q;
   logic [3:0] active_valid_q;
   logic [3:0] pending_valid_q;
+  logic [3:0] serving_q;
+  logic [3:0] serving_next;
   active_t  active_hold_q [4];
   pending_t pending_hold_q [4];
   end_t     end_fifo_q [2];
@@ -231,13 +232,13 @@ module qm_turn_engine
       // the first segment is read with the head pointer still in the flow
       // table's read register; a stale or empty head kills that read
       blocked[c] = del_hold && del_flow == active_q[c].flow;
-      in_packet[c] = active_q[c].valid && (in1 || in2 || in3 || active_q[c].serving);
+      in_packet[c] = active_q[c].valid && (in1 || in2 || in3 || serving_q[c]);
       head_soon[c] = read_access && read_access_carrier == 2'(c) && active_q[c].valid
                      && active_q[c].state == WaitHead && active_q[c].flow == read_access_flow
                      && !active_q[c].discard && !blocked[c] && !in1 && !in2 && !in3;
       follow_ok[c] = in2 && active_q[c].state == Send && active_q[c].remaining != 9'd0;
       eligible[c] = active_q[c].valid && seg_go[c]
-                    && (follow_ok[c] || (!in1 && !in2 && !in3 && ((active_q[c].state == Send && (active_q[c].serving || !blocked[c])) || head_soon[c])))
+                    && (follow_ok[c] || (!in1 && !in2 && !in3 && ((active_q[c].state == Send && (serving_q[c] || !blocked[c])) || head_soon[c])))
                     && credit_ready;
     end
   end
@@ -356,7 +357,9 @@ module qm_turn_engine
       active_t  a;
       pending_t p;
       logic     new_grant;
+      logic     serving;
       a = active_q[c];
+      serving = serving_q[c];
       p = pending_q[c];
       new_grant = grant_valid && grant_carrier == 2'(c);
 
@@ -394,7 +397,7 @@ module qm_turn_engine
 
       // once a segment is out, a packet stays in service until the turn ends
       if (retire && retire_carrier == 2'(c)) begin
-        a.serving = 1'b1;
+        serving = 1'b1;
         a.ptr = retire_next;
         a.allow = allow_new;
         a.bytes = bytes_new;
@@ -447,7 +450,7 @@ module qm_turn_engine
           a.read_req = p.read_req;
           a.discard = p.discard;
           a.end_pushed = 1'b0;
-          a.serving = 1'b0;
+          serving = 1'b0;
           a.ptr = p.head;
           a.packet_first = p.head;
           a.remaining = p.count;
@@ -470,7 +473,7 @@ module qm_turn_engine
           a.read_req = ~grant_bypass;
           a.discard = 1'b0;
           a.end_pushed = 1'b0;
-          a.serving = 1'b0;
+          serving = 1'b0;
           a.segments = '0;
           a.bytes = '0;
           a.packet_count = '0;
@@ -499,6 +502,7 @@ module qm_turn_engine
 
       active_next[c] = a;
       pending_next[c] = p;
+      serving_next[c] = serving;
     end
   end
 
@@ -519,6 +523,7 @@ module qm_turn_engine
       active_hold_q[c] <= active_next[c];
       pending_hold_q[c] <= pending_next[c];
     end
+    serving_q <= serving_next;
   end
 
   always_comb begin
