@@ -30,6 +30,9 @@ slice-aspect-c        qm_slice  5418e63             sign-off, timing only  +0.20
 top-aspect-a          olot_tm   5418e63             sign-off, timing only  +0.118 (func)       0               +0.119 (func)           57 edges, free    0 router markers  6762 x 1542 um die, 58,409 cells
 slice-closure         qm_slice  8beaeff             sign-off, PASS         +0.201              0               +0.094 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.3%
 top-closure           olot_tm   a0a6567             sign-off, OPEN         +0.358 (func)       0               +0.073 (func)           not recorded      0 (main rules)    6764 x 1542 um die, 57,886 cells
+slice-f1-ref          qm_slice  9ae6c24             sign-off, timing only  +0.201              0               +0.094 (fast)           not recorded      not run           16,477 cells, 1295.5 x 1194.5 um die
+slice-f1-a            qm_slice  1949dd5             sign-off, timing only  +0.169              0               +0.117 (fast)           not recorded      not run           16,875 cells, 1298.4 x 1194.5 um die
+slice-f1-b            qm_slice  932df54             sign-off, timing only  +0.148              0               +0.092 (fast)           not recorded      not run           16,453 cells, 1295.5 x 1194.5 um die
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -49,3 +52,5 @@ Records
   20 and 24, which are bench runs and have no row in the table.
 * "Partition bench of qm_slice" covers the partition's own bench, its mutant and coverage runs and the delete
   fault that it found, which are bench runs and have no row in the table.
+* "Delete and turn fix of qm_slice" covers slice-f1-ref, slice-f1-a and slice-f1-b, with the bench runs of the fix
+  of that fault.
