@@ -4,8 +4,10 @@ Design review
 The plan of OLOT-TM was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 are the faults found, all fixed in the plan. The decisions
 that followed changed the architecture and were reviewed in the same way, and rows S1 to S5 give those cases with
-their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze. Rows P1 to P6 come from the review of
-the reshaped floorplan (OLOT-TM specification, Floorplan), worked from the requirements and the specification alone. The plan as it stands is the OLOT-TM specification. Bench runs are named by their plusargs.
+their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze and mended since. Rows P1
+to P6 come from the review of the reshaped floorplan (OLOT-TM specification, Floorplan), worked from the
+requirements and the specification alone. The plan as it stands is the OLOT-TM specification. Bench runs are named
+by their plusargs.
 
 The result column is read from the bench logs of two runs at seed 1 and from one run of ``make model`` at commit
 bf46508. The runs are the partition's full sign-off run at commit 5418e63, on the layout rebuilt against the applied
@@ -214,15 +216,21 @@ rows take their figures from the run records named in the cell.
    * - F1
      - A turn is sending a flow with more packets linked while a delete of that flow is in progress, issued 4 to
        49 cycles before the last word of a packet leaves the slice. The turn sends that word without a turn end and
-       so goes on, the delete takes the next packet, and the turn ends with a data-less word. The specification (Model checking) puts the next packet in
-       service from that last word, out of the delete's reach.
+       so goes on, the delete takes the next packet, and the turn ends with a data-less word. The specification
+       (Model checking) puts the next packet in service from that last word, out of the delete's reach.
      - low
-     - Open, not mended after RTL freeze. No byte is lost, the turn end fields match what was sent and the merge
-       passes no beat for the data-less word, so the cost is one merge word and its credit.
-     - partition bench ``test=delete_race``. The sign-off run ``test=delete,seed=3`` counts these ends instead of
-       failing.
-     - ``test=delete_race`` fails at seeds 1 and 3 (2 and 3 turns, the next packet linked 34 to 481 cycles before
-       the last data word), and passes at seed 2. ``test=delete,seed=3`` counts 3 such ends.
+     - Mended in commits 1949dd5 and 932df54. A waiting delete went ahead at the last word of each packet that
+       did not end the turn, and the follow read of the next packet was killed. A turn that has read a segment now
+       keeps a packet in service until its turn end, so a delete of its flow waits for that end and starts at the
+       packet after the last one sent.
+     - partition bench ``test=delete_race`` at seeds 1 and 3, in the partition's extra bench since commit 4c45ed4.
+       ``test=delete``, which counted these ends, now fails on them as ``test=delete_race`` does.
+     - Before the fix, the stricter bench fails ``test=delete,seed=3`` (3 errors), ``test=delete_race`` at seeds 1
+       and 3 (2 and 3 errors) and at 34 of seeds 1 to 40. With the fix at 932df54, ``test=delete_race`` passes at
+       seeds 1 to 60 and the other five tests at seeds 1 to 30, in the partition bench built as the sign-off
+       command builds it. The partition's and the top's sign-off runs of design and bench pass all 12 runs of the
+       top's bench with the closure run's figures. Setup slack at sign-off is +0.148 ns and hold +0.092 ns (run
+       slice-f1-b).
    * - P1
      - The centre column's width follows from its cells at 60% utilisation with the SRAMs left out of the ratio.
        Counted as the partition counts it (cells plus SRAMs over the core), the column would be 1,576.32 um wide,

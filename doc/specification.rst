@@ -167,10 +167,11 @@ Range delete
 
 A range delete removes the oldest N segments of a flow, extended to the end of the packet in which the Nth segment
 lies, so the flow still starts with a whole packet. A packet of which any segment has been read for egress is not
-deleted, and a delete of a flow in a turn starts at the packet after the one in service. The freed chain is spliced
-onto the free list. A delete leaves the listed bit alone, so an emptied flow stays in its class queue until a turn
-finds it empty. The slice takes one delete at a time, and a delete and a turn on the same flow are served in the
-order in which they reach the flow table.
+deleted, and a delete of a flow in a turn starts at the packet after the one in service. Once a turn has read a
+segment it keeps a packet in service until its turn end, so a delete of its flow waits for that end. The freed chain
+is spliced onto the free list. A delete leaves the listed bit alone, so an emptied flow stays in its class queue
+until a turn finds it empty. The slice takes one delete at a time, and a delete and a turn on the same flow are
+served in the order in which they reach the flow table.
 
 Scheduler and merge
 -------------------
@@ -289,9 +290,8 @@ The models settled these points, which hold for the RTL too:
   turn that is not yet current (counterexample C2). The merge asserts the order.
 * A slice decides whether a turn goes on as the last word of a packet is read. From then on the next packet is in
   service, so a delete cannot take it. A delete and a turn on one flow are served one after the other. The RTL
-  misses this point when a delete of the flow is already waiting as that word leaves: the delete takes the next
-  packet and the turn ends with a data-less word (design review row F1, partition bench run
-  ``test=delete_race``).
+  holds a waiting delete from the first segment read of a turn to its turn end (design review row F1, partition
+  bench run ``test=delete_race``).
 * A flow in a turn stays in its class queue, as its head or as the flow after the head. A carrier's second turn
   goes to the flow after the head, and a flow whose turn ended on its budget keeps its place.
 * A held activation lists the flow again at the tail with a deficit of 0.
