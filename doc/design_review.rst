@@ -227,10 +227,11 @@ rows take their figures from the run records named in the cell.
        ``test=delete``, which counted these ends, now fails on them as ``test=delete_race`` does.
      - Before the fix, the stricter bench fails ``test=delete,seed=3`` (3 errors), ``test=delete_race`` at seeds 1
        and 3 (2 and 3 errors) and at 34 of seeds 1 to 40. With the fix at 932df54, ``test=delete_race`` passes at
-       seeds 1 to 60 and the other five tests at seeds 1 to 30, in the partition bench built as the sign-off
-       command builds it. The partition's and the top's sign-off runs of design and bench pass all 12 runs of the
-       top's bench with the closure run's figures. Setup slack at sign-off is +0.148 ns and hold +0.092 ns (run
-       slice-f1-b).
+       seeds 1 to 60 and the other five tests at seeds 1 to 30, in a local build of the partition bench. The
+       partition's and the top's sign-off runs of design and bench pass all 12 runs of the top's bench with the
+       closure run's figures. The partition's coverage and mutant run passes all eight partition bench runs and
+       catches 26 of 30 mutants. Setup slack at sign-off is +0.148 ns and hold +0.092 ns (run slice-f1-b, run record
+       "Delete and turn fix of qm_slice").
    * - P1
      - The centre column's width follows from its cells at 60% utilisation with the SRAMs left out of the ratio.
        Counted as the partition counts it (cells plus SRAMs over the core), the column would be 1,576.32 um wide,

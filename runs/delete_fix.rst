@@ -32,8 +32,8 @@ Bench
 -----
 
 The partition bench no longer counts data-less turn ends after data in ``test=delete`` and fails on them in every
-delete run (commit 4c45ed4). The runs below were made in the partition bench built in Verilator as the sign-off
-command builds it. On the RTL before the fix the stricter bench fails::
+delete run (commit 4c45ed4). The runs below were made in a local Verilator build of the partition bench with the
+sign-off command's memory models and options. On the RTL before the fix the stricter bench fails::
 
   ERROR cycle 8020: turn 396: word without data (turn end 1) after 5 segments, last data word at cycle 7986,
   next packet of flow 174 stored at cycle 7017, delete of the flow from cycle 7974 to 8014
@@ -52,6 +52,24 @@ drops, reset
 The sign-off runs ``--only design,bench`` of ``qm_slice`` and of ``olot_tm`` at 932df54 pass all 12 runs of the
 top's bench (about 7 s of simulation together), and every figure that the bench prints equals the closure run's,
 2.141 and 2.122 cycles a segment for the workload and 3.015 for one carrier among them.
+
+The sign-off run ``--only coverage,mutants`` of ``qm_slice`` at 932df54, which also runs the partition bench with
+its two new runs, passes in 752 s. All eight partition bench runs pass in it.
+
+=================  ===================  ===================
+figure             08d485f              932df54
+=================  ===================  ===================
+mutants, all       26 of 30 (86.7%)     26 of 30 (86.7%)
+mutants, control   20 of 20 (100%)      20 of 20 (100%)
+line coverage      99.15% (938 of 946)  98.95% (943 of 953)
+branch coverage    98.06% (354 of 361)  97.78% (353 of 361)
+=================  ===================  ===================
+
+Mutants 5, 20 and 31 survive because they change only a turn with its discard bit set or two turns of one carrier
+on the same flow, and mutant 32 because it tags idle link reads as delete reads. The record "Partition bench of
+qm_slice" explains why no port sequence shows these. The branch lost is the one that gives back a segment to the turn's count after a stale follow read
+(``follow_stale`` in ``qm_turn_engine``). A waiting delete used to reach it as well, and no sign-off run reaches it
+now. In 240 local runs of the partition bench it was reached once, at ``test=turns +seed=33``.
 
 Layout
 ------
@@ -81,7 +99,11 @@ and slice-f1-b keeps the partition's outline, so it was adopted.
 Not run
 -------
 
-The partition's full sign-off was not repeated on the new RTL: DRC, LVS, equivalence, the gate-level simulation,
-power and IR drop, the partition's views and the top's layout on them, flat timing and the scan shift simulation.
-``make model`` was not rerun, because the message protocol did not change and the pipeline model's delete
-already waits for the turn to end.
+The sign-off run ``--only rtl,structure,equiv`` of ``qm_slice`` at 932df54 passes: the synthesized netlist's 3,408
+registers and 224 outputs are proved equal to the RTL, and the routed netlist's to the synthesized one, with
+``scan_en`` at 0. ``make model`` passes unchanged at 932df54 (the three models and the five counterexamples). The
+models were not extended, because the message protocol did not change and the pipeline model's delete already
+waits for the turn to end.
+
+The partition's full sign-off was not repeated on the new RTL: DRC, LVS, antenna, power and IR drop, the partition's
+views and the top's layout on them, flat timing and the scan shift simulation.
