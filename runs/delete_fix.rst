@@ -101,9 +101,11 @@ Not run
 
 The sign-off run ``--only rtl,structure,equiv`` of ``qm_slice`` at 932df54 passes: the synthesized netlist's 3,408
 registers and 224 outputs are proved equal to the RTL, and the routed netlist's to the synthesized one, with
-``scan_en`` at 0. ``make model`` passes unchanged at 932df54 (the three models and the five counterexamples). The
+``scan_en`` at 0. The sign-off run ``--only gatesim`` passes the top's 12 bench runs on the synthesized and the
+routed netlist from three random starts and from all ones (598 s). ``make model`` passes unchanged at 932df54 (the three models and the five counterexamples). The
 models were not extended, because the message protocol did not change and the pipeline model's delete already
 waits for the turn to end.
 
 The partition's full sign-off was not repeated on the new RTL: DRC, LVS, antenna, power and IR drop, the partition's
-views and the top's layout on them, flat timing and the scan shift simulation.
+views and the top's layout on them, flat timing and the scan shift simulation. The gate-level runs do not include
+the partition bench, which the sign-off command runs only for coverage and mutants.
