@@ -223,8 +223,9 @@ rows take their figures from the run records named in the cell.
        did not end the turn, and the follow read of the next packet was killed. A turn that has read a segment now
        keeps a packet in service until its turn end, so a delete of its flow waits for that end and starts at the
        packet after the last one sent.
-     - partition bench ``test=delete_race`` at seeds 1 and 3, in the partition's extra bench since commit 4c45ed4.
-       ``test=delete``, which counted these ends, now fails on them as ``test=delete_race`` does.
+     - partition bench ``test=delete_race`` at seeds 1 and 7, in the partition's extra bench. ``test=delete``,
+       which counted these ends, now fails on them as ``test=delete_race`` does, since both names run the same
+       test.
      - Before the fix, the stricter bench fails ``test=delete,seed=3`` (3 errors), ``test=delete_race`` at seeds 1
        and 3 (2 and 3 errors) and at 34 of seeds 1 to 40. With the fix at 932df54, ``test=delete_race`` passes at
        seeds 1 to 60 and the other five tests at seeds 1 to 30, in a local build of the partition bench. The
