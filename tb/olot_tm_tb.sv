@@ -146,13 +146,15 @@ module olot_tm_tb;
     else if (init_count < 1000000) init_count <= init_count + 1;
   end
 
-  // ports stay closed during reset and initialisation, judged from the second edge of a reset
+  // ports stay closed from the first edge of a reset to the end of initialisation
+  // The power-on reset is judged from its second edge. A simulation that starts with random register values may
+  // find a synchronised reset already low, and then its flops take the reset at the first clock edge, not at once.
   int reset_edges = 0;
   always @(posedge clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
 
   always @(posedge clk) begin
     if (model != null && !finished) begin
-      if ((!rst_n && reset_edges >= 1) || (rst_n && init_count < INIT_CYCLES)) begin
+      if ((!rst_n && (reset_edges >= 1 || core_resets > 0)) || (rst_n && init_count < INIT_CYCLES)) begin
         if (in_tready === 1'b1) model.error($sformatf("in_tready high %0d cycles after the core reset", init_count));
         if (dis_ready === 1'b1) model.error($sformatf("dis_ready high %0d cycles after the core reset", init_count));
         if (eg_tvalid === 1'b1) model.error($sformatf("eg_tvalid high %0d cycles after the core reset", init_count));
@@ -171,9 +173,89 @@ module olot_tm_tb;
     end
   end
 
+  // first transfers after a core reset: in_tready, dis_ready and credit open at the same edge
+  int first_ready_count = -1;
+  int first_dis_count = -1;
+  bit first_probe = 1'b0;
+  bit credit_probe = 1'b0;
+  bit credit_probe_live = 1'b0;
+  int credit_probe_edges[$];
+  int credit_probe_pulses[$];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_ready_count <= -1;
+      first_dis_count <= -1;
+    end else if (model != null) begin
+      if (in_tready === 1'b1 && first_ready_count < 0) begin
+        first_ready_count <= init_count;
+        if (first_probe && in_tvalid !== 1'b1)
+          model.error("probe: no ingress beat offered at the first edge with in_tready high");
+      end
+      if (dis_ready === 1'b1 && first_dis_count < 0) begin
+        first_dis_count <= init_count;
+        if (first_probe && dis_valid !== 1'b1)
+          model.error("probe: no delete offered at the first edge with dis_ready high");
+      end
+    end
+  end
+
+  function automatic void credit_probe_count();
+    if (credit_probe_live && eg_credit != 4'd0) begin
+      credit_probe_edges.push_back(init_count);
+      credit_probe_pulses.push_back($countones(eg_credit));
+    end
+  endfunction
+
+  // credit pulses against the first edge with in_tready high
+  // in_tready is high in the cycle after STATUS bit 0 becomes 1. A pulse sampled one edge before the first transfer
+  // lies in that cycle and must count. One sampled two edges before lies in the last cycle of initialisation, which
+  // the specification ignores and the design counts, so either outcome is taken and the count is logged.
+  task automatic first_transfers_check(string where);
+    logic [31:0] overflow;
+    int counted;
+    int boundary;
+    int ignored;
+    counted = 0;
+    boundary = 0;
+    ignored = 0;
+    if (first_ready_count < 0 || first_dis_count < 0) begin
+      model.error($sformatf("%s: in_tready or dis_ready never rose after the core reset", where));
+      return;
+    end
+    if (first_ready_count != first_dis_count)
+      model.error($sformatf("%s: in_tready first high after %0d cycles, dis_ready after %0d", where,
+                            first_ready_count, first_dis_count));
+    foreach (credit_probe_edges[i]) begin
+      if (credit_probe_edges[i] >= first_ready_count - 1) counted += credit_probe_pulses[i];
+      else if (credit_probe_edges[i] == first_ready_count - 2) boundary += credit_probe_pulses[i];
+      else ignored += credit_probe_pulses[i];
+    end
+    if (ignored == 0 || counted == 0) model.error($sformatf("%s: credit probe gave %0d pulses in initialisation and %0d after", where, ignored, counted));
+    wait_core_ready();
+    apb_read(REG_CREDIT_OVERFLOW, overflow);
+    $display("%s: in_tready and dis_ready first high %0d and %0d cycles after the core reset; CREDIT_OVERFLOW %0d for %0d pulses after initialisation, %0d in its last cycle and %0d before",
+             where, first_ready_count, first_dis_count, overflow, counted, boundary, ignored);
+    if (overflow != counted && overflow != counted + boundary)
+      model.error($sformatf("%s: CREDIT_OVERFLOW %0d after %0d credit pulses from the end of initialisation (and %0d at its last cycle)",
+                            where, overflow, counted, boundary));
+    credit_overflow_expected = overflow;
+  endtask
+
+  // the power-on APB reset is judged from its second edge, as the core reset above
+  int apb_reset_edges = 0;
+  bit apb_power_on = 1'b1;
+  always @(posedge pclk) apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
+  always @(posedge presetn) apb_power_on <= 1'b0;
+
   always @(posedge pclk) begin
     if (model != null && !finished) begin
-      if (!presetn && pready === 1'b1) model.error("pready high during the APB reset");
+      // core registers answer only once initialisation has ended, ID and STATUS at any time
+      if (psel && penable && pready === 1'b1 && paddr[15:3] != 13'd0 && (!rst_n || init_count < INIT_CYCLES))
+        model.error($sformatf("APB access to core register %h completed %0d cycles after the core reset", paddr,
+                              rst_n ? init_count : 0));
+      if (!presetn && pready === 1'b1 && (apb_reset_edges >= 1 || !apb_power_on))
+        model.error("pready high during the APB reset");
       if (presetn && (pready === 1'bx || pslverr === 1'bx) && psel) model.error("pready or pslverr unknown");
     end
   end
@@ -401,7 +483,6 @@ module olot_tm_tb;
   int framer_interval[CARRIERS] = '{default: 1};
   bit framer_hold[CARRIERS] = '{default: 1'b0};
   int framer_extra[CARRIERS] = '{default: 0};
-  int framer_init_pulses = 0;
   longint egress_beats = 0;
   longint egress_segments = 0;
   longint egress_segments_carrier[CARRIERS];
@@ -432,8 +513,14 @@ module olot_tm_tb;
     if (!rst_n) begin
       eg_credit <= '0;
       framer_reset();
+      if (credit_probe) begin
+        credit_probe_live = 1'b1;
+        credit_probe_edges.delete();
+        credit_probe_pulses.delete();
+      end
     end else if (model != null) begin
       logic [3:0] pulses;
+      credit_probe_count();
       if (second_beat_carrier >= 0 && !(eg_tvalid === 1'b1 && int'(eg_tdest) == second_beat_carrier))
         model.error($sformatf("carrier %0d: second beat of a segment not in the next cycle", second_beat_carrier));
       second_beat_carrier = -1;
@@ -491,9 +578,15 @@ module olot_tm_tb;
           pulses[c] = 1'b1;
         end
       end
-      if (framer_init_pulses > 0 && init_count < INIT_CYCLES - 20) begin
-        framer_init_pulses--;
-        pulses = 4'hF;
+      // one pulse a cycle on each carrier in turn, from the release until a few cycles after the ports open
+      if (credit_probe_live) begin
+        if (first_ready_count >= 0 && init_count > first_ready_count + 6) begin
+          credit_probe = 1'b0;
+          credit_probe_live = 1'b0;
+          pulses = 4'd0;
+        end else begin
+          pulses = 4'd1 << (cycle % 4);
+        end
       end
       eg_credit <= pulses;
     end
@@ -518,6 +611,9 @@ module olot_tm_tb;
   real drive_delay_ns = 0.5;
   int apb_last_wait = 0;
   realtime apb_last_done = 0;
+  bit apb_at_release = 1'b0;
+  realtime apb_release_time = 0;
+  realtime apb_setup_time = 0;
 
   // inputs change a little after the edge, because Verilator runs a task's nonblocking assignments at once
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -526,14 +622,27 @@ module olot_tm_tb;
     read_data = '0;
     error = 1'b0;
     aborted = 1'b0;
+    if (apb_at_release) begin
+      // setup phase driven during the APB reset, so the first pclk edge after release samples it
+      apb_at_release = 1'b0;
+      paddr = address;
+      pwrite = write;
+      pwdata = data;
+      apb_select = 1'b1;
+      apb_enable = 1'b0;
+      wait (presetn === 1'b1);
+      apb_release_time = $realtime;
+    end else begin
+      @(posedge pclk);
+      #(drive_delay_ns);
+      paddr = address;
+      pwrite = write;
+      pwdata = data;
+      apb_select = 1'b1;
+      apb_enable = 1'b0;
+    end
     @(posedge pclk);
-    #(drive_delay_ns);
-    paddr = address;
-    pwrite = write;
-    pwdata = data;
-    apb_select = 1'b1;
-    apb_enable = 1'b0;
-    @(posedge pclk);
+    apb_setup_time = $realtime;
     if (!presetn) begin
       #(drive_delay_ns);
       apb_select = 1'b0;
@@ -656,6 +765,8 @@ module olot_tm_tb;
       polls++;
       if (status[0] === 1'b1 && init_count < INIT_CYCLES)
         model.error($sformatf("STATUS reads done %0d cycles after the core reset", init_count));
+      if (status[0] === 1'b1 && first_ready_count < 0)
+        model.error($sformatf("STATUS reads done %0d cycles after the core reset, before in_tready rose", init_count));
     end while (status[0] !== 1'b1 && polls < 400);
     if (status[0] !== 1'b1) model.error("STATUS never read initialisation done");
   endtask
@@ -857,6 +968,8 @@ module olot_tm_tb;
         gen_size_mode = SIZE_FIXED;
         gen_max_bytes = 64;
         gen_ahead = 4;
+      end else begin
+        gen_delete_permille = 3;
       end
       apb_write(REG_CLASS_QUANTUM + 16'(4 * 5), 32'h123);
       apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h345);
@@ -874,12 +987,32 @@ module olot_tm_tb;
         @(posedge clk);
       end
 
+      // rounds 2 and 3 cut a range delete of a backlogged flow while it walks the flow
+      if (round == 2 || round == 3) begin
+        int accepted;
+        int flow;
+        flow = gen_flows[model.range(0, gen_flows.size() - 1)];
+        for (int waited = 0; waited < 2000 && model.flow_segments(flow) < 8; waited++) @(posedge clk);
+        accepted = dis_accepted;
+        request_delete(flow, model.range(4, 256), 1'b0);
+        gen_paused_until[flow] = cycle + 100000;
+        for (int waited = 0; waited < 200 && dis_accepted == accepted; waited++) @(posedge clk);
+        if (dis_accepted == accepted) model.error("delete before the core reset not accepted");
+        wait_cycles(model.range(1, 12));
+      end
+
       // an APB access in progress when rst_n falls completes after initialisation
       access_done = 1'b0;
       fork
         begin
           logic [31:0] data;
-          if (round >= 2) begin
+          if (round == 4) begin
+            // ID and STATUS answer through the reset and initialisation, ahead of a held core write
+            apb_expect(REG_ID, 32'h4F4C_0001, "ID read across the core reset");
+            apb_expect(REG_STATUS, 0, "STATUS read during initialisation");
+            local_done_time = $realtime;
+            apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h567);
+          end else if (round >= 2) begin
             apb_write(REG_CLASS_QUANTUM + 16'(4 * 6), 32'h567);
           end else begin
             apb_read(REG_CLASS_QUANTUM + 16'(4 * 5), data);
@@ -894,6 +1027,8 @@ module olot_tm_tb;
 
       // the last round runs with the reset synchronisers bypassed by test_mode, which changes nothing else
       if (round == 3) test_mode = 1'b1;
+      first_probe = (round != 4);
+      credit_probe = 1'b1;
       core_reset_pulse(model.range(1, 7) * clk_period_ns / 8.0);
 
       // ports are held from the first cycle after release
@@ -904,12 +1039,16 @@ module olot_tm_tb;
         void'(send(gen_flows[1], model.range(1, 16)));
         request_delete(quiet_flow, 5, 1'b1);
       end
-      framer_init_pulses = 40;
+      for (int waited = 0; waited < INIT_CYCLES + 300 && credit_probe; waited++) @(posedge clk);
+      first_probe = 1'b0;
+      if (credit_probe) model.error("credit probe still running after initialisation");
       wait (access_done);
       if (access_done_time < core_release_time + INIT_CYCLES * clk_period_ns)
         model.error($sformatf("APB access in progress at the core reset completed %0.1f ns after release",
                               access_done_time - core_release_time));
-      wait_core_ready();
+      if (round == 4 && local_done_time > core_release_time + INIT_CYCLES * clk_period_ns)
+        model.error($sformatf("ID and STATUS held until %0.1f ns after the core reset", local_done_time - core_release_time));
+      first_transfers_check($sformatf("reset_core round %0d", round));
       apb_expect(REG_TURN_BUDGET + 16'(4 * 2), 128, "TURN_BUDGET after core reset");
       apb_expect(REG_CLASS_QUANTUM + 16'(4 * 6), round >= 2 ? 32'h567 : 32'd2048,
                  round >= 2 ? "CLASS_QUANTUM written during core reset" : "CLASS_QUANTUM after core reset");
@@ -922,7 +1061,7 @@ module olot_tm_tb;
       end
       // the packets sent at the release hold credit until the framer returns it
       wait_quiet();
-      apb_expect(REG_CREDIT_OVERFLOW, 0, "CREDIT_OVERFLOW after credit pulses during initialisation");
+      apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected, "CREDIT_OVERFLOW after credit pulses from the release");
       for (int c = 0; c < CARRIERS; c++)
         apb_expect(REG_CREDIT_FREE + 16'(4 * c), 256, "CREDIT_FREE after credit pulses during initialisation");
       gen_on = 1'b1;
@@ -938,6 +1077,8 @@ module olot_tm_tb;
   logic [31:0] quantum_shadow[32];
   bit access_done = 1'b0;
   realtime access_done_time = 0;
+  realtime local_done_time = 0;
+  bit release_done = 1'b0;
 
   task automatic test_reset_apb();
     int duration;
@@ -948,6 +1089,7 @@ module olot_tm_tb;
     gen_defaults();
     workload_flows(1);
     mac_gap_percent = 20;
+    gen_delete_permille = 2;
     gen_on = 1'b1;
     for (int q = 0; q < 32; q++) begin
       quantum_shadow[q] = 32'd2048;
@@ -985,15 +1127,27 @@ module olot_tm_tb;
         repeat (offset) @(posedge pclk);
         #(model.range(1, 9) * pclk_period_ns / 10.0);
         presetn = 1'b0;
+
+        // a write whose setup phase is sampled at the first pclk edge after release
+        quantum_shadow[other] = 32'(model.range(1, 4095));
+        release_done = 1'b0;
+        fork
+          begin
+            wait (access_done);
+            apb_at_release = 1'b1;
+            apb_write(REG_CLASS_QUANTUM + 16'(4 * other), quantum_shadow[other]);
+            release_done = 1'b1;
+          end
+        join_none
         #(4.0 * pclk_period_ns);
         presetn = 1'b1;
         if (model.verbose > 0)
           $display("reset_apb: presetn low in cycle %0d of an access, released at %0.1f ns", offset, $realtime);
-        wait (access_done);
+        wait (release_done);
+        if (apb_setup_time - apb_release_time > pclk_period_ns)
+          model.error($sformatf("setup phase %0.1f ns after the APB reset", apb_setup_time - apb_release_time));
 
-        // a write in the first cycle after release, then reads that would show stale data
-        quantum_shadow[other] = 32'(model.range(1, 4095));
-        apb_write(REG_CLASS_QUANTUM + 16'(4 * other), quantum_shadow[other]);
+        // reads that would show stale data
         apb_expect(REG_CLASS_QUANTUM + 16'(4 * other), quantum_shadow[other], "CLASS_QUANTUM written just after the APB reset");
         apb_read(REG_CLASS_QUANTUM + 16'(4 * target), value);
         if (operation == 0) begin
@@ -1020,8 +1174,9 @@ module olot_tm_tb;
 
   task automatic test_reset_both();
     for (int round = 0; round < 4; round++) begin
-      realtime apb_start;
-      bit access_done;
+      int written_queues[$];
+      int written_flows[$];
+      int quiet_flow;
       gen_defaults();
       workload_flows(1);
       gen_size_mode = (round % 2 == 0) ? SIZE_MIXED : SIZE_UNIFORM;
@@ -1029,40 +1184,73 @@ module olot_tm_tb;
       gen_delete_permille = model.range(0, 3);
       framer_speed(model.range(4, 60), model.range(1, 4));
       gen_on = 1'b1;
+
+      // configuration away from its reset values
       for (int q = 0; q < 4; q++) begin
-        apb_write(REG_CLASS_QUANTUM + 16'(4 * model.range(0, 31)), model.range(64, 4095));
-        set_flow_quantum(gen_flows[model.range(0, gen_flows.size() - 1)], model.range(1, 255));
+        written_queues.push_back(model.range(0, 31));
+        written_flows.push_back(gen_flows[model.range(0, gen_flows.size() - 1)]);
+        apb_write(REG_CLASS_QUANTUM + 16'(4 * written_queues[q]), model.range(64, 4095));
+        apb_write(REG_SHAPER_RATE + 16'(4 * written_queues[q]), model.range(1, 65535));
+        apb_write(REG_SHAPER_BURST + 16'(4 * written_queues[q]), model.range(1, 65535));
+        set_flow_quantum(written_flows[q], model.range(1, 255));
+      end
+      for (int c = 0; c < CARRIERS; c++) begin
+        set_credit_limit(c, model.range(257, 1023));
+        apb_write(REG_TURN_BUDGET + 16'(4 * c), model.range(64, 255));
       end
       wait_cycles(model.range(300, scaled(2500)));
 
-      // both together, at a phase of each clock that changes from round to round
+      // both together at their minimum length, at a phase of each clock that changes from round to round
       @(posedge clk);
       #(clk_period_ns * (0.1 + 0.2 * round));
+      first_probe = 1'b1;
+      credit_probe = 1'b1;
       core_reset_assert();
       presetn = 1'b0;
       fork
         begin
           #(4.0 * clk_period_ns);
           core_reset_release();
+
+          // the MAC and the discard port offer a transfer from the release on
+          gen_defaults();
+          workload_flows(1);
+          quiet_flow = make_flow(3, 7, 3, 7);
+          void'(send(gen_flows[0], model.range(1, 2048)));
+          request_delete(quiet_flow, 5, 1'b1);
         end
         begin
           #(4.0 * pclk_period_ns);
           presetn = 1'b1;
         end
+        begin
+          apb_at_release = 1'b1;
+          apb_expect(REG_CLASS_QUANTUM + 16'(4 * 31), 2048, "CLASS_QUANTUM read from the first pclk edge after both resets");
+          if (apb_setup_time - apb_release_time > pclk_period_ns)
+            model.error($sformatf("setup phase %0.1f ns after the APB reset", apb_setup_time - apb_release_time));
+        end
       join
-
-      // MAC and APB start at once
-      gen_defaults();
-      workload_flows(1);
-      void'(send(gen_flows[0], model.range(1, 2048)));
-      apb_start = $realtime;
-      apb_expect(REG_CLASS_QUANTUM + 16'(4 * 31), 2048, "CLASS_QUANTUM read in the first cycle after both resets");
+      for (int waited = 0; waited < INIT_CYCLES + 300 && credit_probe; waited++) @(posedge clk);
+      first_probe = 1'b0;
+      if (credit_probe) model.error("credit probe still running after initialisation");
+      first_transfers_check($sformatf("reset_both round %0d", round));
       wait_core_ready();
-      apb_expect(REG_CREDIT_LIMIT + 16'(4 * round), 256, "CREDIT_LIMIT after both resets");
-      apb_expect(REG_SHAPER_RATE + 16'(4 * round), 0, "SHAPER_RATE after both resets");
-      apb_write(REG_FLOW_SELECT, gen_flows[1]);
-      apb_expect(REG_FLOW_QUANTUM, 128, "FLOW_QUANTUM after both resets");
-      apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after both resets");
+
+      // reset values
+      for (int c = 0; c < CARRIERS; c++) begin
+        apb_expect(REG_CREDIT_LIMIT + 16'(4 * c), 256, "CREDIT_LIMIT after both resets");
+        apb_expect(REG_TURN_BUDGET + 16'(4 * c), 128, "TURN_BUDGET after both resets");
+      end
+      foreach (written_queues[q]) begin
+        apb_expect(REG_CLASS_QUANTUM + 16'(4 * written_queues[q]), 2048, "CLASS_QUANTUM after both resets");
+        apb_expect(REG_SHAPER_RATE + 16'(4 * written_queues[q]), 0, "SHAPER_RATE after both resets");
+        apb_expect(REG_SHAPER_BURST + 16'(4 * written_queues[q]), 4096, "SHAPER_BURST after both resets");
+      end
+      foreach (written_flows[q]) begin
+        apb_write(REG_FLOW_SELECT, written_flows[q]);
+        apb_expect(REG_FLOW_QUANTUM, 128, "FLOW_QUANTUM after both resets");
+        apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after both resets");
+      end
       for (int s = 0; s < SLICES; s++) apb_expect(slice_reg(s, FLOW_LIMIT), 256, "FLOW_LIMIT after both resets");
       gen_on = 1'b1;
       wait_cycles(scaled(1500));
@@ -1358,7 +1546,39 @@ module olot_tm_tb;
     gen_flows.push_back(make_flow(2, 7, 0, 1));
     gen_max_bytes = 160;
     wait_cycles(scaled(3000));
+
+    // quantum, shaper, budget and credit limit writes while the flows' turns run on carrier 0
+    // A FLOW_QUANTUM write meets the turn end's deficit write on the same flow memory word, so it is read back
+    // at once. The scoreboard checks that the turns in progress send their packets whole and in order, and the
+    // drain that every turn end returned the budget reserved at its own grant.
+    for (int k = 0; k < 36; k++) begin
+      int flow;
+      int value;
+      flow = gen_flows[k % 2];
+      wait_cycles(model.range(1, 40));
+      case (k % 6)
+        0: begin
+          value = model.range(1, 255);
+          set_flow_quantum(flow, value);
+          apb_expect(REG_FLOW_QUANTUM, value, "FLOW_QUANTUM written during the flow's turns");
+        end
+        1: apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow & 31)), model.range(64, 4095));
+        2: apb_write(REG_SHAPER_RATE + 16'(4 * (flow & 31)), model.range(256, 4096));
+        3: apb_write(REG_SHAPER_BURST + 16'(4 * (flow & 31)), model.range(1024, 8192));
+        4: apb_write(REG_TURN_BUDGET, model.range(64, 255));
+        default: set_credit_limit(0, model.range(256, 600));
+      endcase
+    end
+    apb_write(REG_TURN_BUDGET, 128);
+    set_credit_limit(0, 256);
+    apb_write(REG_SHAPER_RATE + 16'(4 * (gen_flows[0] & 31)), 0);
+    apb_write(REG_SHAPER_BURST + 16'(4 * (gen_flows[0] & 31)), 4096);
+    apb_write(REG_CLASS_QUANTUM + 16'(4 * (gen_flows[0] & 31)), 2048);
     wait_quiet();
+    foreach (gen_flows[i]) begin
+      set_flow_quantum(gen_flows[i], 128);
+      apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after quantum writes during turns and an empty end");
+    end
 
     // one flow in each slice, drained as its packets arrive, with deletes beside
     gen_defaults();
