@@ -408,6 +408,56 @@ and must be written again.
 A reset of the APB domain alone clears the bridge. The core keeps running with its registers and traffic. An access
 in progress is abandoned, and a core write that it had already started may still take effect.
 
+The top's testbench checks these rules in the runs below, named by their ``+test`` plusarg. Every reset that these
+runs apply after power-on lasts exactly four cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - rule
+     - run
+     - check
+   * - ``rst_n`` alone in mid-traffic
+     - ``test=reset_core``
+     - Five resets: one cuts an ingress packet, two cut egress packets, and two cut a range delete while it walks
+       its flow, with traffic, an APB access and, in four of them, random deletes in flight. The reference model
+       drops what was stored and checks all traffic after the reset. ``ID`` and ``STATUS`` (0) are read during
+       initialisation, a core access in progress completes only after it, and registers written before the
+       reset read their reset values.
+   * - ``presetn`` alone in mid-traffic
+     - ``test=reset_apb``
+     - ``presetn`` falls in each ``pclk`` cycle of a core write and of a core read, at a random point of the
+       cycle, while traffic and range deletes run. The reference model checks the traffic, the slice counters
+       are read back at the end, and an abandoned write leaves the old or the new value.
+   * - first transfer after ``rst_n``
+     - ``test=reset_core``, ``test=reset_both``
+     - An ingress beat and a range delete are offered from the release. ``in_tready`` and ``dis_ready`` must
+       first be high at the same edge, with both transfers taken there. One ``eg_credit`` pulse a cycle is given
+       from the release, and ``CREDIT_OVERFLOW`` must count every pulse from the cycle after ``STATUS`` bit 0
+       becomes 1 and none from before the last cycle of initialisation. ``STATUS`` must not read 1 before
+       ``in_tready`` has risen.
+   * - first transfer after ``presetn``
+     - ``test=reset_apb``, ``test=reset_both``
+     - A core access whose setup phase is sampled at the first ``pclk`` edge after the release, read back.
+   * - minimum length from a random state
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``
+     - Each reset alone and both together, after random traffic. In ``test=reset_both`` every kind of
+       configuration register but ``FLOW_LIMIT`` is first written with random values, and must then read its
+       reset value.
+   * - ports closed in reset
+     - every run
+     - The testbench fails a run in which ``in_tready``, ``dis_ready`` or ``eg_tvalid`` is high at a ``clk`` edge
+       from the assertion of ``rst_n`` until 512 cycles after its release, ``pready`` is high during ``presetn``,
+       or an access to a core register completes in that window of ``rst_n``. The power-on resets are judged
+       from their second edge, because a simulation from random register values may see a synchronised reset
+       already low and its flops reset only at the first edge.
+
+The pulse of ``eg_credit`` in the last cycle of initialisation is counted by the design, one cycle before the end
+of initialisation given below. The testbench accepts it either way and lists the count in the run's log. A slice's grant
+register (``deq_valid``) left without reset is not seen at the top's ports, because the scheduler's grant
+is cleared by the same reset at the same time. The partition's own testbench fails on it in run ``test=reset``.
+
 Initialisation
 ~~~~~~~~~~~~~~
 
