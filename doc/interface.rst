@@ -346,20 +346,101 @@ empty (its deficit is cleared), and is otherwise moved to the tail with the rema
 budget keeps the flow at the head of its queue, and the next grant to it gets the remaining deficit alone, with no
 quantum added. An activation for a flow that is in a turn is held, and re-lists the flow at that turn's end.
 
-Where requests meet
--------------------
+Colliding requests
+------------------
 
-==========================================  ===========================================================
-requests                                    outcome
-==========================================  ===========================================================
-enqueue and dequeue on one flow             the dequeue sees only packets linked before its flow table read
-enqueue and delete on one flow              a packet still arriving is never deleted
-dequeue and delete on one flow              order free; the packet in service is never deleted
-SRAM write and read of one entry            the read returns the new value (forwarded)
-activation during a turn of the flow        held, and the flow is listed again at the turn end
-delete that empties a listed flow           the flow stays listed; a later turn ends at once empty
-credit exhausted on a carrier               no grant for it; other carriers go on
-oversize or malformed packet                dropped whole, counted, beats accepted
-APB access during core reset or init        ``ID`` and ``STATUS`` answer, others wait for init
-two turns of one carrier on one slice       sent in grant order
-==========================================  ===========================================================
+The table gives the outcome wherever two requests can meet on one flow, one memory word, one register or one
+credit counter, and the run of the top's testbench (by its ``+test`` plusarg) that checks it. "Scoreboard" means
+that the run's reference model checks every packet whole, in flow order and on its carrier, and that packets
+still owed at the end of the run are an error. "Drain" means that at the end of the run the slice counters,
+``FREE_SEGMENTS``, ``CREDIT_OVERFLOW`` and ``CREDIT_FREE`` (equal to ``CREDIT_LIMIT``) are read back. The testbench
+does not see grants, turn ends or memory ports, so a meeting inside the block is checked only through what it
+leaves at the ports, and a run does not show that it hit the meeting unless the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - requests that meet
+     - outcome
+     - checked by
+   * - enqueue and dequeue of one flow
+     - The dequeue sees only the packets linked before its flow table read. A packet linked later waits for the
+       next turn.
+     - ``test=list_race``: one flow of quantum 16 bytes drained as its packets arrive, then two flows, with the
+       scoreboard.
+   * - enqueue and range delete of one flow
+     - A packet whose last segment is not yet linked (still arriving) is not part of the flow and is never
+       deleted.
+     - ``test=delete``: a delete of 256 segments accepted while a 2,048-byte packet of the flow is arriving, at
+       three points of the packet. The scoreboard requires that packet on egress.
+   * - dequeue and range delete of one flow
+     - Served in the order in which they reach the slice's flow table, which is free. The packet in service is
+       never deleted and is sent whole.
+     - ``test=delete`` (a delete at 12 delays after the flow's turn has started) and ``test=carrier_order`` (a
+       turn granted to a flow that a delete empties, 16 delays). The scoreboard accepts either order and fails a
+       cut, lost or repeated packet.
+   * - range delete that empties a listed flow
+     - The flow stays listed, and its next turn ends at once as empty.
+     - ``test=delete`` and ``test=carrier_order``: a packet sent to the flow afterwards must leave (scoreboard).
+   * - write and read of one entry of a two-port table (256x16, 256x32, scheduler flow memory)
+     - The read returns the new value, forwarded.
+     - Not checked directly. A stale read would show as a lost, cut or misordered packet in the scoreboard of a
+       traffic run, but no run is shown to hit the window.
+   * - activation during a turn of the flow
+     - Held, and the flow is listed again at the turn end.
+     - ``test=list_race``: a packet sent to the flow, or to another flow of its class, 0 to 47 cycles after the
+       first beat of the flow's turn leaves egress. The run fails if that packet is stranded.
+   * - ``FLOW_QUANTUM`` write during a turn of the flow, meeting the turn end's deficit write on the same flow
+       memory word
+     - Neither write is lost. The turn in progress keeps its allowance, and the new quantum applies from the
+       flow's next round.
+     - ``test=list_race``: six writes during the turns of two backlogged flows, each read back at once, and
+       ``FLOW_DEFICIT`` 0 once the flows have emptied. The round in which the new quantum applies is not
+       checked.
+   * - ``CLASS_QUANTUM``, ``SHAPER_RATE`` or ``SHAPER_BURST`` write during a turn of the class
+     - The turn in progress keeps its grant. The class quantum applies from the class's next round, and the
+       shaper values from the next refill of the bucket and the next grant.
+     - ``test=list_race``: 18 writes during the class's turns, with the scoreboard. When the new values apply is
+       not checked.
+   * - turn end charge and refill of one token bucket in the same cycle
+     - The refill waits one cycle, and both apply.
+     - ``test=registers``: the shaped class stays under the specified ceiling, which a lost charge would break.
+       A lost refill lowers only the rate, for which no minimum is specified, and is not checked.
+   * - ``TURN_BUDGET`` write while turns of the carrier are open
+     - Applies from the next grant. Each turn end returns the unused part of the budget reserved at its own
+       grant.
+     - ``test=list_race``: six writes between 64 and 255 during the turns of carrier 0, then the drain.
+   * - ``CREDIT_LIMIT`` write while credit of the carrier is spent and returned
+     - The difference is added to the free credit in the cycle of the write, together with the grant or turn
+       end and the ``eg_credit`` pulse of that cycle.
+     - ``test=list_race``: six writes between 256 and 600 during the turns of carrier 0, then the drain.
+   * - ``eg_credit`` pulse in the cycle of a grant or of a turn end on its carrier
+     - Both apply.
+     - The drain of every run with traffic (``test=workload`` and others). A lost or doubled pulse would leave
+       ``CREDIT_FREE`` off ``CREDIT_LIMIT``, but the testbench does not see grants, so the coincidence itself is
+       not shown.
+   * - ``eg_credit`` pulse that would take the free credit over ``CREDIT_LIMIT``
+     - Ignored and counted in ``CREDIT_OVERFLOW``.
+     - ``test=oversize`` (eight pulses at the limit), ``test=reset_core`` and ``test=reset_both`` (a pulse every
+       cycle from the end of initialisation).
+   * - credit exhausted on a carrier
+     - No grant for that carrier, and the other carriers go on.
+     - ``test=oversize``: carrier 0 starved while each other carrier must send a set minimum.
+       ``test=carrier_order``: a carrier short of credit.
+   * - oversize or malformed packet
+     - Dropped whole and counted, and its beats are accepted.
+     - ``test=oversize``: ``DROP_OVERSIZE`` and ``DROP_MALFORMED`` read back, scoreboard.
+   * - two turns of one carrier on one slice
+     - Sent in grant order.
+     - ``test=carrier_order``: two flows of slice 0 on carrier 0, scoreboard. Grant order is not visible at the
+       ports, so only whole packets and flow order are checked.
+   * - APB access to a core register during core reset or initialisation
+     - ``ID`` and ``STATUS`` answer. Other registers hold ``pready`` low until initialisation has ended. An access
+       in progress at the reset completes after initialisation and may be carried out twice.
+     - ``test=reset_core``, and in every run the testbench fails a core register access that completes within
+       512 cycles of the release of ``rst_n``.
+   * - ``presetn`` during an APB access
+     - The access is abandoned. A core write that it had started may still take effect.
+     - ``test=reset_apb``: ``presetn`` in each ``pclk`` cycle of a core write and of a core read. The written
+       register must hold the old or the new value.
