@@ -383,6 +383,11 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
    * - range delete that empties a listed flow
      - The flow stays listed, and its next turn ends at once as empty.
      - ``test=delete`` and ``test=carrier_order``: a packet sent to the flow afterwards must leave (scoreboard).
+   * - enqueue and dequeue wanting the same data SRAM slot of a slice
+     - Enqueue wins while its lead count is under 64, and dequeue wins otherwise.
+     - ``test=line_rate``: under lasting contention each side must move a segment in at most 4.4 cycles on
+       average, and a stored packet must start on egress within 200 cycles of its last beat while packets arrive
+       behind it.
    * - write and read of one entry of a two-port table (256x16, 256x32, scheduler flow memory)
      - The read returns the new value, forwarded.
      - Not checked directly. A stale read would show as a lost, cut or misordered packet in the scoreboard of a
