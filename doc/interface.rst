@@ -400,14 +400,14 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
        memory word
      - Neither write is lost. The turn in progress keeps its allowance, and the new quantum applies from the
        flow's next round.
-     - ``test=list_race``: six writes during the turns of two backlogged flows, each read back at once, and
-       ``FLOW_DEFICIT`` 0 once the flows have emptied. The round in which the new quantum applies is not
-       checked.
+     - ``test=list_race``: six writes at random times while two flows of one class are sent, each read back at
+       once, and ``FLOW_DEFICIT`` 0 once the flows have emptied. The round in which the new quantum applies is
+       not checked.
    * - ``CLASS_QUANTUM``, ``SHAPER_RATE`` or ``SHAPER_BURST`` write during a turn of the class
      - The turn in progress keeps its grant. The class quantum applies from the class's next round, and the
        shaper values from the next refill of the bucket and the next grant.
-     - ``test=list_race``: 18 writes during the class's turns, with the scoreboard. When the new values apply is
-       not checked.
+     - ``test=list_race``: 18 writes at random times while two flows of the class are sent, with the scoreboard.
+       When the new values apply is not checked.
    * - turn end charge and refill of one token bucket in the same cycle
      - The refill waits one cycle, and both apply.
      - ``test=registers``: the shaped class stays under the specified ceiling, which a lost charge would break.
@@ -415,11 +415,11 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
    * - ``TURN_BUDGET`` write while turns of the carrier are open
      - Applies from the next grant. Each turn end returns the unused part of the budget reserved at its own
        grant.
-     - ``test=list_race``: six writes between 64 and 255 during the turns of carrier 0, then the drain.
+     - ``test=list_race``: six writes between 64 and 255 at random times while carrier 0 sends, then the drain.
    * - ``CREDIT_LIMIT`` write while credit of the carrier is spent and returned
      - The difference is added to the free credit in the cycle of the write, together with the grant or turn
        end and the ``eg_credit`` pulse of that cycle.
-     - ``test=list_race``: six writes between 256 and 600 during the turns of carrier 0, then the drain.
+     - ``test=list_race``: six writes between 256 and 600 at random times while carrier 0 sends, then the drain.
    * - ``eg_credit`` pulse in the cycle of a grant or of a turn end on its carrier
      - Both apply.
      - The drain of every run with traffic (``test=workload`` and others). A lost or doubled pulse would leave
