@@ -435,7 +435,7 @@ runs apply after power-on lasts exactly four cycles of its clock.
      - An ingress beat and a range delete are offered from the release. ``in_tready`` and ``dis_ready`` must
        first be high at the same edge, with both transfers taken there. One ``eg_credit`` pulse a cycle is given
        from the release, and ``CREDIT_OVERFLOW`` must count every pulse from the cycle after ``STATUS`` bit 0
-       becomes 1 and none from before the last cycle of initialisation. ``STATUS`` must not read 1 before
+       becomes 1 and none from before it. ``STATUS`` must not read 1 before
        ``in_tready`` has risen.
    * - first transfer after ``presetn``
      - ``test=reset_apb``, ``test=reset_both``
@@ -453,8 +453,8 @@ runs apply after power-on lasts exactly four cycles of its clock.
        from their second edge, because a simulation from random register values may see a synchronised reset
        already low and its flops reset only at the first edge.
 
-The pulse of ``eg_credit`` in the last cycle of initialisation is counted by the design, one cycle before the end
-of initialisation given below. The testbench accepts it either way and lists the count in the run's log. A slice's grant
+The scheduler drops ``eg_credit`` at its input register until initialisation has ended, so that a pulse in the
+last cycle of initialisation, which would otherwise reach the count after the end, is ignored as well. A slice's grant
 register (``deq_valid``) left without reset is not seen at the top's ports, because the scheduler's grant
 is cleared by the same reset at the same time. The partition's own testbench fails on it in run ``test=reset``.
 

@@ -209,8 +209,8 @@ module olot_tm_tb;
 
   // credit pulses against the first edge with in_tready high
   // in_tready is high in the cycle after STATUS bit 0 becomes 1. A pulse sampled one edge before the first transfer
-  // lies in that cycle and must count. One sampled two edges before lies in the last cycle of initialisation, which
-  // the specification ignores and the design counts, so either outcome is taken and the count is logged.
+  // lies in that cycle and must count. One sampled two edges before lies in the last cycle of initialisation and must
+  // not.
   task automatic first_transfers_check(string where);
     logic [31:0] overflow;
     int counted;
@@ -236,7 +236,7 @@ module olot_tm_tb;
     apb_read(REG_CREDIT_OVERFLOW, overflow);
     $display("%s: in_tready and dis_ready first high %0d and %0d cycles after the core reset; CREDIT_OVERFLOW %0d for %0d pulses after initialisation, %0d in its last cycle and %0d before",
              where, first_ready_count, first_dis_count, overflow, counted, boundary, ignored);
-    if (overflow != counted && overflow != counted + boundary)
+    if (overflow != counted)
       model.error($sformatf("%s: CREDIT_OVERFLOW %0d after %0d credit pulses from the end of initialisation (and %0d at its last cycle)",
                             where, overflow, counted, boundary));
     credit_overflow_expected = overflow;

@@ -790,7 +790,9 @@ module scheduler
         credit[c] <= 11'(CREDIT_LIMIT_RESET);
       end
     end else begin
-      eg_credit_q <= eg_credit;
+      // a pulse in the last cycle of initialisation reaches the count after init_done has risen, so it is
+      // dropped at the input register
+      eg_credit_q <= eg_credit & {4{init_done}};
       for (int c = 0; c < 4; c++) begin
         logic signed [11:0] stepped;
         logic signed [10:0] stepped_plus;
