@@ -377,9 +377,12 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
    * - dequeue and range delete of one flow
      - Served in the order in which they reach the slice's flow table, which is free. The packet in service is
        never deleted and is sent whole.
-     - ``test=delete`` (a delete at 12 delays after the flow's turn has started) and ``test=carrier_order`` (a
-       turn granted to a flow that a delete empties, 16 delays). The scoreboard accepts either order and fails a
-       cut, lost or repeated packet.
+     - ``test=delete`` (a delete at 12 delays after the flow's turn has started, and 64 deletes of 1 to 4
+       segments at 0 to 31 cycles after the last of three short packets of an idle flow is accepted, so that some
+       meet the flow's turn as it is granted) and ``test=carrier_order`` (a turn granted to a flow that a delete
+       empties, 16 delays). The scoreboard accepts either order and fails a cut, lost or repeated packet, and a
+       packet sent after a delete passed over it. After the 64 deletes the drain reads ``DEL_SEGMENTS`` and
+       ``FREE_SEGMENTS``.
    * - range delete that empties a listed flow
      - The flow stays listed, and its next turn ends at once as empty.
      - ``test=delete`` and ``test=carrier_order``: a packet sent to the flow afterwards must leave (scoreboard).

@@ -129,6 +129,32 @@ reach. No byte is lost and the turn end fields match what was sent, so the sign-
 these ends (3 of 1,207 turns) and checks the rest. The fault is row F1 of the design review and stays on the pending
 list with its failing run. It was found after RTL freeze and the RTL was not changed.
 
+Deletes at the start of a turn
+------------------------------
+
+The top's ``test=delete`` gained a phase for the row "dequeue and range delete of one flow" of the OLOT-TM
+interface (Colliding requests). An idle flow of slice 1 gets three packets of 1 to 96 bytes, and a delete of 1 to 4
+segments follows the last beat after 0 to 31 cycles, in 64 rounds, while another flow of the slice sends on a second
+carrier. The scoreboard fails a repeated packet and a packet sent after a delete passed over it. The drain then
+reads ``DEL_SEGMENTS``, which must equal the segments stored and not sent, and ``FREE_SEGMENTS``, which must be 256.
+
+A throwaway copy of the RTL with a print in the turn engine, run with the new bench, showed what the phase reaches.
+In the phase 22 delete commits met a waiting turn of their flow, and in every one the turn's head read was still
+held back by the delete. Over all twelve runs no turn had its discard bit set. A second copy that lets a turn read
+its flow while a delete of the flow is under way, and drops the discard branch, fails the phase (a packet that
+matches none given to the block, then a packet of 7,204 beats) and passes the other eleven runs and the rest of
+``test=delete``.
+
+The phase does not change the count. In the partition's mutant run with this bench (621 s) the top's bench catches
+25 of 30 (83.3%), and its five misses are 16 (the grant input register without reset) and four that no port shows:
+
+* 5 changes only a turn whose discard bit is set, which needs the head read in flight when a delete of the flow
+  commits. The delete holds those reads from its request to its commit, and its own flow table read and chain walk
+  outlast a head read.
+* 20 and 31 change only a pending turn on the flow of the active turn of the same carrier, and the scheduler has at
+  most two turns of a carrier outstanding, on different flows (OLOT-TM interface, Turns).
+* 32 tags idle link reads as dequeue reads, a tag that no unit decodes.
+
 Not run
 -------
 

@@ -1848,6 +1848,30 @@ module olot_tm_tb;
       gen_defaults();
     end
 
+    // deletes at swept delays after a flow's last packet is accepted, so that some meet its turn as it starts
+    // The delete may act before the turn reads the flow or after, and either outcome is legal. The scoreboard fails a
+    // packet sent twice or sent after a delete skipped it, and the counters must then account for every segment.
+    begin
+      int flow_r;
+      int flow_o;
+      flow_r = make_flow(1, 6, 0, 6);
+      flow_o = make_flow(1, 7, 1, 6);
+      model.delete_window = 200;
+      for (int round = 0; round < 64; round++) begin
+        int ids[$];
+        ids = '{send(flow_r, model.range(1, 96)), send(flow_o, model.range(33, 300)), send(flow_r, model.range(1, 64)),
+                send(flow_r, model.range(1, 64))};
+        wait_ingress_done(ids);
+        wait_cycles(round % 32);
+        request_delete(flow_r, 1 + round % 4, 1'b0);
+        wait_quiet(4000, 40);
+        wait_cycles(200);
+      end
+      drain();
+      model.delete_window = 1000;
+      check_counters("delete at the start of a turn");
+    end
+
     // deletes under traffic
     workload_flows(1);
     gen_delete_permille = 4;
