@@ -471,7 +471,8 @@ interface, Resets and initialisation.
 Timing plan
 -----------
 
-The scheduler grant reaches the first egress beat in 8 cycles when nothing contends, against the bound of 9.
+The scheduler grant reaches the first egress beat in 8 cycles when nothing contends, against the bound of 9. The
+release run measured 8 cycles for every slice and carrier (top-release, grant-to-egress latency check).
 
 .. list-table::
    :header-rows: 1
@@ -525,22 +526,25 @@ first flat timing with extracted parasitics across both levels, the budgets are 
      - worst instance, flat slack
    * - north inputs (``enq_*``, ``del_*``, ``csr_*``)
      - 5.22 ns
-     - not yet run
-     - not yet run
+     - 6.80, 7.00 and 6.00 ns
+     - 0.213 ns (``csr_wdata[5]``)
    * - north outputs (``enq_credit``, ``del_ready``, ``csr_rvalid``, ``csr_rdata``)
      - 5.22 ns
-     - not yet run
-     - not yet run
+     - 4.30, 5.10 and 4.90 ns
+     - 3.106 ns (``csr_rdata[6]``)
    * - south inputs (``deq_*``, ``seg_go``, ``seg_credit``)
      - 5.22 ns
-     - not yet run
-     - not yet run
+     - 6.65 ns
+     - 1.481 ns (``deq_flow[2]``)
    * - south outputs (``seg_*``, ``evt_*``)
      - 5.22 ns
-     - not yet run
-     - not yet run
+     - 6.65 and 5.30 ns
+     - 1.057 ns (``seg_valid``)
 
-The last two columns come from the first flat timing.
+The budgets after rebudget were derived from the flat timing of run top-eco-a and applied once, for the staging,
+range delete and register bus ports in that order on the north edge, and for the merge and activation ports on the
+south edge (Partition port budgets from flat timing). The flat slack is that of the worst instance, ``u_slice3``,
+in mode func at the slow corner in the release run (top-release, ``make flat-rebudget``).
 
 Floorplan
 ---------
@@ -611,8 +615,9 @@ placement. Each partition has four chains on ``clk``. The top has five chains, o
 ``clk`` flops only between slice 3 and ``scan_out[i]``, so it rewires no partition pin and equivalence compares every
 partition input with the RTL. Chain 4 holds the ``pclk`` flops alone, so no chain crosses between the clocks. No chain
 ends on the first stage of a synchroniser, so that stage drives no scan output and keeps its short path to the
-second stage. The scan shift simulation of the routed layouts (``make scan-shift-slice scan-shift-top``) measures 851 flops in
-each partition chain, and 6,217, 6,217, 6,217, 6,218 and 110 in top chains 0 to 4.
+second stage. The scan shift simulation of the routed layouts in the release run (``make scan-shift-slice
+scan-shift-top``, runs slice-release and top-release) measures 852 flops in each partition chain, and 6,230, 6,230,
+6,230, 6,231 and 110 in top chains 0 to 4.
 
 Size
 ----
