@@ -33,6 +33,8 @@ top-closure           olot_tm   a0a6567             sign-off, OPEN         +0.35
 slice-f1-ref          qm_slice  9ae6c24             sign-off, timing only  +0.201              0               +0.094 (fast)           not recorded      not run           16,477 cells, 1295.5 x 1194.5 um die
 slice-f1-a            qm_slice  1949dd5             sign-off, timing only  +0.169              0               +0.117 (fast)           not recorded      not run           16,875 cells, 1298.4 x 1194.5 um die
 slice-f1-b            qm_slice  932df54             sign-off, timing only  +0.148              0               +0.092 (fast)           not recorded      not run           16,453 cells, 1295.5 x 1194.5 um die
+slice-release         qm_slice  8ba7476             sign-off, PASS         +0.148              0               +0.092 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.3%
+top-release           olot_tm   8ba7476             sign-off, OPEN         +0.196 (func)       0               +0.091 (func)           not recorded      0 (main rules)    6767 x 1542 um die, 57,390 cells
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -42,10 +44,10 @@ Records
 * "Routing and sign-off of qm_slice" covers route-a, route-b and route-c.
 * "Top-level placement" covers top-w8-place and top-w4-place.
 * "Clock tree, routing and sign-off of olot_tm" covers route-d, top-route-a, top-eco-a, route-e and top-route-b,
-  with the top's full sign-off run (excerpt in ``olot_tm_signoff.txt``).
+  with the top's full sign-off run (the record quotes its excerpt).
 * "Strip aspect of the floorplan" covers slice-aspect-a, slice-aspect-b, slice-aspect-c and top-aspect-a.
 * "Closure run" covers slice-closure and top-closure, the sign-off of both levels from a clean checkout (excerpts
-  in ``qm_slice_signoff.txt`` and ``olot_tm_signoff.txt``).
+  in ``qm_slice_signoff.txt`` and ``olot_tm_signoff.txt`` at commit 9ae6c24).
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes,
   and "Handover buffer at the merge (not adopted)" the later attempts on the slot rule and the turn handover.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
@@ -54,3 +56,6 @@ Records
   fault that it found, which are bench runs and have no row in the table.
 * "Delete and turn fix of qm_slice" covers slice-f1-ref, slice-f1-a and slice-f1-b, with the bench runs of the fix
   of that fault.
+* "Release 1.0" covers slice-release and top-release, the runs of ``make signoff`` from a clean checkout of the
+  release, with the sign-off command's release runs on the same build (excerpts in ``qm_slice_signoff.txt`` and
+  ``olot_tm_signoff.txt``).

@@ -100,7 +100,8 @@ SIGNOFF OPEN: 26 checks pass, and coverage, mutants and record are open on the p
 The first three need directed tests of range deletes, the free list and the turn engine. The record needs a run
 with ``--record`` once this layout is committed. Route-a's run also failed structure on the seven unread write data
 bits ``csr_wdata[15:9]``, which are now listed as allowed: the slice's only writable register, the flow limit, is
-9 bits wide. Short excerpts of the sign-off reports are in ``runs/qm_slice_signoff.txt``.
+9 bits wide. Short excerpts of the sign-off reports were kept in ``runs/qm_slice_signoff.txt``, which now holds
+the release run's.
 
 The top feeds the partition at the crossings of its TopMetal2 straps (45 um pitch) with the partition's TopMetal1
 straps, and sign-off takes those 874 VDD and 897 VSS points as the sources of the drop analysis, at slice 0's place

@@ -292,7 +292,7 @@ the DRC wells deck) stays well inside its own time-out. The pending row of the t
 
 The run (commit 650a528, layouts of 3ab2e90, bench of 9f912a2, ``--record``, 8 jobs, out
 build/signoff_full/olot_tm) took 11:20 to 15:27 beside one other KLayout process. It wrote its report and ends
-SIGNOFF OPEN with 25 checks passing (excerpt in ``runs/olot_tm_signoff.txt``, lines cut)::
+SIGNOFF OPEN with 25 checks passing (lines cut)::
 
   PASS  bench        16 of 16 items passed
   PASS  slack        48 of 48 items passed
