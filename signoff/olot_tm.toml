@@ -42,15 +42,15 @@ sources.VDD = [
   ["TopMetal2", 1.00, 942.06], ["TopMetal2", 1.00, 987.06], ["TopMetal2", 1.00, 1032.06], ["TopMetal2", 1.00, 1077.06],
   ["TopMetal2", 1.00, 1122.06], ["TopMetal2", 1.00, 1167.06], ["TopMetal2", 1.00, 1212.06], ["TopMetal2", 1.00, 1257.06],
   ["TopMetal2", 1.00, 1302.06], ["TopMetal2", 1.00, 1347.06], ["TopMetal2", 1.00, 1392.06], ["TopMetal2", 1.00, 1437.06],
-  ["TopMetal2", 1.00, 1482.06], ["TopMetal2", 1.00, 1527.06], ["TopMetal2", 6761.24, 42.06], ["TopMetal2", 6761.24, 87.06],
-  ["TopMetal2", 6761.24, 132.06], ["TopMetal2", 6761.24, 177.06], ["TopMetal2", 6761.24, 222.06], ["TopMetal2", 6761.24, 267.06],
-  ["TopMetal2", 6761.24, 312.06], ["TopMetal2", 6761.24, 357.06], ["TopMetal2", 6761.24, 402.06], ["TopMetal2", 6761.24, 447.06],
-  ["TopMetal2", 6761.24, 492.06], ["TopMetal2", 6761.24, 537.06], ["TopMetal2", 6761.24, 582.06], ["TopMetal2", 6761.24, 627.06],
-  ["TopMetal2", 6761.24, 672.06], ["TopMetal2", 6761.24, 717.06], ["TopMetal2", 6761.24, 762.06], ["TopMetal2", 6761.24, 807.06],
-  ["TopMetal2", 6761.24, 852.06], ["TopMetal2", 6761.24, 897.06], ["TopMetal2", 6761.24, 942.06], ["TopMetal2", 6761.24, 987.06],
-  ["TopMetal2", 6761.24, 1032.06], ["TopMetal2", 6761.24, 1077.06], ["TopMetal2", 6761.24, 1122.06], ["TopMetal2", 6761.24, 1167.06],
-  ["TopMetal2", 6761.24, 1212.06], ["TopMetal2", 6761.24, 1257.06], ["TopMetal2", 6761.24, 1302.06], ["TopMetal2", 6761.24, 1347.06],
-  ["TopMetal2", 6761.24, 1392.06], ["TopMetal2", 6761.24, 1437.06], ["TopMetal2", 6761.24, 1482.06], ["TopMetal2", 6761.24, 1527.06],
+  ["TopMetal2", 1.00, 1482.06], ["TopMetal2", 1.00, 1527.06], ["TopMetal2", 6765.56, 42.06], ["TopMetal2", 6765.56, 87.06],
+  ["TopMetal2", 6765.56, 132.06], ["TopMetal2", 6765.56, 177.06], ["TopMetal2", 6765.56, 222.06], ["TopMetal2", 6765.56, 267.06],
+  ["TopMetal2", 6765.56, 312.06], ["TopMetal2", 6765.56, 357.06], ["TopMetal2", 6765.56, 402.06], ["TopMetal2", 6765.56, 447.06],
+  ["TopMetal2", 6765.56, 492.06], ["TopMetal2", 6765.56, 537.06], ["TopMetal2", 6765.56, 582.06], ["TopMetal2", 6765.56, 627.06],
+  ["TopMetal2", 6765.56, 672.06], ["TopMetal2", 6765.56, 717.06], ["TopMetal2", 6765.56, 762.06], ["TopMetal2", 6765.56, 807.06],
+  ["TopMetal2", 6765.56, 852.06], ["TopMetal2", 6765.56, 897.06], ["TopMetal2", 6765.56, 942.06], ["TopMetal2", 6765.56, 987.06],
+  ["TopMetal2", 6765.56, 1032.06], ["TopMetal2", 6765.56, 1077.06], ["TopMetal2", 6765.56, 1122.06], ["TopMetal2", 6765.56, 1167.06],
+  ["TopMetal2", 6765.56, 1212.06], ["TopMetal2", 6765.56, 1257.06], ["TopMetal2", 6765.56, 1302.06], ["TopMetal2", 6765.56, 1347.06],
+  ["TopMetal2", 6765.56, 1392.06], ["TopMetal2", 6765.56, 1437.06], ["TopMetal2", 6765.56, 1482.06], ["TopMetal2", 6765.56, 1527.06],
 ]
 sources.VSS = [
   ["TopMetal2", 1.00, 19.56], ["TopMetal2", 1.00, 64.56], ["TopMetal2", 1.00, 109.56], ["TopMetal2", 1.00, 154.56],
@@ -61,15 +61,15 @@ sources.VSS = [
   ["TopMetal2", 1.00, 919.56], ["TopMetal2", 1.00, 964.56], ["TopMetal2", 1.00, 1009.56], ["TopMetal2", 1.00, 1054.56],
   ["TopMetal2", 1.00, 1099.56], ["TopMetal2", 1.00, 1144.56], ["TopMetal2", 1.00, 1189.56], ["TopMetal2", 1.00, 1234.56],
   ["TopMetal2", 1.00, 1279.56], ["TopMetal2", 1.00, 1324.56], ["TopMetal2", 1.00, 1369.56], ["TopMetal2", 1.00, 1414.56],
-  ["TopMetal2", 1.00, 1459.56], ["TopMetal2", 1.00, 1504.56], ["TopMetal2", 6761.24, 19.56], ["TopMetal2", 6761.24, 64.56],
-  ["TopMetal2", 6761.24, 109.56], ["TopMetal2", 6761.24, 154.56], ["TopMetal2", 6761.24, 199.56], ["TopMetal2", 6761.24, 244.56],
-  ["TopMetal2", 6761.24, 289.56], ["TopMetal2", 6761.24, 334.56], ["TopMetal2", 6761.24, 379.56], ["TopMetal2", 6761.24, 424.56],
-  ["TopMetal2", 6761.24, 469.56], ["TopMetal2", 6761.24, 514.56], ["TopMetal2", 6761.24, 559.56], ["TopMetal2", 6761.24, 604.56],
-  ["TopMetal2", 6761.24, 649.56], ["TopMetal2", 6761.24, 694.56], ["TopMetal2", 6761.24, 739.56], ["TopMetal2", 6761.24, 784.56],
-  ["TopMetal2", 6761.24, 829.56], ["TopMetal2", 6761.24, 874.56], ["TopMetal2", 6761.24, 919.56], ["TopMetal2", 6761.24, 964.56],
-  ["TopMetal2", 6761.24, 1009.56], ["TopMetal2", 6761.24, 1054.56], ["TopMetal2", 6761.24, 1099.56], ["TopMetal2", 6761.24, 1144.56],
-  ["TopMetal2", 6761.24, 1189.56], ["TopMetal2", 6761.24, 1234.56], ["TopMetal2", 6761.24, 1279.56], ["TopMetal2", 6761.24, 1324.56],
-  ["TopMetal2", 6761.24, 1369.56], ["TopMetal2", 6761.24, 1414.56], ["TopMetal2", 6761.24, 1459.56], ["TopMetal2", 6761.24, 1504.56],
+  ["TopMetal2", 1.00, 1459.56], ["TopMetal2", 1.00, 1504.56], ["TopMetal2", 6765.56, 19.56], ["TopMetal2", 6765.56, 64.56],
+  ["TopMetal2", 6765.56, 109.56], ["TopMetal2", 6765.56, 154.56], ["TopMetal2", 6765.56, 199.56], ["TopMetal2", 6765.56, 244.56],
+  ["TopMetal2", 6765.56, 289.56], ["TopMetal2", 6765.56, 334.56], ["TopMetal2", 6765.56, 379.56], ["TopMetal2", 6765.56, 424.56],
+  ["TopMetal2", 6765.56, 469.56], ["TopMetal2", 6765.56, 514.56], ["TopMetal2", 6765.56, 559.56], ["TopMetal2", 6765.56, 604.56],
+  ["TopMetal2", 6765.56, 649.56], ["TopMetal2", 6765.56, 694.56], ["TopMetal2", 6765.56, 739.56], ["TopMetal2", 6765.56, 784.56],
+  ["TopMetal2", 6765.56, 829.56], ["TopMetal2", 6765.56, 874.56], ["TopMetal2", 6765.56, 919.56], ["TopMetal2", 6765.56, 964.56],
+  ["TopMetal2", 6765.56, 1009.56], ["TopMetal2", 6765.56, 1054.56], ["TopMetal2", 6765.56, 1099.56], ["TopMetal2", 6765.56, 1144.56],
+  ["TopMetal2", 6765.56, 1189.56], ["TopMetal2", 6765.56, 1234.56], ["TopMetal2", 6765.56, 1279.56], ["TopMetal2", 6765.56, 1324.56],
+  ["TopMetal2", 6765.56, 1369.56], ["TopMetal2", 6765.56, 1414.56], ["TopMetal2", 6765.56, 1459.56], ["TopMetal2", 6765.56, 1504.56],
 ]
 
 [[macro]]
