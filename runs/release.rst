@@ -103,6 +103,17 @@ partitions' ``rst_n`` pins, which the scripted ECO stage closed to +0.196 ns, as
 Not run or not checked
 ----------------------
 
+The top's IR-drop feed points in ``signoff/olot_tm.toml`` came from an earlier layout, 2.4 um narrower, so the
+release run fed the east ends of the TopMetal2 straps 4.32 um inside them. After the release they were written again
+from the release layout, and ``signoff run signoff/olot_tm.toml --only power,ir`` on the release build with the new
+points (run top-release-ir) gave::
+
+  PASS  ir           2 of 2 items passed, 790 s
+  0.60325 % (at most 1.5), 7.24 mV at rebuffer13255 (4096.78, 1364.13)
+  0.59883 % (at most 1.5), 7.19 mV at rebuffer13255 (4096.78, 1361.13)
+
+against 0.603% and 0.598% in top-release, so the release figures stand.
+
 The top's release run left out the kit's extra DRC rules (``[decks] extra_rules = false``), as the partition's
 release run did. Density was not checked at either level. Power and IR drop are at the typical corner only. The
 protocol and pipeline models (``make model``) were not part of the run; they last passed at 932df54, with the same
