@@ -35,6 +35,7 @@ slice-f1-a            qm_slice  1949dd5             sign-off, timing only  +0.16
 slice-f1-b            qm_slice  932df54             sign-off, timing only  +0.148              0               +0.092 (fast)           not recorded      not run           16,453 cells, 1295.5 x 1194.5 um die
 slice-release         qm_slice  8ba7476             sign-off, PASS         +0.148              0               +0.092 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.3%
 top-release           olot_tm   8ba7476             sign-off, OPEN         +0.196 (func)       0               +0.091 (func)           not recorded      0 (main rules)    6767 x 1542 um die, 57,390 cells
+top-release-ir        olot_tm   ddd29f2             power and IR only      -                   -               -                       not recorded      not run           IR 0.603% VDD, 0.599% VSS
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -58,4 +59,4 @@ Records
   of that fault.
 * "Release 1.0" covers slice-release and top-release, the runs of ``make signoff`` from a clean checkout of the
   release, with the sign-off command's release runs on the same build (excerpts in ``qm_slice_signoff.txt`` and
-  ``olot_tm_signoff.txt``).
+  ``olot_tm_signoff.txt``), and top-release-ir, its IR drop with feed points written from its own layout.
