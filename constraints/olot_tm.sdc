@@ -1,5 +1,6 @@
 # The mode comes from sign-off (func or shift). The flow and synthesis read this file without a mode: they time
-# the functional clocks with scan_en and test_mode free, so that shift paths are also timed and get hold repair.
+# the functional clocks with scan_en free, so that shift paths are also timed and get hold repair, and test_mode at
+# 0, since its only paths, through the reset bypasses, are static in both sign-off modes.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -39,6 +40,8 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads

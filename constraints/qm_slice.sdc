@@ -1,5 +1,6 @@
 # The mode comes from sign-off (func or shift). The flow and synthesis read this file without a mode: they time
-# the functional clock with scan_en and test_mode free, so that shift paths are also timed and get hold repair.
+# the functional clock with scan_en free, so that shift paths are also timed and get hold repair, and test_mode at
+# 0, since its only paths, through the reset bypass, are static in both sign-off modes.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -29,6 +30,8 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -37,8 +40,7 @@ set_load 0.020 [all_outputs]
 
 # port budgets
 # Each group's budget is the routed top's time outside the port plus half the worst instance's flat slack, so
-# that both levels keep equal slack (Partition port budgets from flat timing). With test_mode free in the flow's
-# mode, rst_n also reaches every register's reset directly, so it keeps 80% of the period for the reset tree.
+# that both levels keep equal slack (Partition port budgets from flat timing).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set staging_in 6.80
@@ -68,7 +70,7 @@ if {$mode eq "shift"} {
   set test_in 5.10
   set test_out 4.60
 } else {
-  set reset [expr {0.2 * $period}]
+  set reset 4.25
   set test_in [expr {0.25 * $period}]
   set test_out [expr {0.25 * $period}]
 }

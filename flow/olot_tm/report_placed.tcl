@@ -1,5 +1,5 @@
 # placed top in one mode
-# The flow's own mode leaves scan_en and test_mode free, while func and shift hold them as sign-off does.
+# The flow's own mode leaves scan_en free and holds test_mode at 0, while func and shift hold both as sign-off does.
 if {$::env(PLACED_MODE) ne "flow"} {
   set ::env(SIGNOFF_MODE) $::env(PLACED_MODE)
 }
