@@ -50,3 +50,11 @@ four-state-rejects-bad:
 	  --out $(TESTS_BUILD)/four_state_no_core_reset
 	$(FOUR_STATE) --define LEAVE_OUT_APB_RESET --expect-unknown pready --expect-unknown pslverr \
 	  --out $(TESTS_BUILD)/four_state_no_apb_reset
+
+# where the carrier-cycles of the packet-rate phase go; a measurement, not part of the sign-off or CI
+CAUSES_TEST ?= small_packets
+CAUSES_SEED ?= 1
+
+.PHONY: throughput-causes
+throughput-causes:
+	python3 tests/throughput/causes.py --test $(CAUSES_TEST) --seed $(CAUSES_SEED)
