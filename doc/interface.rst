@@ -143,8 +143,8 @@ address               name                 access  reset       function
 0x0008                DROP_OVERSIZE        RO      0           packets dropped over 2,048 bytes, 16 bits, wraps
 0x000C                DROP_MALFORMED       RO      0           packets dropped for a bad ``in_tkeep``, 16 bits, wraps
 0x0010 + 4c           CREDIT_LIMIT         RW      256         framer buffer of carrier c in segments, 10 bits; a write adds the difference to the free credit
-0x0020 + 4c           TURN_BUDGET          RW      128         segments reserved for one turn of carrier c, 8 bits; a value under 64 is stored as 64
-0x0030 + 4c           CREDIT_FREE          RO      256         free credit of carrier c, 10 bits
+0x0020 + 4c           TURN_BUDGET          RW      128         most segments reserved for one turn of carrier c, 8 bits; a value under 64 is stored as 64
+0x0030 + 4c           CREDIT_FREE          RO      256         free credit of carrier c, 10 bits; reads 0 while the free credit is negative after a lower CREDIT_LIMIT
 0x0040                CREDIT_OVERFLOW      RO      0           credit pulses ignored, 16 bits, wraps
 0x0100 + 4q           CLASS_QUANTUM        RW      2048        bytes added to class queue q's deficit each round, 12 bits
 0x0180 + 4q           SHAPER_RATE          RW      0           bytes added to class queue q's token bucket every 64 cycles, 16 bits; 0 turns the shaper off
@@ -309,7 +309,8 @@ slice is at least one register longer than the path of ``seg_go`` to that slice,
 ``seg_go`` that belonged to an ended turn for a new one. The merge checks this with an assertion.
 
 A turn ends when its flow holds no complete packet (``seg_end_empty``), when the allowance is no longer positive,
-or when the budget is under 64 segments while the allowance is still positive (``seg_end_budget``). The turn end
+or when the budget is under 64 segments while the allowance is still positive and the flow holds a complete
+packet (``seg_end_budget``). The two flags are never set together. The turn end
 travels on the turn's last word. A turn that sends nothing ends with a word of ``seg_keep`` 0, which is sent only
 once ``seg_go`` marks the turn current. The merge passes no beat for that word to egress.
 
@@ -336,9 +337,10 @@ Scheduling
 Each class queue is a list of flows in activation order. Within a carrier the scheduler serves classes by deficit
 round robin with ``CLASS_QUANTUM``. A class with ``SHAPER_RATE`` not 0 is served only while its token bucket is not
 negative. Buckets gain ``SHAPER_RATE`` bytes every 64 cycles up to ``SHAPER_BURST`` and lose the bytes of each turn
-end. A carrier gets a grant only while its free credit covers ``TURN_BUDGET``, which is then reserved. The unused
-part of the budget reserved at that grant (less ``seg_end_segments``) returns at the turn end, so a write to
-``TURN_BUDGET`` takes effect from the next grant.
+end. A carrier gets a grant only while its free credit covers a maximum packet (64 segments). The grant reserves
+``TURN_BUDGET``, or the free credit where that is less, as the turn's segment budget. The unused part of the budget
+reserved at that grant (less ``seg_end_segments``) returns at the turn end, so a write to ``TURN_BUDGET`` takes
+effect from the next grant.
 
 A flow's turn gets the allowance deficit plus quantum. A flow whose deficit plus quantum is not positive is moved
 to the tail of its queue with the quantum added, without a grant. At a turn end the flow is removed if the end was
@@ -432,7 +434,13 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
      - Ignored and counted in ``CREDIT_OVERFLOW``.
      - ``test=oversize`` (eight pulses at the limit), ``test=reset_core`` and ``test=reset_both`` (a pulse every
        cycle from the end of initialisation).
-   * - credit exhausted on a carrier
+   * - free credit of a carrier between 64 and ``TURN_BUDGET`` less one
+     - A grant whose budget is the free credit. The turn ends on its budget sooner, and the flow keeps its deficit
+       and its place for the next turn.
+     - ``test=registers``: ``TURN_BUDGET`` 255 against a free credit of 66 with the framer holding every segment,
+       so exactly one turn of four segments is sent. ``test=one_carrier``: two flows of equal quantum on a carrier
+       whose framer returns credit late, so budgets vary from grant to grant, with the bytes of each flow compared.
+   * - credit exhausted on a carrier (free credit under 64)
      - No grant for that carrier, and the other carriers go on.
      - ``test=oversize``: carrier 0 starved while each other carrier must send a set minimum.
        ``test=carrier_order``: a carrier short of credit.

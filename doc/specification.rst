@@ -155,8 +155,9 @@ segment together with its data. The next pointer is back in a register two cycle
 so back-to-back segments of one flow need no extra cycle.
 
 A turn ends when the flow has no complete packet left (``seg_end_empty``), when the allowance is no longer positive,
-or when the remaining budget cannot cover a maximum packet while the allowance is still positive
-(``seg_end_budget``). The turn end travels on the last word of the turn. A turn that sends nothing ends with a
+or when the remaining budget cannot cover a maximum packet while the allowance is still positive and the flow
+still holds a complete packet (``seg_end_budget``). An empty end takes precedence, so the two flags are never set
+together. The turn end travels on the last word of the turn. A turn that sends nothing ends with a
 data-less word (``seg_keep`` 0), which is sent only once ``seg_go`` marks the turn current.
 
 The slice sends a word to the merge only while it holds a credit for its merge input buffer. The count starts at
@@ -196,6 +197,12 @@ The flow at the head of a class queue is granted a turn with an allowance of its
 quantum added, without a grant, so it costs no round trip to a slice. At a turn end with ``seg_end_empty`` the flow
 is removed and its deficit cleared. After any other turn end the flow moves to the tail with the remaining deficit.
 
+A visit of a flow runs from its grant with the quantum to the turn end that does not keep it at the head, and it
+can take several budget-ended turns. While one visit is open, the carrier's second turn can open a visit of the next
+flow of the class. If the later visit closes first, its flow is appended only behind the earlier one when that
+closes, so flows come round in the order their visits began and a flow whose visit takes several turns of a smaller
+budget still gets one quantum a round.
+
 The quantum ratio holds only between flows that stay backlogged, which means that none of them ends a turn empty
 over the interval. Each round then gives every such flow its quantum. A turn that is not ended by its budget stops
 at the first packet boundary at which the allowance is no longer positive, so it leaves a deficit between zero and
@@ -223,7 +230,7 @@ The shaper is a ceiling and promises no minimum rate. Over any interval of t cyc
 the bucket and one still under way at the end of the interval. Below that ceiling the class gets what the class DRR
 gives it while it holds packets. The round robin between classes gives each class with a positive deficit one flow
 turn each time the carrier's class pointer reaches it. The pointer moves on from a class that can be served when a
-grant candidate of that class is issued. A candidate is issued only while the free credit covers ``TURN_BUDGET``
+grant candidate of that class is issued. A candidate is issued only while the free credit covers a maximum packet
 together with any reservation still on its way, so it is not dropped later for short credit and the class keeps its
 turn.
 
@@ -235,10 +242,31 @@ buffer for the carrier (256 segments at reset). The starting value does not depe
 with the block because the two share ``rst_n``. The framer pulses ``eg_credit`` only for segments that it received
 since the reset and has since freed, and the count is held at ``CREDIT_LIMIT`` at most.
 
-A carrier gets a grant only while its free credit covers ``TURN_BUDGET``. The budget is reserved at the grant, and
-the part not used returns with the turn end. The reservation reaches the free credit three cycles after the grant,
-and a grant candidate issued in the meantime must find credit for both its own budget and the one on its way.
-Because a turn holds its credit before it starts, no segment waits for credit in the slice or the merge.
+A carrier gets a grant only while its free credit covers a maximum packet (64 segments). The grant's segment budget
+is ``TURN_BUDGET``, or the free credit where that is less, and it is reserved at the grant. The part not used
+returns with the turn end. The reservation reaches the free credit three cycles after the grant, and a grant
+candidate issued in the meantime must find a maximum packet of credit beyond the reservation on its way. A carrier
+has at most one grant candidate in the scheduler's three-stage pipeline, so the next candidate reaches its grant
+four cycles after the last one at the earliest, when the free credit already holds that reservation. The budget is
+therefore taken from the free credit as it stands at the grant, never more than that credit, and never less than 64
+segments. Because a turn holds its credit before it starts and starts a packet only while its remaining budget
+covers a maximum packet, no segment waits for credit in the slice or the merge.
+
+While ``CREDIT_LIMIT`` is not lowered, the reservations of a carrier's outstanding turns therefore never exceed
+the credit left beside the segments sent and not yet returned by the framer. With the reset values, the first of
+two turns reserves 128 segments and the second takes what remains, at least 64, so a carrier keeps two turns
+outstanding while up to 64 segments are sent and not yet returned. A
+grant that takes less than ``TURN_BUDGET`` ends on its budget sooner, and the flow keeps its deficit for its next
+turn (Budget-ended turns). A rule that waited for the whole ``TURN_BUDGET`` would hold the second turn until the
+framer had returned every segment, which with 64-byte packets left the carrier without a second turn in half of
+its cycles.
+
+A write of ``CREDIT_LIMIT`` adds the difference to the free credit in the cycle of the write, so a lower limit can
+leave the free credit negative, and ``CREDIT_FREE`` then reads 0. The carrier gets no grant until the framer's
+returns bring the free credit back to a maximum packet, which never happens with ``CREDIT_LIMIT`` under 64. A grant
+in the cycle of the write or before it keeps its reservation. After a write that lowers the limit from L1 to L2, the
+segments sent and not yet returned therefore stay at most L1, and they fall to L2 at most once ``CREDIT_FREE`` has
+read ``CREDIT_LIMIT`` with the carrier idle, so a framer whose buffer shrinks must keep L1 until then.
 
 Outstanding turns
 ~~~~~~~~~~~~~~~~~

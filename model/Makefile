@@ -11,7 +11,7 @@ all: check counterexamples
 
 check:
 	$(run) messages messages.m $(MODEL_THREADS) pass
-	$(run) messages_two_carriers messages.m $(MODEL_THREADS) pass CARRIERS=2 QUEUE_PACKETS=1
+	$(run) messages_two_carriers messages.m $(MODEL_THREADS) pass CARRIERS=2 QUEUE_PACKETS=1 TURN_BUDGET=2 CREDIT_LIMIT=4
 	$(run) slice_pipeline slice_pipeline.m $(MODEL_THREADS) pass
 
 # each switch must bring back its counterexample, on one thread so that the trace repeats
@@ -22,6 +22,9 @@ counterexamples:
 	$(run) messages_seg_go_level messages.m 1 \
 		'merge word from a slice whose turn is not current' \
 		SEG_GO_EVENT=false
+	$(run) messages_budget_uncapped messages.m 1 \
+		'grant reserves more than the free credit' \
+		BUDGET_CAPPED=false
 	$(run) slice_pipeline_no_flow_forward slice_pipeline.m 1 \
 		'invariant "each flow chain holds exactly its segments" failed' \
 		FORWARD_FLOW=false

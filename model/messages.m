@@ -4,11 +4,12 @@ const
   FLOWS: 3;
   QUEUE_PACKETS: 2;
   MAX_PACKET: 2;
-  TURN_BUDGET: 2;
-  CREDIT_LIMIT: 4;
+  TURN_BUDGET: 3;
+  CREDIT_LIMIT: 5;
   MERGE_WORDS: 2;
   PREFETCH_FORWARD: true;
   SEG_GO_EVENT: true;
+  BUDGET_CAPPED: true;
 
   NONE: FLOWS;
   CHANNEL_TURNS: 2 * CARRIERS;
@@ -26,6 +27,7 @@ type
   grant_t: record
     flow: flow_t;
     allow: allow_t;
+    budget: budget_t;
   end;
 
   grant_channel: record
@@ -97,6 +99,7 @@ type
   -- scheduler's record of a granted turn, in grant order
   outstanding_turn: record
     flow: flow_t;
+    budget: budget_t;
     delivered: budget_t;
     merged: boolean;
   end;
@@ -170,11 +173,12 @@ end;
 
 -- channels
 
-procedure send_grant(s: slice_t; f: flow_t; a: allow_t);
+procedure send_grant(s: slice_t; f: flow_t; a: allow_t; b: budget_t);
 begin
   assert grants[s].count < CHANNEL_TURNS "grant channel overflow";
   grants[s].entry[grants[s].count].flow := f;
   grants[s].entry[grants[s].count].allow := a;
+  grants[s].entry[grants[s].count].budget := b;
   grants[s].count := grants[s].count + 1;
 end;
 
@@ -517,7 +521,7 @@ ruleset s: slice_t do
     n := held_turns[s][c].count;
     held_turns[s][c].entry[n].flow := g.flow;
     held_turns[s][c].entry[n].allow := g.allow;
-    held_turns[s][c].entry[n].budget := TURN_BUDGET;
+    held_turns[s][c].entry[n].budget := g.budget;
     held_turns[s][c].entry[n].segments := 0;
     held_turns[s][c].entry[n].left := 0;
     held_turns[s][c].entry[n].current := false;
@@ -634,7 +638,7 @@ ruleset s: slice_t do
     merge_credit[s] := merge_credit[s] + 1;
 
     if w.data then
-      if turns[c].entry[i].delivered = TURN_BUDGET then error "segment sent beyond the turn budget"; endif;
+      if turns[c].entry[i].delivered = turns[c].entry[i].budget then error "segment sent beyond the turn budget"; endif;
       turns[c].entry[i].delivered := turns[c].entry[i].delivered + 1;
       framer[c] := framer[c] + 1;
     endif;
@@ -701,7 +705,7 @@ begin
   if turns[c].entry[0].flow != f then error "turn end out of grant order"; endif;
   if !turns[c].entry[0].merged then error "turn end before its last word left the merge"; endif;
 
-  free_credit[c] := free_credit[c] + TURN_BUDGET - e.segments;
+  free_credit[c] := free_credit[c] + turns[c].entry[0].budget - e.segments;
   if turns[c].count = 2 then turns[c].entry[0] := turns[c].entry[1]; endif;
   turns[c].count := turns[c].count - 1;
   undefine turns[c].entry[turns[c].count];
@@ -729,12 +733,16 @@ end;
 
 ruleset c: carrier_t do
   rule "scheduler grants turn"
-    turns[c].count < 2 & free_credit[c] >= TURN_BUDGET & !prefetch_pending[c]
+    turns[c].count < 2 & free_credit[c] >= MAX_PACKET & !prefetch_pending[c]
     & candidate(c) != NONE & allowance(candidate(c)) > 0
   ==>
-  var f: flow_t; n: 0..1; first_open: boolean;
+  var f: flow_t; n: 0..1; first_open: boolean; b: budget_t;
   begin
     f := candidate(c);
+    -- the budget is TURN_BUDGET, or the free credit where that is less
+    b := TURN_BUDGET;
+    if BUDGET_CAPPED & free_credit[c] < TURN_BUDGET then b := free_credit[c]; endif;
+    if b > free_credit[c] then error "grant reserves more than the free credit"; endif;
     n := turns[c].count;
     first_open := true;
     for i: 0..1 do
@@ -744,12 +752,13 @@ ruleset c: carrier_t do
     endfor;
 
     turns[c].entry[n].flow := f;
+    turns[c].entry[n].budget := b;
     turns[c].entry[n].delivered := 0;
     turns[c].entry[n].merged := false;
     turns[c].count := n + 1;
-    free_credit[c] := free_credit[c] - TURN_BUDGET;
+    free_credit[c] := free_credit[c] - b;
     in_turn[f] := true;
-    send_grant(slice_of(f), f, allowance(f));
+    send_grant(slice_of(f), f, allowance(f), b);
     if first_open then send_go(slice_of(f), c, true); endif;
   end;
 
@@ -801,8 +810,8 @@ invariant "flow with packets is listed"
 invariant "carrier credit conserved"
   forall c: carrier_t do
     free_credit[c] + framer[c]
-    + (turns[c].count >= 1 ? TURN_BUDGET - turns[c].entry[0].delivered : 0)
-    + (turns[c].count = 2 ? TURN_BUDGET - turns[c].entry[1].delivered : 0)
+    + (turns[c].count >= 1 ? turns[c].entry[0].budget - turns[c].entry[0].delivered : 0)
+    + (turns[c].count = 2 ? turns[c].entry[1].budget - turns[c].entry[1].delivered : 0)
     = CREDIT_LIMIT
   end;
 
