@@ -831,6 +831,7 @@ module olot_tm_tb;
         @(posedge clk);
         waited++;
       end
+      framer_limit[c] = credit_limit[c];
     end
     wait_cycles(16);
   endtask
@@ -840,17 +841,21 @@ module olot_tm_tb;
     model.finish_drain();
   endtask
 
+  // a lower limit holds the framer to it only once the carrier is idle, since turns granted before the write keep
+  // their reservations
   task automatic set_credit_limit(int carrier, int value);
+    bit busy;
+    busy = framer_occupancy[carrier] != 0 || model.carrier_backlog[carrier] != 0;
     if (value > framer_limit[carrier]) framer_limit[carrier] = value;
     apb_write(REG_CREDIT_LIMIT + 16'(4 * carrier), value);
     credit_limit[carrier] = value;
     wait_cycles(24);
-    framer_limit[carrier] = value;
+    if (!busy) framer_limit[carrier] = value;
   endtask
 
-  // a free credit under TURN_BUDGET holds every grant of the carrier
+  // a free credit under a maximum packet holds every grant of the carrier
   task automatic block_carrier(int carrier);
-    set_credit_limit(carrier, 100);
+    set_credit_limit(carrier, 32);
   endtask
 
   task automatic unblock_carrier(int carrier);
@@ -1566,7 +1571,7 @@ module olot_tm_tb;
         2: apb_write(REG_SHAPER_RATE + 16'(4 * (flow & 31)), model.range(256, 4096));
         3: apb_write(REG_SHAPER_BURST + 16'(4 * (flow & 31)), model.range(1024, 8192));
         4: apb_write(REG_TURN_BUDGET, model.range(64, 255));
-        default: set_credit_limit(0, model.range(256, 600));
+        default: set_credit_limit(0, model.range(100, 600));
       endcase
     end
     apb_write(REG_TURN_BUDGET, 128);
@@ -1733,7 +1738,7 @@ module olot_tm_tb;
       flow_x = make_flow(1, 2, 1, 0);
       flow_s = make_flow(0, 4, 3, 1);
       block_carrier(2);
-      set_credit_limit(1, 128);
+      set_credit_limit(1, 64);
       framer_hold[1] = 1'b1;
       void'(send(flow_d, 100));
       void'(send(flow_d, 64));
@@ -1742,7 +1747,7 @@ module olot_tm_tb;
         int delay;
         delay = (round / 2) % 4 - 1;
 
-        // the turn of flow x leaves 127 segments of credit to carrier 1, one short of TURN_BUDGET
+        // the turn of flow x leaves 63 segments of credit to carrier 1, one short of a maximum packet
         ids = '{send(flow_x, 16), send(flow_d, 32)};
         wait_ingress_done(ids);
         wait_cycles(60);
@@ -2236,8 +2241,10 @@ module olot_tm_tb;
       ids = '{send(flow_f, 100), send(flow_f, 100)};
       wait_ingress_done(ids);
       wait_cycles(200);
+
+      // credit for one turn only: after its 4 segments the free credit is under a maximum packet
       framer_hold[carrier] = 1'b1;
-      set_credit_limit(carrier, 256);
+      set_credit_limit(carrier, 66);
       wait_cycles(600);
       apb_write(REG_FLOW_SELECT, flow_f);
       apb_read(REG_FLOW_DEFICIT, value);
@@ -2251,6 +2258,7 @@ module olot_tm_tb;
         $display("registers: FLOW_DEFICIT %0d after the first turn", deficit);
       end
       framer_hold[carrier] = 1'b0;
+      set_credit_limit(carrier, 256);
       wait_quiet();
       apb_write(REG_FLOW_SELECT, flow_f);
       apb_expect(REG_FLOW_DEFICIT, 0, "FLOW_DEFICIT after the flow emptied");
@@ -2612,6 +2620,53 @@ module olot_tm_tb;
       wait_quiet();
       apb_write(REG_TURN_BUDGET + 16'(4 * 1), 128);
       set_flow_quantum(flow_s, 128);
+    end
+
+    // a framer that returns credit late leaves the second turn of a carrier less than TURN_BUDGET, so budgets vary
+    // from grant to grant, and two backlogged flows of equal quantum must still get equal shares
+    begin
+      int flow_x;
+      int flow_y;
+      int low_x;
+      int low_y;
+      longint x_bytes;
+      longint y_bytes;
+      longint bound;
+      gen_defaults();
+      flow_x = make_flow(0, 5, 1, 2);
+      flow_y = make_flow(1, 5, 1, 2);
+      gen_flows = '{flow_x, flow_y};
+      gen_flow_bytes[flow_x] = 64;
+      gen_flow_bytes[flow_y] = 64;
+      gen_flow_segments[flow_x] = 160;
+      gen_flow_segments[flow_y] = 160;
+      framer_latency[1] = 100;
+      gen_ahead = 4;
+      gen_on = 1'b1;
+      wait_cycles(scaled(2000));
+      x_bytes = model.flow_sent_bytes[flow_x];
+      y_bytes = model.flow_sent_bytes[flow_y];
+      low_x = model.flow_segments(flow_x);
+      low_y = model.flow_segments(flow_y);
+      repeat (scaled(8000)) begin
+        @(posedge clk);
+        low_x = (model.flow_segments(flow_x) < low_x) ? model.flow_segments(flow_x) : low_x;
+        low_y = (model.flow_segments(flow_y) < low_y) ? model.flow_segments(flow_y) : low_y;
+      end
+      x_bytes = model.flow_sent_bytes[flow_x] - x_bytes;
+      y_bytes = model.flow_sent_bytes[flow_y] - y_bytes;
+
+      // each flow sends its quanta to within one quantum and one largest packet
+      bound = 2 * (2048 + 64);
+      $display("one_carrier: with late credit, flows of equal quantum sent %0d and %0d bytes, stored at least %0d and %0d segments",
+               x_bytes, y_bytes, low_x, low_y);
+      if (low_x <= 64 || low_y <= 64)
+        model.error($sformatf("late credit: flows held only %0d and %0d segments, not kept backlogged", low_x, low_y));
+      if (x_bytes - y_bytes > bound || y_bytes - x_bytes > bound)
+        model.error($sformatf("late credit: flows of equal quantum sent %0d and %0d bytes, more than %0d apart",
+                              x_bytes, y_bytes, bound));
+      gen_ahead = 2;
+      wait_quiet();
     end
 
     // CLASS_QUANTUM sets the share between classes of a carrier

@@ -185,15 +185,19 @@ module scheduler
   end
 
   // carrier credit
+  // a grant needs one maximum packet of free credit and reserves TURN_BUDGET, or the free credit where that is less,
+  // so that a second turn does not wait for the framer to return every segment
   logic signed [10:0] credit [4];
   logic [3:0]         credit_ok;
   logic [3:0]         reservation_pending;
   logic [3:0][8:0]    credit_needed;
   logic [3:0]         credit_ready;
+  logic [3:0][7:0]    granted_budget;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      credit_ok[c] = (credit[c] >= $signed({3'd0, turn_budget[c]}));
+      credit_ok[c] = (credit[c] >= 11'(MAX_PACKET_SEGMENTS));
+      granted_budget[c] = (credit[c] >= $signed({3'd0, turn_budget[c]})) ? turn_budget[c] : credit[c][7:0];
       credit_ready[c] = (credit[c] >= $signed({2'd0, credit_needed[c]}));
       credit_free[c] = credit[c][10] ? 10'd0 : credit[c][9:0];
     end
@@ -626,12 +630,12 @@ module scheduler
         if (!turn_valid[carrier][0]) begin
           turn_valid[carrier][0] <= 1'b1;
           turn_flow[carrier][0] <= stage2.flow;
-          turn_budget_held[carrier][0] <= turn_budget[carrier];
+          turn_budget_held[carrier][0] <= granted_budget[carrier];
           turn_reactivate[carrier][0] <= 1'b0;
         end else begin
           turn_valid[carrier][1] <= 1'b1;
           turn_flow[carrier][1] <= stage2.flow;
-          turn_budget_held[carrier][1] <= turn_budget[carrier];
+          turn_budget_held[carrier][1] <= granted_budget[carrier];
           turn_reactivate[carrier][1] <= 1'b0;
         end
       end
@@ -685,6 +689,10 @@ module scheduler
                                          (stage2.valid && (stage2.kind == OP_GRANT) && (queue_head == stage2.flow) &&
                                           (continuations[queue] != 2'd0)) |-> continuation);
 
+  budget_within_credit: assert property (@(posedge clk) disable iff (!rst_n)
+                                        grant |-> (granted_budget[carrier] >= 8'(MAX_PACKET_SEGMENTS)) &&
+                                                  ($signed({3'd0, granted_budget[carrier]}) <= credit[carrier]));
+
   end_of_known_turn: assert property (@(posedge clk) disable iff (!rst_n) end_op |-> in_turn);
   relist_room: assert property (@(posedge clk) disable iff (!rst_n) relist_push |-> !relist_full || relist_pop);
 
@@ -727,9 +735,9 @@ module scheduler
         deq_flow <= stage2.flow[7:0];
         deq_carrier <= carrier;
         deq_allow <= allowance;
-        deq_budget <= turn_budget[carrier];
+        deq_budget <= granted_budget[carrier];
         grant3_carrier <= carrier;
-        grant3_budget <= turn_budget[carrier];
+        grant3_budget <= granted_budget[carrier];
       end
 
       end3_valid <= end_op;
@@ -821,7 +829,7 @@ module scheduler
         reserved = step_budget[c];
       end
       reservation_pending[c] = (grant3_valid && (grant3_carrier == 2'(c))) || step_granted[c];
-      credit_needed[c] = {1'b0, turn_budget[c]} + {1'b0, reserved};
+      credit_needed[c] = 9'(MAX_PACKET_SEGMENTS) + {1'b0, reserved};
     end
   end
 
