@@ -77,3 +77,11 @@ max = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 10720000
+
+[[goal]]
+figure = "bench_packet_rate_ingress_cycles_per_segment"
+max = 2.0
+
+[[goal]]
+figure = "bench_packet_rate_egress_cycles_per_segment"
+max = 2.0
