@@ -198,6 +198,8 @@ module qm_slice_tb;
   int budget_turns = 0;
   int foreign_turns = 0;
   int evt_count = 0;
+  int enq_segments = 0;
+  int deq_segments = 0;
 
   // deletes
   int d_flow[$];
@@ -430,7 +432,10 @@ module qm_slice_tb;
       t_pbyte[turn] = offset + beat;
       t_last_data[turn] = cycle;
       open_segment_carrier = last_of_segment ? -1 : c;
-      if (last_of_segment) t_segs[turn]++;
+      if (last_of_segment) begin
+        t_segs[turn]++;
+        deq_segments++;
+      end
       if (left <= 16) begin
         t_bytes[turn] += p_bytes[id];
         t_pkt[turn] = -1;
@@ -595,6 +600,7 @@ module qm_slice_tb;
       cur_nseg = segments_of(p_bytes[cur_id]);
     end
     staging_credit--;
+    enq_segments++;
     enq_valid <= 1'b1;
     enq_flow <= 8'(p_flow[cur_id]);
     if (cur_abort != 0 && cur_seg == cur_abort) begin
@@ -1128,6 +1134,50 @@ module qm_slice_tb;
     check_counters(SLICE_SEGMENTS);
   endtask
 
+  // line rate: enqueue and dequeue contend for every slot, so each side must get one slot in two
+  task automatic test_workload();
+    localparam int SettleCycles = 1500;
+    localparam int WindowCycles = 8000;
+    bit traffic_done = 1'b0;
+    wait_init();
+    enq_gap_percent = 0;
+    drain_percent = 100;
+    foreign_percent = 0;
+    small_allow_percent = 0;
+    grant_percent = 100;
+    grants_on = 1'b1;
+    fork
+      begin
+        traffic(900, 16, 240, 0);
+        traffic_done = 1'b1;
+      end
+      begin
+        int enq_start;
+        int deq_start;
+        real start_ns;
+        real enq_rate;
+        real deq_rate;
+        while (deq_segments == 0) @(posedge clk);
+        wait_cycles(SettleCycles);
+        start_ns = $realtime;
+        enq_start = enq_segments;
+        deq_start = deq_segments;
+        wait_cycles(WindowCycles);
+        $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+        $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+        if (traffic_done) fail("traffic ended inside the workload window");
+        enq_rate = real'(WindowCycles) / real'(enq_segments - enq_start);
+        deq_rate = real'(WindowCycles) / real'(deq_segments - deq_start);
+        $display("workload: %0d segments in, %0d out in %0d cycles, %0.3f and %0.3f cycles a segment",
+                 enq_segments - enq_start, deq_segments - deq_start, WindowCycles, enq_rate, deq_rate);
+        if (enq_rate > 4.4 || deq_rate > 4.4)
+          fail($sformatf("line rate missed: %0.3f cycles a segment in, %0.3f out, against 4.4", enq_rate, deq_rate));
+      end
+    join
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+  endtask
+
   initial begin
     real watchdog_ns = 4.0e6;
     void'($value$plusargs("test=%s", test_name));
@@ -1154,6 +1204,7 @@ module qm_slice_tb;
     model_reset = 1'b0;
 
     case (test_name)
+      "workload": test_workload();
       "turns": test_turns();
       "credit": test_credit();
       "delete", "delete_race": test_delete();
