@@ -34,37 +34,24 @@
     "sync": false
   },
   "bench": {
-    "top": "olot_tm_tb",
+    "top": "qm_slice_tb",
     "files": [
-      "rtl/top/apb_bridge.sv",
-      "rtl/top/discard_distributor.sv",
-      "rtl/top/egress_merge.sv",
-      "rtl/top/ingress_segmenter.sv",
-      "rtl/top/olot_tm.sv",
-      "rtl/top/reg_fifo.sv",
-      "rtl/top/register_file.sv",
-      "rtl/top/scheduler.sv",
-      "tb/olot_tm_model.sv",
-      "tb/olot_tm_tb.sv"
+      "tb/qm_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=carrier_order",
-      "+test=line_rate",
-      "+test=small_packets",
-      "+test=list_race",
-      "+test=delete",
-      "+test=oversize",
-      "+test=registers",
-      "+test=one_carrier"
+      "+test=turns +seed=1",
+      "+test=turns +seed=6",
+      "+test=credit +seed=2",
+      "+test=delete +seed=3",
+      "+test=drops +seed=4",
+      "+test=reset +seed=5",
+      "+test=delete_race +seed=1",
+      "+test=delete_race +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
