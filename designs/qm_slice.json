@@ -44,10 +44,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=line_rate",
       "+test=turns +seed=1",
       "+test=turns +seed=6",
       "+test=credit +seed=2",
       "+test=delete +seed=3",
+      "+test=delete_busy +seed=5",
+      "+test=delete_busy +seed=11",
       "+test=drops +seed=4",
       "+test=reset +seed=5",
       "+test=delete_race +seed=1",

@@ -133,6 +133,9 @@ module qm_slice_tb;
   int manual_credits = 0;
   int enq_gap_percent = 10;
   int small_allow_percent = 20;
+  bit short_packets = 1'b0;
+  int last_segment_pause = 0;
+  int forced_grant = -1;
   bit model_reset = 1'b0;
 
   // packets, by id
@@ -155,6 +158,8 @@ module qm_slice_tb;
   int cur_abort = 0;
   bit cur_drop = 1'b0;
   bit cur_second = 1'b0;
+  bit cur_paused = 1'b0;
+  int pause_left = 0;
   int staging_credit = 0;
   int credit_pulses = 0;
   longint first_credit_cycle = -1;
@@ -184,6 +189,7 @@ module qm_slice_tb;
   int t_pkt[int];
   int t_pbyte[int];
   longint t_last_data[int];
+  longint t_first_word[int];
   bit t_port_done[int];
   bit t_empty[int];
   int merge_carrier[$];
@@ -268,6 +274,7 @@ module qm_slice_tb;
 
   function automatic int random_bytes();
     int pick = range(0, 99);
+    if (short_packets) return range(1, 64);
     if (pick < 40) return range(1, 64);
     if (pick < 75) return range(65, 320);
     if (pick < 95) return range(321, 1024);
@@ -381,6 +388,7 @@ module qm_slice_tb;
     end
     turn = port_q[c][0];
     f = t_flow[turn];
+    if (t_first_word[turn] < 0) t_first_word[turn] = cycle;
     foreach (turn_q[c][i]) begin
       if (turn_q[c][i] == turn) break;
       if (!t_local[turn_q[c][i]] || !t_port_done[turn_q[c][i]])
@@ -546,6 +554,7 @@ module qm_slice_tb;
     t_pkt[turn] = -1;
     t_pbyte[turn] = 0;
     t_last_data[turn] = cycle;
+    t_first_word[turn] = -1;
     t_port_done[turn] = 1'b0;
     t_empty[turn] = 1'b0;
     turn_q[c].push_back(turn);
@@ -590,6 +599,10 @@ module qm_slice_tb;
       return;
     end
 
+    if (pause_left > 0) begin
+      pause_left--;
+      return;
+    end
     if (staging_credit == 0 || range(0, 99) < enq_gap_percent) return;
     if (cur_id < 0) begin
       if (job_id.size() == 0) return;
@@ -598,6 +611,14 @@ module qm_slice_tb;
       cur_drop = job_drop.pop_front();
       cur_seg = 0;
       cur_nseg = segments_of(p_bytes[cur_id]);
+      cur_paused = 1'b0;
+    end
+
+    // ingress data may stall inside a packet, which leaves the staging FIFO empty with the packet open
+    if (last_segment_pause > 0 && !cur_paused && cur_nseg > 1 && cur_seg == cur_nseg - 1) begin
+      cur_paused = 1'b1;
+      pause_left = last_segment_pause - 1;
+      return;
     end
     staging_credit--;
     enq_segments++;
@@ -708,7 +729,10 @@ module qm_slice_tb;
       end
 
       // grants, one a cycle, two turns a carrier at most
-      if (grants_on && range(0, 99) < grant_percent) begin
+      if (forced_grant >= 0) begin
+        grant(forced_grant);
+        forced_grant = -1;
+      end else if (grants_on && range(0, 99) < grant_percent) begin
         int c;
         c = range(0, 3);
         if (turn_q[c].size() < 2 && cycle >= last_end[c] + 2) grant(c);
@@ -1099,6 +1123,17 @@ module qm_slice_tb;
     drain(40000);
     check_counters(SLICE_SEGMENTS);
     csr_access(1'b0, DROP_PACKETS, 0, data);
+
+    // four maximum packets fill the free list exactly, and the last segment takes the last free one after a
+    // stall that leaves a single free segment with the packet open
+    grants_on = 1'b0;
+    last_segment_pause = 20;
+    for (int i = 0; i < 4; i++) void'(add_packet(8'h30 + i, MAX_PACKET_BYTES, 0, 1'b0));
+    wait_enqueue_idle();
+    last_segment_pause = 0;
+    check_counters(0);
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
   endtask
 
   task automatic test_reset();
@@ -1130,6 +1165,97 @@ module qm_slice_tb;
     wait_cycles(300);
     foreign_percent = 0;
     traffic(200, 16, 200, 10);
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+  endtask
+
+  // grant to first word with nothing contending: slice input register at cycle 1, output register at cycle 6
+  localparam int GRANT_LATENCY = 7;
+
+  task automatic test_line_rate();
+    int first_id;
+    int second_id;
+    longint start_cycle;
+    int start_segments;
+    longint took;
+    int sent;
+    wait_init();
+    foreign_percent = 0;
+    small_allow_percent = 0;
+    drain_percent = 100;
+    enq_gap_percent = 0;
+
+    // latency of an idle slice, each carrier
+    for (int round = 0; round < 8; round++) begin
+      int c = round % 4;
+      int f = (range(0, 7) << 5) | (c << 3) | range(0, 7);
+      int turn;
+      void'(add_packet(f, range(1, 200), 0, 1'b0));
+      wait_enqueue_idle();
+      wait_cycles(range(0, 7));
+      turn = next_turn;
+      forced_grant = c;
+      wait_cycles(GRANT_LATENCY + 20);
+      if (next_turn != turn + 1) fail($sformatf("no grant for carrier %0d", c));
+      if (t_first_word[turn] - t_grant[turn] != GRANT_LATENCY)
+        fail($sformatf("turn %0d of carrier %0d: first word %0d cycles after its grant, expected %0d", turn, c,
+                       t_first_word[turn] - t_grant[turn], GRANT_LATENCY));
+      drain(2000);
+      grants_on = 1'b0;
+    end
+
+    // backlog of two maximum packets, then two more arriving at line rate while the backlog is sent
+    void'(add_packet(8'h01, MAX_PACKET_BYTES, 0, 1'b0));
+    void'(add_packet(8'h09, MAX_PACKET_BYTES, 0, 1'b0));
+    wait_enqueue_idle();
+    wait_cycles(100);
+    grants_on = 1'b1;
+    grant_percent = 100;
+    first_id = add_packet(8'h12, MAX_PACKET_BYTES, 0, 1'b0);
+    second_id = add_packet(8'h12, MAX_PACKET_BYTES, 0, 1'b0);
+
+    // with the lead from 0, enqueue wins every contested slot for one maximum packet
+    while (cur_id != first_id) @(posedge clk);
+    start_cycle = cycle;
+    while (!p_done.exists(first_id)) @(posedge clk);
+    took = cycle - start_cycle;
+    $display("line_rate: %0d segments in %0d cycles with the lead from 0", MAX_PACKET_SEGMENTS, took);
+    if (took > MAX_PACKET_SEGMENTS * 22 / 10)
+      fail($sformatf("a maximum packet took %0d cycles with the lead from 0", took));
+
+    // once the lead is reached, the slots alternate; the last 32 segments are timed
+    while (!(cur_id == second_id && cur_seg >= 32)) @(posedge clk);
+    start_cycle = cycle;
+    start_segments = deq_segments;
+    while (!p_done.exists(second_id)) @(posedge clk);
+    took = cycle - start_cycle;
+    sent = deq_segments - start_segments;
+    $display("line_rate: 32 segments in %0d cycles, %0d segments sent meanwhile", took, sent);
+    if (took > 32 * 44 / 10 || sent * 44 < took * 10)
+      fail($sformatf("32 segments in %0d cycles and %0d sent, expected one of each in four cycles", took, sent));
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+  endtask
+
+  // short packets at full rate, with deletes waiting behind links and turn ends at the flow table
+  task automatic test_delete_busy();
+    wait_init();
+    short_packets = 1'b1;
+    enq_gap_percent = 0;
+    small_allow_percent = 50;
+    grant_percent = 100;
+    foreign_percent = 10;
+    grants_on = 1'b1;
+    fork
+      traffic(1200, 24, 200, 0);
+      repeat (120) begin
+        int f;
+        wait_cycles(range(2, 40));
+        f = (active_q.size() != 0) ? active_q[range(0, active_q.size() - 1)] : range(0, 255);
+        range_delete(f, range(1, 3));
+      end
+    join
+    foreign_percent = 0;
     drain(40000);
     check_counters(SLICE_SEGMENTS);
   endtask
@@ -1205,6 +1331,8 @@ module qm_slice_tb;
 
     case (test_name)
       "workload": test_workload();
+      "line_rate": test_line_rate();
+      "delete_busy": test_delete_busy();
       "turns": test_turns();
       "credit": test_credit();
       "delete", "delete_race": test_delete();
