@@ -223,7 +223,7 @@ rows take their figures from the run records named in the cell.
        did not end the turn, and the follow read of the next packet was killed. A turn that has read a segment now
        keeps a packet in service until its turn end, so a delete of its flow waits for that end and starts at the
        packet after the last one sent.
-     - partition bench ``test=delete_race`` at seeds 1 and 7, in the partition's extra bench. ``test=delete``,
+     - partition bench ``test=delete_race`` at seeds 1 and 7, in the partition's own bench. ``test=delete``,
        which counted these ends, now fails on them as ``test=delete_race`` does, since both names run the same
        test.
      - Before the fix, the stricter bench fails ``test=delete,seed=3`` (3 errors), ``test=delete_race`` at seeds 1

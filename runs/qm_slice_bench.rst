@@ -155,11 +155,114 @@ The phase does not change the count. In the partition's mutant run with this ben
   most two turns of a carrier outstanding, on different flows (OLOT-TM interface, Turns).
 * 32 tags idle link reads as dequeue reads, a tag that no unit decodes.
 
+The partition bench as the design's bench
+-----------------------------------------
+
+From commit c2e2a7a the partition bench is the bench of ``designs/qm_slice.json``, with the ``qm_slice`` itself as
+``dut``, and it no longer stands as an extra bench. The sign-off command therefore judges the bench runs, coverage,
+mutants, the gate-level runs and the power workload of the partition by this bench alone, at a release as on any
+other run. The top's bench no longer takes part in the partition's sign-off. An extra bench has no instance key, so
+the top's bench, which would test ``dut.u_slice0``, cannot stand there, and an extra bench would not count at a
+release in any case. The sign-off of ``olot_tm`` runs the top's bench over the partition's RTL as before.
+
+===========  ===========================  ===================================================================
+level        bench                        judges
+===========  ===========================  ===================================================================
+``qm_slice`` ``qm_slice_tb``, 12 runs     bench, coverage, mutants and gate-level runs of the partition, and
+                                          its power on ``test=workload``
+``olot_tm``  ``olot_tm_tb``, 12 runs      bench, coverage, mutants and gate-level runs of the top with the
+                                          partition's RTL in place, and the top's power on its own workload
+===========  ===========================  ===================================================================
+
+Three runs were added, and ``test=drops`` gained a last step. All twelve runs take 0.95 s of simulation together
+(run pbench-b).
+
+==========================  ========================================================================================
+run                         content
+==========================  ========================================================================================
+``test=workload``           power workload: 900 packets of 1 to 2,048 bytes on 16 flows of all carriers, enqueue
+                            without gaps, grants at every chance and the merge drained every cycle. Over a window of
+                            8,000 cycles, printed as ``FIGURE workload_window_start_ns`` and ``_end_ns``, each side
+                            must move a segment in at most 4.4 cycles on average
+``test=line_rate``          grant to first word of an idle slice on each carrier, twice, in exactly 7 cycles (slice
+                            input register at cycle 1 to output register at cycle 6 of the Timing plan). Then a
+                            maximum packet with the lead from 0 in at most 2.2 cycles a segment, and the last 32
+                            segments of a second one while two stored maximum packets are sent: at most 4.4 cycles a
+                            segment, with one segment sent for every 4.4 cycles
+``test=delete_busy``        1,200 packets of 1 to 64 bytes on 24 flows at full rate, half the turns with an allowance
+                            of 1 to 96 bytes, and 120 deletes of 1 to 3 segments on listed flows, so that deletes
+                            wait at the flow table behind links and turn ends (seeds 5 and 11)
+``test=drops``, last step   four maximum packets fill the free list exactly, with an ingress stall of 20 cycles before
+                            each last segment, so that one free segment is left while a packet is open
+==========================  ========================================================================================
+
+Every run checks the data and order of every packet against the scoreboard and reads the counters back after the
+drain. In ``test=workload`` the window gave 2,007 segments in and 1,993 out in 8,000 cycles, 3.986 and 4.014
+cycles a segment. ``test=line_rate`` gave 7 cycles for every grant, 127 cycles for the 64 segments with the lead from
+0, and 128 cycles for the last 32 segments with 32 sent meanwhile. The rate check of the workload was seen to fail
+in a local Verilator build of a copy of the bench with a 90% enqueue gap (11.478 cycles a segment in, 11.905 out).
+The other new checks fail on the mutants that they catch (below).
+
+The power check (``--only power``, run pbench-power at commit 3c0ada8, on the routed partition of the main build
+as it stood) accepts the workload and its window. It annotates 100% of 58,429 pins and gives 35.85 mW over
+69,568 ns, of which 15.23 mW is the SRAMs'. The partition's run of the release (slice-release) gave 23.35 mW on
+slice 0's share of the top's workload. The top counts each partition with its own run's power, so the top's power
+and IR drop rise when both levels are run again, which was not done here.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``--only`` does not combine with ``--release``, which runs every check, so both runs are ``signoff run
+signoff/qm_slice.toml --only design,bench,coverage,mutants -j 4`` with no extra bench in the configuration. They
+judge exactly what a release judges for these checks. Run pbench-a has the partition bench as it was, with
+``test=workload`` added (commit c2e2a7a), and run pbench-b the final bench (commit 3c0ada8).
+
+=================  =====================  =====================
+figure             pbench-a (c2e2a7a)     pbench-b (3c0ada8)
+=================  =====================  =====================
+mutants, all       23 of 30 (76.7%)       26 of 30 (86.7%)
+mutants, control   16 of 20 (80%)         18 of 20 (90%)
+line coverage      98.50% (920 of 934)    99.04% (925 of 934)
+branch coverage    96.62% (343 of 355)    97.46% (346 of 355)
+=================  =====================  =====================
+
+The top's bench had caught five of the survivors of pbench-a. The new runs catch them from the partition's ports:
+
+* 14 (the first segment read with the head pointer still in the flow table's read register is never taken) and
+  101 (the lead count never falls) by ``test=line_rate``. Mutant 14 delays the first word of a turn, and 101 keeps
+  the lead at 64 once reached, so that dequeue wins every contested slot.
+* 25 (the lead falls by two from an even count and not at all from an odd one) by ``test=line_rate``, because
+  enqueue then wins two contested slots in three.
+* 15 (a drop started with the staging FIFO empty) by the last step of ``test=drops``. With one free segment left
+  and the packet open, the mutant drops a packet that fits.
+* 96 (the segment after a deleted chain taken from any tail write) by ``test=delete_busy``. The run was given seeds
+  5 and 11 because they catch it: of seeds 1 to 30 in a local build of the sign-off command's mutated RTL, seeds 5,
+  11 and 29 fail on it and all pass without it.
+
+Six survive:
+
+* 5 changes only a turn whose discard bit is set, which needs a head read of the flow in flight when a delete of
+  that flow commits. The delete holds those reads from its request to its commit.
+* 20 and 31 change only a pending turn on the flow of the active turn of the same carrier, and the scheduler has at
+  most two turns of a carrier outstanding, on different flows (OLOT-TM interface, Turns).
+* 32 gives the delete tag to cycles in which the link table is not read at all. It survived the in-place runs of
+  the top's bench as well. Why no port shows it was not worked out here, and it stays a weakness of both benches.
+* 92 and 103 (control) let the free list take its last unwalked segment in the cycle of a returned chain or the
+  cycle after it. That needs the free list all but empty, the prefetch queue not full, and a second chain returned
+  in the cycle after one that found the list empty. No partition bench run reaches it. They were caught by the
+  top's ``test=list_race`` in the earlier in-place runs.
+
+Lines and branches not reached are the default arms of the delete state machine and of the register read, the
+test-mode reset bypass, the discard branches of the turn engine behind mutants 5, 20 and 31, the give-back after a
+stale follow read (``follow_stale``), and the wait of a segment that finds the free list exhausted while its packet
+is open and the write before it is still pending (``qm_enqueue``).
+
 Not run
 -------
 
-The partition bench runs only in the sign-off command's RTL simulation, for coverage and mutants. It was not run on
-the synthesized or routed netlist, nor in the simulator of ``tools/``. It does not measure throughput, and it does
-not cover the scan ports, which it holds at 0. It does not judge ``seg_end_budget`` on a turn that also ends empty,
-which the OLOT-TM interface leaves open, and its merge model drains words at random without interleaving the carriers
-of other slices.
+The partition bench runs in the sign-off command's RTL simulation for the bench, coverage and mutants, and on the
+routed netlist for power. Its gate-level runs (``--only gatesim``) and the partition's full sign-off were not run
+on it. All twelve runs also pass in the simulator of ``tools/`` (``simulate.sh`` with the sign-off command's memory
+models), the workload at 3.994 and 4.006 cycles a segment. The bench does not cover the scan ports, which it holds
+at 0. It does not judge ``seg_end_budget`` on a turn that also ends empty, which the OLOT-TM interface leaves open,
+and its merge model drains words at random without interleaving the carriers of other slices.
