@@ -262,7 +262,11 @@ Not run
 
 The partition bench runs in the sign-off command's RTL simulation for the bench, coverage and mutants, and on the
 routed netlist for power. Its gate-level runs (``--only gatesim``) and the partition's full sign-off were not run
-on it. All twelve runs also pass in the simulator of ``tools/`` (``simulate.sh`` with the sign-off command's memory
+on it. From a start of all ones or of random values the power-on reset acts only at the first clock edge, where
+the bench found the outputs high, so it now judges that reset from the second edge, as the top's bench does. All
+twelve runs then pass in a local Verilator build from zeros, all ones and random values, and the sign-off run
+``--only design,bench`` passes. Coverage and mutants were not run again after that change. All twelve runs also pass
+in the simulator of ``tools/`` (``simulate.sh`` with the sign-off command's memory
 models), the workload at 3.994 and 4.006 cycles a segment. The bench does not cover the scan ports, which it holds
 at 0. It does not judge ``seg_end_budget`` on a turn that also ends empty, which the OLOT-TM interface leaves open,
 and its merge model drains words at random without interleaving the carriers of other slices.

@@ -666,8 +666,10 @@ module qm_slice_tb;
   // port checks, merge and scheduler
   always @(posedge clk) begin
     cycle++;
+    // from a random start the power-on reset has no falling edge and acts only at the first clock edge, so it is
+    // judged from the second
     if (!rst_n || model_reset) begin
-      if (!rst_n && (enq_credit || del_ready || seg_valid || evt_valid || csr_rvalid))
+      if (!rst_n && cycle > 1 && (enq_credit || del_ready || seg_valid || evt_valid || csr_rvalid))
         fail($sformatf("output active in reset: credit %0b ready %0b seg %0b evt %0b csr %0b", enq_credit,
                        del_ready, seg_valid, evt_valid, csr_rvalid));
     end else begin
