@@ -167,6 +167,10 @@ module qm_slice_tb;
   int occupancy = 0;
   int released_at[$];
   int released_segs[$];
+  int release_delay = 0;
+  int abort_release = 64;
+  longint sent_free_at[$];
+  int sent_free_segs[$];
 
   // scheduler and merge
   bit listed[256];
@@ -300,6 +304,8 @@ module qm_slice_tb;
     occupancy = 0;
     released_at.delete();
     released_segs.delete();
+    sent_free_at.delete();
+    sent_free_segs.delete();
     for (int f = 0; f < 256; f++) begin
       flow_q[f].delete();
       listed[f] = 1'b0;
@@ -448,7 +454,12 @@ module qm_slice_tb;
         t_bytes[turn] += p_bytes[id];
         t_pkt[turn] = -1;
         dequeued_packets++;
-        occupancy -= segments_of(p_bytes[id]);
+        if (release_delay > 0) begin
+          sent_free_at.push_back(cycle + range(2, release_delay));
+          sent_free_segs.push_back(segments_of(p_bytes[id]));
+        end else begin
+          occupancy -= segments_of(p_bytes[id]);
+        end
       end
       if (seg_turn_last && left > 16) fail($sformatf("turn %0d ended inside packet %0d", turn, id));
     end
@@ -630,7 +641,7 @@ module qm_slice_tb;
       enq_pkt_first <= 1'b0;
       enq_pkt_last <= 1'b0;
       enq_data <= {4{$urandom}};
-      released_at.push_back(int'(cycle) + 64);
+      released_at.push_back(int'(cycle) + abort_release);
       released_segs.push_back(cur_abort);
       cur_id = -1;
       return;
@@ -743,6 +754,10 @@ module qm_slice_tb;
       for (int c = 0; c < 4; c++) seg_go[c] <= go_of(c);
       for (int c = 0; c < 4; c++) go_history[cycle % 8][c] = go_of(c);
 
+      while (sent_free_at.size() != 0 && sent_free_at[0] <= cycle) begin
+        occupancy -= sent_free_segs.pop_front();
+        void'(sent_free_at.pop_front());
+      end
       while (released_at.size() != 0 && released_at[0] <= cycle) begin
         occupancy -= released_segs.pop_front();
         void'(released_at.pop_front());
@@ -1135,6 +1150,34 @@ module qm_slice_tb;
     last_segment_pause = 0;
     check_counters(0);
     drain(40000);
+    check_counters(SLICE_SEGMENTS);
+
+    // free list held near empty: every segment that a turn returns is taken again by a short packet, and chains
+    // returned by abort markers wait behind the chains of sent packets. The bench counts a sent segment as free only
+    // a few cycles after its packet has left, and an aborted one 64 cycles after its marker, so that nothing drops.
+    grants_on = 1'b0;
+    for (int i = 0; i < SLICE_SEGMENTS; i++) void'(add_packet(8'h40 + i % 32, range(1, SEGMENT_BYTES), 0, 1'b0));
+    wait_enqueue_idle();
+    check_counters(0);
+    release_delay = 3;
+    abort_release = 12;
+    small_allow_percent = 100;
+    foreign_percent = 0;
+    grant_percent = 100;
+    drain_percent = 100;
+    enq_gap_percent = 0;
+    grants_on = 1'b1;
+    for (int n = 0; n < 600; n++) begin
+      bit abort = range(0, 99) < 30;
+      while (occupancy + (abort ? 2 : 1) > SLICE_SEGMENTS || job_id.size() > 2) @(posedge clk);
+      if (abort) void'(add_packet(8'h40 + range(0, 31), range(SEGMENT_BYTES + 1, 2 * SEGMENT_BYTES), 1, 1'b0));
+      else void'(add_packet(8'h40 + range(0, 31), range(1, SEGMENT_BYTES), 0, 1'b0));
+    end
+    wait_enqueue_idle();
+    drain(40000);
+    release_delay = 0;
+    abort_release = 64;
+    wait_cycles(64);
     check_counters(SLICE_SEGMENTS);
   endtask
 
