@@ -165,17 +165,17 @@ other run. The top's bench no longer takes part in the partition's sign-off. An 
 the top's bench, which would test ``dut.u_slice0``, cannot stand there, and an extra bench would not count at a
 release in any case. The sign-off of ``olot_tm`` runs the top's bench over the partition's RTL as before.
 
-===========  ===========================  ===================================================================
-level        bench                        judges
-===========  ===========================  ===================================================================
-``qm_slice`` ``qm_slice_tb``, 12 runs     bench, coverage, mutants and gate-level runs of the partition, and
-                                          its power on ``test=workload``
-``olot_tm``  ``olot_tm_tb``, 12 runs      bench, coverage, mutants and gate-level runs of the top with the
-                                          partition's RTL in place, and the top's power on its own workload
-===========  ===========================  ===================================================================
+============  ===========================  ==================================================================
+level         bench                        judges
+============  ===========================  ==================================================================
+``qm_slice``  ``qm_slice_tb``, 12 runs     bench, coverage, mutants and gate-level runs of the partition, and
+                                           its power on ``test=workload``
+``olot_tm``   ``olot_tm_tb``, 12 runs      bench, coverage, mutants and gate-level runs of the top with the
+                                           partition's RTL in place, and the top's power on its own workload
+============  ===========================  ==================================================================
 
-Three runs were added, and ``test=drops`` gained a last step. All twelve runs take 0.95 s of simulation together
-(run pbench-b).
+Three runs were added, and ``test=drops`` gained two steps. All twelve runs take 0.71 s of simulation together
+(run pbench-c).
 
 ==========================  ========================================================================================
 run                         content
@@ -192,8 +192,11 @@ run                         content
 ``test=delete_busy``        1,200 packets of 1 to 64 bytes on 24 flows at full rate, half the turns with an allowance
                             of 1 to 96 bytes, and 120 deletes of 1 to 3 segments on listed flows, so that deletes
                             wait at the flow table behind links and turn ends (seeds 5 and 11)
-``test=drops``, last step   four maximum packets fill the free list exactly, with an ingress stall of 20 cycles before
-                            each last segment, so that one free segment is left while a packet is open
+``test=drops``, new steps   four maximum packets fill the free list exactly, with an ingress stall of 20 cycles before
+                            each last segment, so that one free segment is left while a packet is open. Then 256
+                            one-segment packets fill it again, and 600 packets of one segment, or of two with an
+                            abort marker after the first (30%), take every segment that the turns return, with
+                            turns of 1 to 96 bytes on all carriers
 ==========================  ========================================================================================
 
 Every run checks the data and order of every packet against the scoreboard and reads the counters back after the
@@ -203,7 +206,12 @@ cycles a segment. ``test=line_rate`` gave 7 cycles for every grant, 127 cycles f
 in a local Verilator build of a copy of the bench with a 90% enqueue gap (11.478 cycles a segment in, 11.905 out).
 The other new checks fail on the mutants that they catch (below).
 
-The power check (``--only power``, run pbench-power at commit 3c0ada8, on the routed partition of the main build
+In the last step of ``test=drops`` the bench counts a sent segment as free 2 or 3 cycles after it sees the
+packet's last word, and an aborted one 12 cycles after the marker, and sends a packet only when its segments are
+free by that count. No packet is dropped and ``DROP_PACKETS`` keeps its value, which ``test=drops`` passing at seeds
+1 to 40 from zeros and from random values shows in a local build.
+
+The power check (``--only power``, run pbench-power at commit 209a5fe, on the routed partition of the main build
 as it stood) accepts the workload and its window. It annotates 100% of 58,429 pins and gives 35.85 mW over
 69,568 ns, of which 15.23 mW is the SRAMs'. The partition's run of the release (slice-release) gave 23.35 mW on
 slice 0's share of the top's workload. The top counts each partition with its own run's power, so the top's power
@@ -212,61 +220,66 @@ and IR drop rise when both levels are run again, which was not done here.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-``--only`` does not combine with ``--release``, which runs every check, so both runs are ``signoff run
+``--only`` does not combine with ``--release``, which runs every check, so each run is ``signoff run
 signoff/qm_slice.toml --only design,bench,coverage,mutants -j 4`` with no extra bench in the configuration. They
-judge exactly what a release judges for these checks. Run pbench-a has the partition bench as it was, with
-``test=workload`` added (commit c2e2a7a), and run pbench-b the final bench (commit 3c0ada8).
+judge what a release judges for these checks. Run pbench-a has the partition bench as it was, with
+``test=workload`` added (commit c2e2a7a), and run pbench-c the final bench (commit 209a5fe).
 
 =================  =====================  =====================
-figure             pbench-a (c2e2a7a)     pbench-b (3c0ada8)
+figure             pbench-a (c2e2a7a)     pbench-c (209a5fe)
 =================  =====================  =====================
 mutants, all       23 of 30 (76.7%)       26 of 30 (86.7%)
-mutants, control   16 of 20 (80%)         18 of 20 (90%)
+mutants, control   16 of 20 (80%)         20 of 20 (100%)
 line coverage      98.50% (920 of 934)    99.04% (925 of 934)
 branch coverage    96.62% (343 of 355)    97.46% (346 of 355)
 =================  =====================  =====================
 
-The top's bench had caught five of the survivors of pbench-a. The new runs catch them from the partition's ports:
+The top's bench had caught the seven survivors of pbench-a other than 5, 20, 31 and 32. The new runs catch them
+from the partition's ports:
 
 * 14 (the first segment read with the head pointer still in the flow table's read register is never taken) and
   101 (the lead count never falls) by ``test=line_rate``. Mutant 14 delays the first word of a turn, and 101 keeps
   the lead at 64 once reached, so that dequeue wins every contested slot.
 * 25 (the lead falls by two from an even count and not at all from an odd one) by ``test=line_rate``, because
   enqueue then wins two contested slots in three.
-* 15 (a drop started with the staging FIFO empty) by the last step of ``test=drops``. With one free segment left
-  and the packet open, the mutant drops a packet that fits.
+* 15 (a drop started with the staging FIFO empty) by ``test=drops``. With one free segment left and the packet
+  open, the mutant drops a packet that fits.
+* 92 and 103 (the free list takes its last unwalked segment in the cycle after a returned chain, or in its cycle)
+  by ``test=drops``. The walker then hands out that segment again and a packet is lost or sent twice. In a local
+  build of the sign-off command's mutated RTL, seeds 1, 2, 4, 8 and 9 of 1 to 10 catch 92, seeds 1 to 4 and 7 to 9
+  catch 103, and all ten pass without a mutant.
 * 96 (the segment after a deleted chain taken from any tail write) by ``test=delete_busy``. The run was given seeds
-  5 and 11 because they catch it: of seeds 1 to 30 in a local build of the sign-off command's mutated RTL, seeds 5,
-  11 and 29 fail on it and all pass without it.
+  5 and 11 because they catch it: of seeds 1 to 30 in the same local build, seeds 5, 11 and 29 fail on it and all
+  pass without it.
 
-Six survive:
+Four survive, all in the draw over all modules:
 
 * 5 changes only a turn whose discard bit is set, which needs a head read of the flow in flight when a delete of
-  that flow commits. The delete holds those reads from its request to its commit.
+  that flow commits. The delete holds those reads from its request to its commit, and a grant's read bypasses the
+  hold only while no delete is pending.
 * 20 and 31 change only a pending turn on the flow of the active turn of the same carrier, and the scheduler has at
   most two turns of a carrier outstanding, on different flows (OLOT-TM interface, Turns).
-* 32 gives the delete tag to cycles in which the link table is not read at all. It survived the in-place runs of
-  the top's bench as well. Why no port shows it was not worked out here, and it stays a weakness of both benches.
-* 92 and 103 (control) let the free list take its last unwalked segment in the cycle of a returned chain or the
-  cycle after it. That needs the free list all but empty, the prefetch queue not full, and a second chain returned
-  in the cycle after one that found the list empty. No partition bench run reaches it. They were caught by the
-  top's ``test=list_race`` in the earlier in-place runs.
+* 32 sets bit 0 of the link table's read tag in cycles without a read, which gives them the dequeue tag. Only the
+  turn engine decodes that tag, together with its own slot valid bit, which a dequeue read sets and which runs
+  three cycles in step with the tag. No output changes, but the proof, which cuts the instances apart, cannot show
+  it.
 
 Lines and branches not reached are the default arms of the delete state machine and of the register read, the
-test-mode reset bypass, the discard branches of the turn engine behind mutants 5, 20 and 31, the give-back after a
-stale follow read (``follow_stale``), and the wait of a segment that finds the free list exhausted while its packet
-is open and the write before it is still pending (``qm_enqueue``).
+test-mode reset bypass, the discard branches of the turn engine behind mutants 5, 20 and 31, a head read that
+matches neither turn of its carrier, a delete commit that meets a turn of its flow waiting to send its empty end,
+the give-back after a stale follow read (``follow_stale``), and the wait of a segment that finds the free list
+exhausted while its packet is open and the write before it is still pending (``qm_enqueue``).
 
 Not run
 -------
 
 The partition bench runs in the sign-off command's RTL simulation for the bench, coverage and mutants, and on the
-routed netlist for power. Its gate-level runs (``--only gatesim``) and the partition's full sign-off were not run
-on it. From a start of all ones or of random values the power-on reset acts only at the first clock edge, where
-the bench found the outputs high, so it now judges that reset from the second edge, as the top's bench does. All
-twelve runs then pass in a local Verilator build from zeros, all ones and random values, and the sign-off run
-``--only design,bench`` passes. Coverage and mutants were not run again after that change. All twelve runs also pass
-in the simulator of ``tools/`` (``simulate.sh`` with the sign-off command's memory
-models), the workload at 3.994 and 4.006 cycles a segment. The bench does not cover the scan ports, which it holds
+netlists for the gate-level runs and power. From a start of all ones or of random values the power-on reset acts
+only at the first clock edge, where the bench found the outputs high, so it judges that reset from the second
+edge, as the top's bench does. The gate-level check (``--only gatesim``, run pbench-gates at commit 209a5fe)
+then passes all twelve runs on the synthesized and the routed netlist of the main build as it stood. All twelve
+runs also pass in the simulator of ``tools/`` (``simulate.sh`` with the sign-off command's memory models), whose
+random sequences differ from Verilator's, so that seeds chosen for a mutant there need not reach it. The rest of
+the partition's sign-off was not run with the new bench. The bench does not cover the scan ports, which it holds
 at 0. It does not judge ``seg_end_budget`` on a turn that also ends empty, which the OLOT-TM interface leaves open,
 and its merge model drains words at random without interleaving the carriers of other slices.
