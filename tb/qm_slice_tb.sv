@@ -1154,7 +1154,7 @@ module qm_slice_tb;
 
     // free list held near empty: every segment that a turn returns is taken again by a short packet, and chains
     // returned by abort markers wait behind the chains of sent packets. The bench counts a sent segment as free only
-    // a few cycles after its packet has left, and an aborted one 64 cycles after its marker, so that nothing drops.
+    // a few cycles after its packet has left, and an aborted one 12 cycles after its marker, so that nothing drops.
     grants_on = 1'b0;
     for (int i = 0; i < SLICE_SEGMENTS; i++) void'(add_packet(8'h40 + i % 32, range(1, SEGMENT_BYTES), 0, 1'b0));
     wait_enqueue_idle();
@@ -1268,7 +1268,7 @@ module qm_slice_tb;
     if (took > MAX_PACKET_SEGMENTS * 22 / 10)
       fail($sformatf("a maximum packet took %0d cycles with the lead from 0", took));
 
-    // once the lead is reached, the slots alternate; the last 32 segments are timed
+    // once the lead is reached the slots alternate, and the last 32 segments are timed
     while (!(cur_id == second_id && cur_seg >= 32)) @(posedge clk);
     start_cycle = cycle;
     start_segments = deq_segments;
