@@ -133,6 +133,9 @@ module qm_slice_tb;
   int manual_credits = 0;
   int enq_gap_percent = 10;
   int small_allow_percent = 20;
+  bit short_packets = 1'b0;
+  int last_segment_pause = 0;
+  int forced_grant = -1;
   bit model_reset = 1'b0;
 
   // packets, by id
@@ -155,6 +158,8 @@ module qm_slice_tb;
   int cur_abort = 0;
   bit cur_drop = 1'b0;
   bit cur_second = 1'b0;
+  bit cur_paused = 1'b0;
+  int pause_left = 0;
   int staging_credit = 0;
   int credit_pulses = 0;
   longint first_credit_cycle = -1;
@@ -162,6 +167,10 @@ module qm_slice_tb;
   int occupancy = 0;
   int released_at[$];
   int released_segs[$];
+  int release_delay = 0;
+  int abort_release = 64;
+  longint sent_free_at[$];
+  int sent_free_segs[$];
 
   // scheduler and merge
   bit listed[256];
@@ -184,6 +193,7 @@ module qm_slice_tb;
   int t_pkt[int];
   int t_pbyte[int];
   longint t_last_data[int];
+  longint t_first_word[int];
   bit t_port_done[int];
   bit t_empty[int];
   int merge_carrier[$];
@@ -198,6 +208,8 @@ module qm_slice_tb;
   int budget_turns = 0;
   int foreign_turns = 0;
   int evt_count = 0;
+  int enq_segments = 0;
+  int deq_segments = 0;
 
   // deletes
   int d_flow[$];
@@ -266,6 +278,7 @@ module qm_slice_tb;
 
   function automatic int random_bytes();
     int pick = range(0, 99);
+    if (short_packets) return range(1, 64);
     if (pick < 40) return range(1, 64);
     if (pick < 75) return range(65, 320);
     if (pick < 95) return range(321, 1024);
@@ -291,6 +304,8 @@ module qm_slice_tb;
     occupancy = 0;
     released_at.delete();
     released_segs.delete();
+    sent_free_at.delete();
+    sent_free_segs.delete();
     for (int f = 0; f < 256; f++) begin
       flow_q[f].delete();
       listed[f] = 1'b0;
@@ -379,6 +394,7 @@ module qm_slice_tb;
     end
     turn = port_q[c][0];
     f = t_flow[turn];
+    if (t_first_word[turn] < 0) t_first_word[turn] = cycle;
     foreach (turn_q[c][i]) begin
       if (turn_q[c][i] == turn) break;
       if (!t_local[turn_q[c][i]] || !t_port_done[turn_q[c][i]])
@@ -430,12 +446,20 @@ module qm_slice_tb;
       t_pbyte[turn] = offset + beat;
       t_last_data[turn] = cycle;
       open_segment_carrier = last_of_segment ? -1 : c;
-      if (last_of_segment) t_segs[turn]++;
+      if (last_of_segment) begin
+        t_segs[turn]++;
+        deq_segments++;
+      end
       if (left <= 16) begin
         t_bytes[turn] += p_bytes[id];
         t_pkt[turn] = -1;
         dequeued_packets++;
-        occupancy -= segments_of(p_bytes[id]);
+        if (release_delay > 0) begin
+          sent_free_at.push_back(cycle + range(2, release_delay));
+          sent_free_segs.push_back(segments_of(p_bytes[id]));
+        end else begin
+          occupancy -= segments_of(p_bytes[id]);
+        end
       end
       if (seg_turn_last && left > 16) fail($sformatf("turn %0d ended inside packet %0d", turn, id));
     end
@@ -541,6 +565,7 @@ module qm_slice_tb;
     t_pkt[turn] = -1;
     t_pbyte[turn] = 0;
     t_last_data[turn] = cycle;
+    t_first_word[turn] = -1;
     t_port_done[turn] = 1'b0;
     t_empty[turn] = 1'b0;
     turn_q[c].push_back(turn);
@@ -585,6 +610,10 @@ module qm_slice_tb;
       return;
     end
 
+    if (pause_left > 0) begin
+      pause_left--;
+      return;
+    end
     if (staging_credit == 0 || range(0, 99) < enq_gap_percent) return;
     if (cur_id < 0) begin
       if (job_id.size() == 0) return;
@@ -593,8 +622,17 @@ module qm_slice_tb;
       cur_drop = job_drop.pop_front();
       cur_seg = 0;
       cur_nseg = segments_of(p_bytes[cur_id]);
+      cur_paused = 1'b0;
+    end
+
+    // ingress data may stall inside a packet, which leaves the staging FIFO empty with the packet open
+    if (last_segment_pause > 0 && !cur_paused && cur_nseg > 1 && cur_seg == cur_nseg - 1) begin
+      cur_paused = 1'b1;
+      pause_left = last_segment_pause - 1;
+      return;
     end
     staging_credit--;
+    enq_segments++;
     enq_valid <= 1'b1;
     enq_flow <= 8'(p_flow[cur_id]);
     if (cur_abort != 0 && cur_seg == cur_abort) begin
@@ -603,7 +641,7 @@ module qm_slice_tb;
       enq_pkt_first <= 1'b0;
       enq_pkt_last <= 1'b0;
       enq_data <= {4{$urandom}};
-      released_at.push_back(int'(cycle) + 64);
+      released_at.push_back(int'(cycle) + abort_release);
       released_segs.push_back(cur_abort);
       cur_id = -1;
       return;
@@ -639,8 +677,10 @@ module qm_slice_tb;
   // port checks, merge and scheduler
   always @(posedge clk) begin
     cycle++;
+    // from a random start the power-on reset has no falling edge and acts only at the first clock edge, so it is
+    // judged from the second
     if (!rst_n || model_reset) begin
-      if (!rst_n && (enq_credit || del_ready || seg_valid || evt_valid || csr_rvalid))
+      if (!rst_n && cycle > 1 && (enq_credit || del_ready || seg_valid || evt_valid || csr_rvalid))
         fail($sformatf("output active in reset: credit %0b ready %0b seg %0b evt %0b csr %0b", enq_credit,
                        del_ready, seg_valid, evt_valid, csr_rvalid));
     end else begin
@@ -702,7 +742,10 @@ module qm_slice_tb;
       end
 
       // grants, one a cycle, two turns a carrier at most
-      if (grants_on && range(0, 99) < grant_percent) begin
+      if (forced_grant >= 0) begin
+        grant(forced_grant);
+        forced_grant = -1;
+      end else if (grants_on && range(0, 99) < grant_percent) begin
         int c;
         c = range(0, 3);
         if (turn_q[c].size() < 2 && cycle >= last_end[c] + 2) grant(c);
@@ -711,6 +754,10 @@ module qm_slice_tb;
       for (int c = 0; c < 4; c++) seg_go[c] <= go_of(c);
       for (int c = 0; c < 4; c++) go_history[cycle % 8][c] = go_of(c);
 
+      while (sent_free_at.size() != 0 && sent_free_at[0] <= cycle) begin
+        occupancy -= sent_free_segs.pop_front();
+        void'(sent_free_at.pop_front());
+      end
       while (released_at.size() != 0 && released_at[0] <= cycle) begin
         occupancy -= released_segs.pop_front();
         void'(released_at.pop_front());
@@ -1093,6 +1140,45 @@ module qm_slice_tb;
     drain(40000);
     check_counters(SLICE_SEGMENTS);
     csr_access(1'b0, DROP_PACKETS, 0, data);
+
+    // four maximum packets fill the free list exactly, and the last segment takes the last free one after a
+    // stall that leaves a single free segment with the packet open
+    grants_on = 1'b0;
+    last_segment_pause = 20;
+    for (int i = 0; i < 4; i++) void'(add_packet(8'h30 + i, MAX_PACKET_BYTES, 0, 1'b0));
+    wait_enqueue_idle();
+    last_segment_pause = 0;
+    check_counters(0);
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+
+    // free list held near empty: every segment that a turn returns is taken again by a short packet, and chains
+    // returned by abort markers wait behind the chains of sent packets. The bench counts a sent segment as free only
+    // a few cycles after its packet has left, and an aborted one 12 cycles after its marker, so that nothing drops.
+    grants_on = 1'b0;
+    for (int i = 0; i < SLICE_SEGMENTS; i++) void'(add_packet(8'h40 + i % 32, range(1, SEGMENT_BYTES), 0, 1'b0));
+    wait_enqueue_idle();
+    check_counters(0);
+    release_delay = 3;
+    abort_release = 12;
+    small_allow_percent = 100;
+    foreign_percent = 0;
+    grant_percent = 100;
+    drain_percent = 100;
+    enq_gap_percent = 0;
+    grants_on = 1'b1;
+    for (int n = 0; n < 600; n++) begin
+      bit abort = range(0, 99) < 30;
+      while (occupancy + (abort ? 2 : 1) > SLICE_SEGMENTS || job_id.size() > 2) @(posedge clk);
+      if (abort) void'(add_packet(8'h40 + range(0, 31), range(SEGMENT_BYTES + 1, 2 * SEGMENT_BYTES), 1, 1'b0));
+      else void'(add_packet(8'h40 + range(0, 31), range(1, SEGMENT_BYTES), 0, 1'b0));
+    end
+    wait_enqueue_idle();
+    drain(40000);
+    release_delay = 0;
+    abort_release = 64;
+    wait_cycles(64);
+    check_counters(SLICE_SEGMENTS);
   endtask
 
   task automatic test_reset();
@@ -1128,6 +1214,141 @@ module qm_slice_tb;
     check_counters(SLICE_SEGMENTS);
   endtask
 
+  // grant to first word with nothing contending: slice input register at cycle 1, output register at cycle 6
+  localparam int GRANT_LATENCY = 7;
+
+  task automatic test_line_rate();
+    int first_id;
+    int second_id;
+    longint start_cycle;
+    int start_segments;
+    longint took;
+    int sent;
+    wait_init();
+    foreign_percent = 0;
+    small_allow_percent = 0;
+    drain_percent = 100;
+    enq_gap_percent = 0;
+
+    // latency of an idle slice, each carrier
+    for (int round = 0; round < 8; round++) begin
+      int c = round % 4;
+      int f = (range(0, 7) << 5) | (c << 3) | range(0, 7);
+      int turn;
+      void'(add_packet(f, range(1, 200), 0, 1'b0));
+      wait_enqueue_idle();
+      wait_cycles(range(0, 7));
+      turn = next_turn;
+      forced_grant = c;
+      wait_cycles(GRANT_LATENCY + 20);
+      if (next_turn != turn + 1) fail($sformatf("no grant for carrier %0d", c));
+      if (t_first_word[turn] - t_grant[turn] != GRANT_LATENCY)
+        fail($sformatf("turn %0d of carrier %0d: first word %0d cycles after its grant, expected %0d", turn, c,
+                       t_first_word[turn] - t_grant[turn], GRANT_LATENCY));
+      drain(2000);
+      grants_on = 1'b0;
+    end
+
+    // backlog of two maximum packets, then two more arriving at line rate while the backlog is sent
+    void'(add_packet(8'h01, MAX_PACKET_BYTES, 0, 1'b0));
+    void'(add_packet(8'h09, MAX_PACKET_BYTES, 0, 1'b0));
+    wait_enqueue_idle();
+    wait_cycles(100);
+    grants_on = 1'b1;
+    grant_percent = 100;
+    first_id = add_packet(8'h12, MAX_PACKET_BYTES, 0, 1'b0);
+    second_id = add_packet(8'h12, MAX_PACKET_BYTES, 0, 1'b0);
+
+    // with the lead from 0, enqueue wins every contested slot for one maximum packet
+    while (cur_id != first_id) @(posedge clk);
+    start_cycle = cycle;
+    while (!p_done.exists(first_id)) @(posedge clk);
+    took = cycle - start_cycle;
+    $display("line_rate: %0d segments in %0d cycles with the lead from 0", MAX_PACKET_SEGMENTS, took);
+    if (took > MAX_PACKET_SEGMENTS * 22 / 10)
+      fail($sformatf("a maximum packet took %0d cycles with the lead from 0", took));
+
+    // once the lead is reached the slots alternate, and the last 32 segments are timed
+    while (!(cur_id == second_id && cur_seg >= 32)) @(posedge clk);
+    start_cycle = cycle;
+    start_segments = deq_segments;
+    while (!p_done.exists(second_id)) @(posedge clk);
+    took = cycle - start_cycle;
+    sent = deq_segments - start_segments;
+    $display("line_rate: 32 segments in %0d cycles, %0d segments sent meanwhile", took, sent);
+    if (took > 32 * 44 / 10 || sent * 44 < took * 10)
+      fail($sformatf("32 segments in %0d cycles and %0d sent, expected one of each in four cycles", took, sent));
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+  endtask
+
+  // short packets at full rate, with deletes waiting behind links and turn ends at the flow table
+  task automatic test_delete_busy();
+    wait_init();
+    short_packets = 1'b1;
+    enq_gap_percent = 0;
+    small_allow_percent = 50;
+    grant_percent = 100;
+    foreign_percent = 10;
+    grants_on = 1'b1;
+    fork
+      traffic(1200, 24, 200, 0);
+      repeat (120) begin
+        int f;
+        wait_cycles(range(2, 40));
+        f = (active_q.size() != 0) ? active_q[range(0, active_q.size() - 1)] : range(0, 255);
+        range_delete(f, range(1, 3));
+      end
+    join
+    foreign_percent = 0;
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+  endtask
+
+  // line rate: enqueue and dequeue contend for every slot, so each side must get one slot in two
+  task automatic test_workload();
+    localparam int SettleCycles = 1500;
+    localparam int WindowCycles = 8000;
+    bit traffic_done = 1'b0;
+    wait_init();
+    enq_gap_percent = 0;
+    drain_percent = 100;
+    foreign_percent = 0;
+    small_allow_percent = 0;
+    grant_percent = 100;
+    grants_on = 1'b1;
+    fork
+      begin
+        traffic(900, 16, 240, 0);
+        traffic_done = 1'b1;
+      end
+      begin
+        int enq_start;
+        int deq_start;
+        real start_ns;
+        real enq_rate;
+        real deq_rate;
+        while (deq_segments == 0) @(posedge clk);
+        wait_cycles(SettleCycles);
+        start_ns = $realtime;
+        enq_start = enq_segments;
+        deq_start = deq_segments;
+        wait_cycles(WindowCycles);
+        $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+        $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+        if (traffic_done) fail("traffic ended inside the workload window");
+        enq_rate = real'(WindowCycles) / real'(enq_segments - enq_start);
+        deq_rate = real'(WindowCycles) / real'(deq_segments - deq_start);
+        $display("workload: %0d segments in, %0d out in %0d cycles, %0.3f and %0.3f cycles a segment",
+                 enq_segments - enq_start, deq_segments - deq_start, WindowCycles, enq_rate, deq_rate);
+        if (enq_rate > 4.4 || deq_rate > 4.4)
+          fail($sformatf("line rate missed: %0.3f cycles a segment in, %0.3f out, against 4.4", enq_rate, deq_rate));
+      end
+    join
+    drain(40000);
+    check_counters(SLICE_SEGMENTS);
+  endtask
+
   initial begin
     real watchdog_ns = 4.0e6;
     void'($value$plusargs("test=%s", test_name));
@@ -1154,6 +1375,9 @@ module qm_slice_tb;
     model_reset = 1'b0;
 
     case (test_name)
+      "workload": test_workload();
+      "line_rate": test_line_rate();
+      "delete_busy": test_delete_busy();
       "turns": test_turns();
       "credit": test_credit();
       "delete", "delete_race": test_delete();
