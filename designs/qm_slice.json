@@ -58,7 +58,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/olot_tm_model.sv",
+  "model": null,
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",

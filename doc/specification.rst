@@ -276,6 +276,13 @@ grant to its turn end and on to the next grant is 9 to 11 cycles, which with 64-
 to under half the egress rate. The second turn is granted during the first, so the part of the round trip spent in the
 scheduler is hidden.
 
+Two turns do not hide the whole round trip of short turns. A turn holds its place from its grant through the 8
+cycles to its first beat, its beats and the return of its turn end to the scheduler, about 19 cycles for a turn of
+one 64-byte packet. Two carriers with two such turns each then move about 0.42 segment a cycle, against the 0.5 of
+requirement 2, which the bench measures as the packet rate (run record "Packet rate"). Covering that round trip
+needs a third outstanding turn for each carrier, with budgets that leave credit for it, which the design does not
+have.
+
 Turn order
 ~~~~~~~~~~
 

@@ -484,6 +484,8 @@ module qm_slice_tb;
       fail($sformatf("turn %0d: end segments %0d, expected %0d", turn, seg_end_segments, t_segs[turn]));
     if (seg_end_deficit != 14'(allow_left))
       fail($sformatf("turn %0d: end deficit %0d, expected %0d", turn, $signed(seg_end_deficit), allow_left));
+    if (seg_end_budget && seg_end_empty)
+      fail($sformatf("turn %0d: ended both empty and on its budget", turn));
     if (seg_end_budget && !(allow_left > 0 && budget_left < MAX_PACKET_SEGMENTS))
       fail($sformatf("turn %0d: budget end with allowance %0d and budget %0d left", turn, allow_left,
                      budget_left));
