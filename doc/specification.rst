@@ -210,6 +210,36 @@ A turn that ends on its budget with the allowance still positive is flagged by `
 the head of its class queue, and its next grant gets the remaining deficit alone, with no quantum added. Adding a
 quantum at each such turn would let the deficit of a backlogged flow grow without limit.
 
+Quanta below one packet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A quantum below the packet length is served at the rate at which the scheduler visits flows, not at line rate. A
+backlogged flow with a quantum of Q bytes that sends packets of P bytes, where Q divides P, is granted one packet in
+every P/Q visits and skipped in the others. Every visit is a candidate that takes an operation of the scheduler, and
+every visit ends with an append that returns the flow to the tail of its class queue, at once after a skip and
+after the turn end after a grant. A packet therefore costs 2P/Q + 1 operations: P/Q candidates, P/Q - 1 appends
+after skips, the turn end and its append. The scheduler issues one operation a cycle, and a grant candidate of a
+carrier is not issued while another of that carrier is in the three-stage pipeline, so a carrier takes at most one
+candidate every four cycles.
+
+These counts set the best rate. With 64-byte packets of two segments and a quantum of 16 bytes a packet costs nine
+operations, so two carriers send at most one segment every 4.5 cycles, and one carrier alone at most one every 8
+cycles, since its four candidates take 16 cycles.
+
+The rate promised is that of visits that run one after the other in each carrier. A skip then holds the carrier for
+the pass of its candidate and the pass of its append, 8 cycles. A grant holds it for the pass of its candidate
+(4 cycles), the round trip from the grant through its turn end to the next grant (at most 11 cycles, Outstanding
+turns) and the pass of the append (4 cycles), 19 cycles in all. Each operation of another carrier can take the issue slot from this chain for one
+cycle. With two carriers, 64-byte packets and a quantum of 16 bytes, each carrier therefore sends a packet within
+3 x 8 + 19 + 9 = 52 cycles, and the block sends at least four segments in 52 cycles, one every 13 cycles. At this
+pace the turns of a carrier do not overlap, so with ``CREDIT_LIMIT`` and ``TURN_BUDGET`` at their reset values the
+free credit covers ``TURN_BUDGET`` at every visit. A turn granted while the one before it is still outstanding can
+hold the candidates of the carrier until the segments of the earlier turn have returned from the framer, but such a
+turn has been granted ahead of the chain by more than that wait when the framer returns credit within 12 cycles.
+
+The bench run ``test=small_packets`` checks the egress of this case against 13 cycles a segment, and measures 7.126
+cycles a segment at seed 1.
+
 Class DRR and shapers
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -1485,7 +1485,10 @@ module olot_tm_tb;
     check_counters("line_rate");
   endtask
 
-  // 7. small packets, small quanta, two carriers
+  // 7. 64-byte packets on four slices and two carriers, with quanta of one packet and then of a quarter packet
+
+  // quanta below one packet (OLOT-TM specification, Quanta below one packet)
+  localparam real SMALL_QUANTUM_EGRESS_MAX = 13.0;
 
   task automatic test_small_packets();
     real ingress_per_segment;
@@ -1504,8 +1507,20 @@ module olot_tm_tb;
     gen_on = 1'b1;
     wait_cycles(scaled(2000));
     measure_window(scaled(10000), ingress_per_segment, egress_per_segment, start_cycle, start_time, end_time);
-    $display("FIGURE small_packets_ingress_cycles_per_segment %0.3f", ingress_per_segment);
-    $display("FIGURE small_packets_egress_cycles_per_segment %0.3f", egress_per_segment);
+    $display("FIGURE packet_rate_ingress_cycles_per_segment %0.3f", ingress_per_segment);
+    $display("FIGURE packet_rate_egress_cycles_per_segment %0.3f", egress_per_segment);
+    wait_quiet();
+
+    // a quantum of 16 bytes
+    foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 1);
+    gen_on = 1'b1;
+    wait_cycles(scaled(2000));
+    measure_window(scaled(6000), ingress_per_segment, egress_per_segment, start_cycle, start_time, end_time);
+    $display("FIGURE small_quantum_ingress_cycles_per_segment %0.3f", ingress_per_segment);
+    $display("FIGURE small_quantum_egress_cycles_per_segment %0.3f", egress_per_segment);
+    if (egress_per_segment > SMALL_QUANTUM_EGRESS_MAX)
+      model.error($sformatf("quantum of 16 bytes with 64-byte packets: %0.3f cycles a segment out, over %0.3f",
+                            egress_per_segment, SMALL_QUANTUM_EGRESS_MAX));
     gen_ahead = 2;
     drain();
     check_counters("small_packets");
