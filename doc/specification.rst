@@ -94,6 +94,30 @@ the lead starts from 0. Under lasting contention the lead stays at 63 or 64 and 
 each side one slot in two, as requirement 2 asks (one enqueue and one dequeue every four cycles). ``in_tready``
 falls once the staging FIFO is full.
 
+The rate under contention is judged over a window that runs from one segment accepted at ingress to the one N
+segments later, once the lead has been reached. The port sees the lead late, because the segments still in the
+staging FIFO when a packet ends at the port take their slots after it. While the slots alternate, the enqueue slots
+are four cycles apart, and the segmenter accepts a segment for each staging word that an enqueue slot frees, one
+credit loop later, so the N segments take 4N cycles. The same window holds N dequeue slots. Two edge terms are
+allowed on each side, because the edges of the window fall on port transfers rather than on slot boundaries:
+
+* Slot phase. A slot pair of 4 cycles can straddle each edge, and with the lead at 63 or 64 at both edges the
+  window can hold one enqueue slot more than dequeue slots or one fewer.
+* Buffers between the slots and the ports. The staging FIFO on ingress and the merge input buffer on egress hold
+  the same number of words while the rate is steady, but either can hold one segment more at one edge than at the
+  other, which shifts the count by one segment, or 4 cycles.
+
+A window of N segments in must therefore take at most 4N + 8 cycles, and a window of T cycles must send at least
+(T - 8) / 4 segments. The bench run ``test=line_rate`` checks both over 256 segments, four maximum packets that
+follow two packets of lead, on slices 0 and 3, and measures 4.000 cycles a segment each way at seed 1.
+
+A window that starts at an arbitrary point of the traffic finds the lead anywhere from 0 to 64, so enqueue can take
+up to 64 contested slots more than dequeue within it, 32 segments of each side. Such a window of T cycles sends at
+least (T - 8) / 4 - 32 segments while dequeue has a word for every slot. The same run checks this in fixed windows
+of 2,500 cycles, in which each slice in turn receives maximum packets while it serves backlogged turns on all four
+carriers. Ingress is not held to 4 cycles a segment there, because the bench holds packets back while a slice is
+nearly full, so ingress does not offer a beat in every cycle.
+
 Staging FIFO
 ~~~~~~~~~~~~
 
@@ -114,7 +138,9 @@ Free list
 The free segments of a slice are chained through the next pointers of its 256x16 table. After reset the slice chains
 all 256 segments and clears its 256 flow entries, which takes 256 cycles. Enqueue works from a prefetched free
 pointer, so a segment does not wait for a free-list read. Segments freed by dequeue and by dropped packets go back on
-the list, and range delete splices a whole freed chain onto it in one step. ``FREE_SEGMENTS`` holds the count.
+the list, and range delete splices a whole freed chain onto it in one step. A turn returns the segments that it has
+read as one chain at its turn end, so a slice holds the segments of the turns it serves until they end.
+``FREE_SEGMENTS`` holds the count.
 
 Packet linking
 ~~~~~~~~~~~~~~

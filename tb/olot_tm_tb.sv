@@ -273,6 +273,12 @@ module olot_tm_tb;
   longint ingress_held_cycles = 0;
   longint ingress_idle_cycles = 0;
   longint mac_last_accept = 0;
+
+  // cycles in which segments complete at ingress and egress, while stamping is on
+  bit stamping = 1'b0;
+  longint ingress_stamps[$];
+  longint egress_stamps[$];
+
   // one packet may stop for a while before one of its beats
   int mac_pause_id = -1;
   int mac_pause_beat = 0;
@@ -305,7 +311,10 @@ module olot_tm_tb;
       if (!in_tvalid) ingress_idle_cycles++;
       if (moved) begin
         ingress_beats++;
-        if (mac_beat % 2 == 1 || mac_beat == mac_beats - 1) ingress_segments++;
+        if (mac_beat % 2 == 1 || mac_beat == mac_beats - 1) begin
+          ingress_segments++;
+          if (stamping) ingress_stamps.push_back(cycle);
+        end
         if (mac_beat == 0) mac_first_accept = cycle;
         mac_last_accept = cycle;
         if (mac_id == mac_pause_id && mac_beat + 1 == mac_pause_beat) mac_pause_left = mac_pause_cycles;
@@ -553,6 +562,7 @@ module olot_tm_tb;
         if (eg_packet_beat[c] % 2 == 1 || eg_tlast === 1'b1) begin
           egress_segments++;
           egress_segments_carrier[c]++;
+          if (stamping) egress_stamps.push_back(cycle);
         end else begin
           second_beat_carrier = c;
         end
@@ -1361,8 +1371,13 @@ module olot_tm_tb;
 
   // 6. line rate into one slice
 
+  // window edges of a contended slice (OLOT-TM specification, Slots)
+  localparam int CONTENDED_EDGE_CYCLES = 8;
+
   task automatic test_line_rate();
     real per_beat[2];
+    real contended_in;
+    real contended_out;
     gen_defaults();
 
     // into an idle slice
@@ -1385,38 +1400,56 @@ module olot_tm_tb;
       wait_quiet();
     end
     $display("FIGURE line_rate_idle_cycles_per_beat %0.3f", per_beat[0] > per_beat[1] ? per_beat[0] : per_beat[1]);
+    contended_in = 0.0;
+    contended_out = 0.0;
 
-    // once the lead is reached, a packet arriving at line rate shares the slots one to one with backlogged turns
-    // the lead may still be short of 64 when the second packet starts, so its last 32 segments are timed
+    // a slice receiving maximum packets at line rate while it serves backlogged turns
+    // The slice returns a turn's segments at its turn end, so the turns of the two carriers are kept half a packet
+    // apart: the stored packet has sent half its segments when the first packet arrives. Each turn then holds at most
+    // one packet, and the buffer holds at most three packets. The first packet takes the enqueue lead, and the
+    // staging words still queued when it ends at the port take theirs after it, so the window starts after the
+    // second packet and times the next four, with the egress over the same window.
     for (int slice = 0; slice < SLICES; slice += 3) begin
       int ids[$];
-      int second;
-      longint start_cycle;
-      longint start_segments;
+      longint egress_start;
+      longint window_start;
+      longint window_end;
       longint took;
       longint sent;
       block_carrier(0);
-      block_carrier(1);
-      ids = '{send(make_flow(slice, 1, 0, 4), 2048), send(make_flow(slice, 1, 1, 4), 2048)};
+      ids = '{send(make_flow(slice, 1, 0, 4), 2048)};
       wait_ingress_done(ids);
       wait_cycles(100);
+      egress_start = egress_segments;
       unblock_carrier(0);
-      unblock_carrier(1);
-      void'(send(make_flow(slice, 2, 2, 4), 2048));
-      second = send(make_flow(slice, 2, 2, 4), 2048);
-      for (int waited = 0; waited < 2000 && !(mac_id == second && mac_beat >= 64); waited++) @(posedge clk);
-      start_cycle = cycle;
-      start_segments = egress_segments;
-      ids = '{second};
+      for (int waited = 0; waited < 2000 && egress_segments - egress_start < 32; waited++) @(posedge clk);
+      if (egress_segments - egress_start < 32) model.error($sformatf("slice %0d did not send its stored packet", slice));
+      ingress_stamps.delete();
+      egress_stamps.delete();
+      stamping = 1'b1;
+      ids.delete();
+      for (int k = 0; k < 6; k++) ids.push_back(send(make_flow(slice, 2 + k, 1 - k % 2, 4), 2048));
       wait_ingress_done(ids);
-      took = cycle - start_cycle;
-      sent = egress_segments - start_segments;
-      $display("line_rate: slice %0d took 32 segments in %0d cycles and sent %0d segments meanwhile", slice, took, sent);
-      if (took > 32 * 44 / 10 || sent * 44 < took * 10)
-        model.error($sformatf("slice %0d took 32 segments in %0d cycles and sent %0d segments, expected one of each in four",
-                              slice, took, sent));
+      stamping = 1'b0;
+      window_start = ingress_stamps[2 * 64 - 1];
+      window_end = ingress_stamps[6 * 64 - 1];
+      took = window_end - window_start;
+      sent = 0;
+      foreach (egress_stamps[i]) if (egress_stamps[i] > window_start && egress_stamps[i] <= window_end) sent++;
+      $display("line_rate: slice %0d took 256 segments in %0d cycles and sent %0d segments in the same window",
+               slice, took, sent);
+      if (real'(took) / 256.0 > contended_in) contended_in = real'(took) / 256.0;
+      if (sent == 0 || real'(took) / real'(sent) > contended_out) contended_out = (sent == 0) ? 1.0e6 : real'(took) / real'(sent);
+      if (took > 4 * 256 + CONTENDED_EDGE_CYCLES)
+        model.error($sformatf("slice %0d took 256 segments in %0d cycles, over 4 cycles a segment and %0d cycles",
+                              slice, took, CONTENDED_EDGE_CYCLES));
+      if (took > 4 * sent + CONTENDED_EDGE_CYCLES)
+        model.error($sformatf("slice %0d sent %0d segments in %0d cycles, under one in 4 cycles after %0d cycles",
+                              slice, sent, took, CONTENDED_EDGE_CYCLES));
       wait_quiet();
     end
+    $display("FIGURE line_rate_contended_ingress_cycles_per_segment %0.3f", contended_in);
+    $display("FIGURE line_rate_contended_egress_cycles_per_segment %0.3f", contended_out);
 
     // a stored packet is not held back for longer than the enqueue lead of 64 slots by packets arriving behind it
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -1445,7 +1478,9 @@ module olot_tm_tb;
       longint ingress_total;
       longint egress_total;
       longint worst_gap;
+      longint backlog_idle;
       window_total = 0;
+      backlog_idle = 0;
       ingress_total = 0;
       egress_total = 0;
       worst_gap = 0;
@@ -1454,6 +1489,7 @@ module olot_tm_tb;
       for (int slice = 0; slice < SLICES; slice++) begin
         longint ingress_start;
         longint egress_start;
+        longint idle_start;
         gen_flows = '{make_flow(slice, 0, 0, 1), make_flow(slice, 1, 1, 2), make_flow(slice, 2, 2, 3),
                       make_flow(slice, 3, 3, 4), make_flow(slice, 4, 0, 5)};
         gen_on = 1'b1;
@@ -1463,8 +1499,12 @@ module olot_tm_tb;
         gap_tracking = 1'b1;
         ingress_start = ingress_segments;
         egress_start = egress_segments;
+        idle_start = ingress_idle_cycles;
         wait_cycles(scaled(2500));
+        backlog_idle += ingress_idle_cycles - idle_start;
         gap_tracking = 1'b0;
+        $display("line_rate: slice %0d with backlogged turns took %0d and sent %0d segments in %0d cycles", slice,
+                 ingress_segments - ingress_start, egress_segments - egress_start, scaled(2500));
         window_total += scaled(2500);
         ingress_total += ingress_segments - ingress_start;
         egress_total += egress_segments - egress_start;
@@ -1476,10 +1516,16 @@ module olot_tm_tb;
       $display("FIGURE line_rate_backlog_ingress_cycles_per_segment %0.3f", real'(window_total) / real'(ingress_total));
       $display("FIGURE line_rate_backlog_egress_cycles_per_segment %0.3f", real'(window_total) / real'(egress_total));
       $display("FIGURE line_rate_backlog_longest_egress_gap %0d", worst_gap);
-      // contested slots alternate, so each side gets one segment in four cycles
-      if (real'(window_total) / real'(ingress_total) > 4.4 || real'(window_total) / real'(egress_total) > 4.4)
-        model.error($sformatf("receiving slices with backlogged turns took %0d and sent %0d segments in %0d cycles",
-                              ingress_total, egress_total, window_total));
+      // The lead may stand anywhere from 0 to 64 at the window edges. Ingress keeps its bound of 4.4 cycles,
+      // because the generator holds packets back while a slice is nearly full, so ingress does not offer a beat in
+      // every cycle of the windows.
+      $display("line_rate: ingress idle for %0d cycles in the windows of the receiving slices", backlog_idle);
+      if (real'(window_total) / real'(ingress_total) > 4.4)
+        model.error($sformatf("receiving slices with backlogged turns took %0d segments in %0d cycles",
+                              ingress_total, window_total));
+      if (window_total > 4 * egress_total + SLICES * (CONTENDED_EDGE_CYCLES + 4 * 32))
+        model.error($sformatf("receiving slices with backlogged turns sent %0d segments in %0d cycles",
+                              egress_total, window_total));
     end
     drain();
     check_counters("line_rate");
