@@ -253,18 +253,21 @@ operations, so two carriers send at most one segment every 4.5 cycles, and one c
 cycles, since its four candidates take 16 cycles.
 
 The rate promised is that of visits that run one after the other in each carrier. A skip then holds the carrier for
-the pass of its candidate and the pass of its append, 8 cycles. A grant holds it for the pass of its candidate
-(4 cycles), the round trip from the grant through its turn end to the next grant (at most 11 cycles, Outstanding
-turns) and the pass of the append (4 cycles), 19 cycles in all. Each operation of another carrier can take the issue slot from this chain for one
-cycle. With two carriers, 64-byte packets and a quantum of 16 bytes, each carrier therefore sends a packet within
-3 x 8 + 19 + 9 = 52 cycles, and the block sends at least four segments in 52 cycles, one every 13 cycles. At this
-pace the turns of a carrier do not overlap, so with ``CREDIT_LIMIT`` and ``TURN_BUDGET`` at their reset values the
-free credit covers ``TURN_BUDGET`` at every visit. A turn granted while the one before it is still outstanding can
-hold the candidates of the carrier until the segments of the earlier turn have returned from the framer, but such a
-turn has been granted ahead of the chain by more than that wait when the framer returns credit within 12 cycles.
+the pass of its candidate and the pass of its append, 8 cycles. A grant holds it for the pass of its candidate (4
+cycles), the round trip from the grant through its turn end to the next grant (at most 11 cycles, Outstanding turns)
+and the pass of the append (4 cycles), 19 cycles in all. With 64-byte packets and a quantum of 16 bytes a carrier
+thus waits at most 3 x 8 + 19 = 43 cycles on its own passes and turn for each packet. The scheduler leaves a cycle
+unused only while every carrier with traffic waits in this way, so an interval takes at most as many cycles as the
+operations issued in it and the waits of the carrier that sent fewer packets. Two carriers that send p and q
+packets, with p not over q, therefore take at most 9 (p + q) + 43 p cycles for 2 (p + q) segments, which is at most
+4.5 + 43 / 4 = 15.25 cycles a segment. At this pace the turns of a carrier do not overlap, so with ``CREDIT_LIMIT``
+and ``TURN_BUDGET`` at their reset values the free credit covers ``TURN_BUDGET`` at every visit. A turn granted
+while the one before it is still outstanding can hold the candidates of the carrier until the segments of the
+earlier turn have returned from the framer, but such a turn has been granted ahead of the chain by more than that
+wait when the framer returns credit within 12 cycles.
 
-The bench run ``test=small_packets`` checks the egress of this case against 13 cycles a segment, and measures 7.126
-cycles a segment at seed 1.
+The bench run ``test=small_packets`` checks the egress of this case against 15.25 cycles a segment. It measures
+7.126 cycles a segment at seed 1, between that bound and the best rate of 4.5.
 
 Class DRR and shapers
 ~~~~~~~~~~~~~~~~~~~~~

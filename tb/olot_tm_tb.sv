@@ -1534,7 +1534,7 @@ module olot_tm_tb;
   // 7. 64-byte packets on four slices and two carriers, with quanta of one packet and then of a quarter packet
 
   // quanta below one packet (OLOT-TM specification, Quanta below one packet)
-  localparam real SMALL_QUANTUM_EGRESS_MAX = 13.0;
+  localparam real SMALL_QUANTUM_EGRESS_MAX = 15.25;
 
   task automatic test_small_packets();
     real ingress_per_segment;
