@@ -94,6 +94,30 @@ the lead starts from 0. Under lasting contention the lead stays at 63 or 64 and 
 each side one slot in two, as requirement 2 asks (one enqueue and one dequeue every four cycles). ``in_tready``
 falls once the staging FIFO is full.
 
+The rate under contention is judged over a window that runs from one segment accepted at ingress to the one N
+segments later, once the lead has been reached. The port sees the lead late, because the segments still in the
+staging FIFO when a packet ends at the port take their slots after it. While the slots alternate, the enqueue slots
+are four cycles apart, and the segmenter accepts a segment for each staging word that an enqueue slot frees, one
+credit loop later, so the N segments take 4N cycles. The same window holds N dequeue slots. Two edge terms are
+allowed on each side, because the edges of the window fall on port transfers rather than on slot boundaries:
+
+* Slot phase. A slot pair of 4 cycles can straddle each edge, and with the lead at 63 or 64 at both edges the
+  window can hold one enqueue slot more than dequeue slots or one fewer.
+* Buffers between the slots and the ports. The staging FIFO on ingress and the merge input buffer on egress hold
+  the same number of words while the rate is steady, but either can hold one segment more at one edge than at the
+  other, which shifts the count by one segment, or 4 cycles.
+
+A window of N segments in must therefore take at most 4N + 8 cycles, and a window of T cycles must send at least
+(T - 8) / 4 segments. The bench run ``test=line_rate`` checks both over 256 segments, four maximum packets that
+follow two packets of lead, on slices 0 and 3, and measures 4.000 cycles a segment each way at seed 1.
+
+A window that starts at an arbitrary point of the traffic finds the lead anywhere from 0 to 64, so enqueue can take
+up to 64 contested slots more than dequeue within it, 32 segments of each side. Such a window of T cycles sends at
+least (T - 8) / 4 - 32 segments while dequeue has a word for every slot. The same run checks this in fixed windows
+of 2,500 cycles, in which each slice in turn receives maximum packets while it serves backlogged turns on all four
+carriers. Ingress is not held to 4 cycles a segment there, because the bench holds packets back while a slice is
+nearly full, so ingress does not offer a beat in every cycle.
+
 Staging FIFO
 ~~~~~~~~~~~~
 
@@ -114,7 +138,9 @@ Free list
 The free segments of a slice are chained through the next pointers of its 256x16 table. After reset the slice chains
 all 256 segments and clears its 256 flow entries, which takes 256 cycles. Enqueue works from a prefetched free
 pointer, so a segment does not wait for a free-list read. Segments freed by dequeue and by dropped packets go back on
-the list, and range delete splices a whole freed chain onto it in one step. ``FREE_SEGMENTS`` holds the count.
+the list, and range delete splices a whole freed chain onto it in one step. A turn returns the segments that it has
+read as one chain at its turn end, so a slice holds the segments of the turns it serves until they end.
+``FREE_SEGMENTS`` holds the count.
 
 Packet linking
 ~~~~~~~~~~~~~~
@@ -216,6 +242,39 @@ Budget-ended turns
 A turn that ends on its budget with the allowance still positive is flagged by ``seg_end_budget``. The flow stays at
 the head of its class queue, and its next grant gets the remaining deficit alone, with no quantum added. Adding a
 quantum at each such turn would let the deficit of a backlogged flow grow without limit.
+
+Quanta below one packet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A quantum below the packet length is served at the rate at which the scheduler visits flows, not at line rate. A
+backlogged flow with a quantum of Q bytes that sends packets of P bytes, where Q divides P, is granted one packet in
+every P/Q visits and skipped in the others. Every visit is a candidate that takes an operation of the scheduler, and
+every visit ends with an append that returns the flow to the tail of its class queue, at once after a skip and
+after the turn end after a grant. A packet therefore costs 2P/Q + 1 operations: P/Q candidates, P/Q - 1 appends
+after skips, the turn end and its append. The scheduler issues one operation a cycle, and a grant candidate of a
+carrier is not issued while another of that carrier is in the three-stage pipeline, so a carrier takes at most one
+candidate every four cycles.
+
+These counts set the best rate. With 64-byte packets of two segments and a quantum of 16 bytes a packet costs nine
+operations, so two carriers send at most one segment every 4.5 cycles, and one carrier alone at most one every 8
+cycles, since its four candidates take 16 cycles.
+
+The rate promised is that of visits that run one after the other in each carrier. A skip then holds the carrier for
+the pass of its candidate and the pass of its append, 8 cycles. A grant holds it for the pass of its candidate (4
+cycles), the round trip from the grant through its turn end to the next grant (at most 11 cycles, Outstanding turns)
+and the pass of the append (4 cycles), 19 cycles in all. With 64-byte packets and a quantum of 16 bytes a carrier
+thus waits at most 3 x 8 + 19 = 43 cycles on its own passes and turn for each packet. The scheduler leaves a cycle
+unused only while every carrier with traffic waits in this way, so an interval takes at most as many cycles as the
+operations issued in it and the waits of the carrier that sent fewer packets. Two carriers that send p and q
+packets, with p not over q, therefore take at most 9 (p + q) + 43 p cycles for 2 (p + q) segments, which is at most
+4.5 + 43 / 4 = 15.25 cycles a segment. At this pace the turns of a carrier do not overlap, so with ``CREDIT_LIMIT``
+and ``TURN_BUDGET`` at their reset values the free credit covers ``TURN_BUDGET`` at every visit. A turn granted
+while the one before it is still outstanding can hold the candidates of the carrier until the segments of the
+earlier turn have returned from the framer, but such a turn has been granted ahead of the chain by more than that
+wait when the framer returns credit within 12 cycles.
+
+The bench run ``test=small_packets`` checks the egress of this case against 15.25 cycles a segment. It measures
+7.126 cycles a segment at seed 1, between that bound and the best rate of 4.5.
 
 Class DRR and shapers
 ~~~~~~~~~~~~~~~~~~~~~
