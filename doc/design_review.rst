@@ -6,7 +6,8 @@ through it and recomputing its budgets. Rows R1 to R13 are the faults found, all
 that followed changed the architecture and were reviewed in the same way, and rows S1 to S5 give those cases with
 their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze and mended since. Rows P1
 to P6 come from the review of the reshaped floorplan (OLOT-TM specification, Floorplan), worked from the
-requirements and the specification alone. The plan as it stands is the OLOT-TM specification. Bench runs are named
+requirements and the specification alone, and rows C1 to C9 from the review of the credit reservation change that
+follows them. The plan as it stands is the OLOT-TM specification. Bench runs are named
 by their plusargs.
 
 The result column is read from the bench logs of two runs at seed 1 and from one run of ``make model`` at commit
@@ -56,12 +57,13 @@ rows take their figures from the run records named in the cell.
      - high
      - Two outstanding turns per carrier on different flows, ordered by the merge. A flow whose deficit plus quantum
        is not positive moves to the tail without a grant. One carrier alone stays limited (S3).
-     - ``test=small_packets``, egress cycles per segment. Only in part. The run sets no bound on the figure.
-       ``TURN_BUDGET`` stays 128 against a ``CREDIT_LIMIT`` of 256, so a second turn of a carrier is seldom granted
-       (Throughput of the sustained workload, Open and unchecked). The quantum equals the packet length, so no flow
-       is skipped. The skip is reached by the messages model and ``test=registers``.
-     - Both sign-off runs pass, with egress at 3.934 cycles per segment (0.25 segment a cycle, below the failing
-       case) and ingress at 3.286.
+     - ``test=small_packets``, the packet-rate figures, judged by the sign-off command against the goal of 2.0.
+       Until the credit reservation change (rows C1 to C9) a second turn of a carrier waited for the framer to
+       return every segment. The quantum equals the packet length, so no flow is skipped. The skip is reached by
+       the messages model, ``test=registers`` and the 16-byte quantum phase of ``test=small_packets``.
+     - Both sign-off runs passed, with egress at 3.934 cycles per segment (0.25 segment a cycle, below the failing
+       case) and ingress at 3.286. On commit 70c25b9 the run gives 3.157 and 2.636, against 2.0 (run record
+       "Packet rate").
    * - R4
      - Class queue 5 holds only flow f, whose prefetched entry has a null link. Flow x activates during the turn of
        f and the link of f is written to x. The turn of f ends empty, the new head comes from the stale prefetch,
@@ -404,5 +406,108 @@ as built: T1 bounds one carrier's egress, and the interface text of T6 is mended
      - low
      - The run record gives the size of the change. Synthesis was not run for it, and the Size table is left
        with the figures of its own runs.
+     - none
+     - not run
+
+Credit reservation change
+-------------------------
+
+The change that lets a grant reserve ``TURN_BUDGET`` or the free credit where that is less, from a free credit of
+one maximum packet (OLOT-TM specification, Carrier credit), was reviewed before its RTL in the same way, from the
+requirements and the specification alone, with the cases of a carrier's credit at and around the thresholds, a
+lowered ``CREDIT_LIMIT``, a maximum packet after small ones on a carrier short of credit, a core reset in the middle
+of a turn and a range delete racing a turn. Rows C1 to C9 are the findings. The reviewer found no fault in the core
+reset and range delete cases, nor in the latency bound, the shaper ceiling or the slice's dequeue share under
+contention. The result column is read from the top's sign-off bench (``signoff run signoff/olot_tm.toml --only
+design,bench,mutants``) and the partition's on commit 70c25b9, all at seed 1, from ``make model``, and from the
+private builds named in the run record "Packet rate" for the failing variants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 22 22 22
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - C1
+     - Two grant candidates of one carrier in consecutive cycles after a ``CREDIT_LIMIT`` write raises the free
+       credit to 200. If each took its budget from the free credit without the other's reservation, both would
+       get 128 and the segments sent could reach 456 against a limit of 400.
+     - high
+     - No fault in the design. A carrier has at most one grant candidate in the scheduler's pipeline, so the next
+       one reaches its grant when the free credit already holds the last reservation. The specification now says
+       so, and an assertion (``budget_within_credit``) checks at every grant that the budget lies between 64 and
+       the free credit.
+     - the assertion in every bench run, and the framer model's buffer check (an error for any segment sent into
+       a full framer buffer) in every run with traffic
+     - The assertion did not fire and no framer buffer was overrun in the twelve runs. On a scheduler that gives every grant the whole ``TURN_BUDGET`` it fires in ``test=registers``, ``test=list_race`` and ``test=one_carrier``.
+   * - C2
+     - Two backlogged flows of equal quantum on one carrier with the framer holding about 40 segments. The second
+       turn's budget is squeezed to about 88 segments, the head flow's visit takes three budget-ended turns, and if
+       the other flow took a fresh quantum at each of its turns the shares would go to 3:1.
+     - high
+     - No fault in the design, but the specification did not state the rule that prevents it. A flow's visit runs
+       until the turn end that does not keep it at the head, and a later visit that closes first is appended only
+       behind the earlier one, so each flow gets one quantum a round. Flow DRR now states this.
+     - ``test=one_carrier``: two flows of 2,048-byte quantum and 64-byte packets on carrier 1 with a framer
+       latency of 100 cycles, whose bytes over 8,000 cycles must lie within two quanta and two packets
+     - 32,192 and 33,408 bytes, 1,216 apart against 4,224, with at least 152 segments stored in each flow. The check fails with a bound of 1,000 bytes.
+   * - C3
+     - ``CREDIT_LIMIT`` written to 40. The free credit never reaches 64, so the carrier's packets never leave, while
+       the specification said that the framer's returns would bring the credit back.
+     - medium
+     - As intended, since a grant needs room for a maximum packet. The specification and the integration notes now
+       say that with ``CREDIT_LIMIT`` under 64 the carrier gets no grant.
+     - ``test=oversize`` and others hold carriers at a limit of 32 while the other carriers must send
+     - ``test=oversize`` passes, 263 packets.
+   * - C4
+     - ``CREDIT_LIMIT`` lowered from 256 to 100 between a grant candidate and its grant. The framer's duty after a
+       lowered limit was stated in terms of turns, which it cannot see.
+     - medium
+     - The budget is taken at the grant from the free credit as it then stands, so a candidate that meets a lower
+       free credit at its grant is dropped or gets the lower budget, and it is never under 64. The duty is now
+       stated at the ports: segments sent and not yet returned stay at most the old limit until ``CREDIT_FREE``
+       has read ``CREDIT_LIMIT`` with the carrier idle.
+     - ``test=list_race``: six writes of 100 to 600 at random times while carrier 0 sends, with the framer model
+       holding the block to the highest limit written until the drain
+     - ``test=list_race`` passes, 2,063 packets. Whether a write met a candidate on its way is not counted.
+   * - C5
+     - ``CREDIT_FREE`` has 10 bits and cannot show the negative free credit that a lowered limit can leave.
+     - low
+     - It reads 0 while the free credit is negative, as the RTL does, and the interface manual now says so.
+     - none
+     - not checked; no run reads ``CREDIT_FREE`` while the free credit is negative
+   * - C6
+     - A grant of exactly 64 segments to a flow that holds one 64-byte packet: the turn sends it with budget left
+       under 64 and the flow empty. If both ``seg_end_empty`` and ``seg_end_budget`` were set, the flow could be
+       kept at the head and listed twice.
+     - medium
+     - The slice already sets ``seg_end_budget`` only while the flow holds a complete packet. The specification and
+       the interface manual now state that the empty end takes precedence and the two are never set together.
+     - the partition bench, which checks the flags of every turn end against its own model of the turn
+     - The partition's sign-off bench passes all twelve runs. On a turn engine whose budget end ignores the empty flow, five runs fail on the check.
+   * - C7
+     - Two classes with one flow each on one carrier take turns as the carrier's two outstanding turns, so one class
+       often gets the squeezed budget. The specification gives no byte bound between classes.
+     - low
+     - None. The class DRR keeps a class's deficit across budget-ended turns as the flow DRR does, and the share
+       between classes is measured, not bounded.
+     - ``test=one_carrier``, class share at quanta 2,048 and 4,095 bytes (figure ``class_share_ratio``)
+     - ``class_share_ratio`` 1.954, against 2.001 before the change.
+   * - C8
+     - The figure quoted for the old rule named no run, no run measured the packet rate, and the colliding requests
+       had no row for a free credit between 64 and ``TURN_BUDGET`` less one.
+     - low
+     - The run record "Packet rate" gives the cycle causes of both rules, the bench prints the packet-rate figures,
+       and the interface manual has the row.
+     - ``test=small_packets``, ``make throughput-causes``
+     - 2.636 and 3.157 cycles a segment, against 3.256 and 3.894 before. The goal of 2.0 is not met (run record "Packet rate").
+   * - C9
+     - After a core reset ``CREDIT_LIMIT`` returns to 256 and traffic can start before software writes it again.
+     - low
+     - Not part of this change. It stands as row T7.
      - none
      - not run
