@@ -36,6 +36,8 @@ slice-f1-b            qm_slice  932df54             sign-off, timing only  +0.14
 slice-release         qm_slice  8ba7476             sign-off, PASS         +0.148              0               +0.092 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.3%
 top-release           olot_tm   8ba7476             sign-off, OPEN         +0.196 (func)       0               +0.091 (func)           not recorded      0 (main rules)    6767 x 1542 um die, 57,390 cells
 top-release-ir        olot_tm   ddd29f2             power and IR only      -                   -               -                       not recorded      not run           IR 0.603% VDD, 0.599% VSS
+slice-credit-a        qm_slice  28b7764             sign-off, timing only  +0.425              0               +0.105 (fast)           not recorded      not run           test_mode held at 0 in the flow's mode
+top-credit-a          olot_tm   92596f3             sign-off, timing only  +0.090 (func)       0               +0.107 (func)           not recorded      not run           on slice-credit-a's views
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -60,3 +62,6 @@ Records
 * "Release 1.0" covers slice-release and top-release, the runs of ``make signoff`` from a clean checkout of the
   release, with the sign-off command's release runs on the same build (excerpts in ``qm_slice_signoff.txt`` and
   ``olot_tm_signoff.txt``), and top-release-ir, its IR drop with feed points written from its own layout.
+* "Packet rate" covers the bench and probe runs of the credit reservation change and of its attempts, which have
+  no row in the table, and slice-credit-a and top-credit-a, the layouts of that change with ``test_mode`` held at 0
+  in the flow's own mode, checked for timing only.
