@@ -566,7 +566,7 @@ Timing plan
 -----------
 
 The scheduler grant reaches the first egress beat in 8 cycles when nothing contends, against the bound of 9. The
-release run measured 8 cycles for every slice and carrier (top-release, grant-to-egress latency check).
+release run measured 8 cycles for every slice and carrier (top-release-1.1, grant-to-egress latency check).
 
 .. list-table::
    :header-rows: 1
@@ -621,24 +621,32 @@ first flat timing with extracted parasitics across both levels, the budgets are 
    * - north inputs (``enq_*``, ``del_*``, ``csr_*``)
      - 5.22 ns
      - 6.80, 7.00 and 6.00 ns
-     - 0.213 ns (``csr_wdata[5]``)
+     - 0.340 ns (``enq_bytes[5]``)
    * - north outputs (``enq_credit``, ``del_ready``, ``csr_rvalid``, ``csr_rdata``)
      - 5.22 ns
      - 4.30, 5.10 and 4.90 ns
-     - 3.106 ns (``csr_rdata[6]``)
+     - 4.017 ns (``csr_rdata[1]``)
    * - south inputs (``deq_*``, ``seg_go``, ``seg_credit``)
      - 5.22 ns
      - 6.65 ns
-     - 1.481 ns (``deq_flow[2]``)
+     - 1.686 ns (``deq_budget[3]``)
    * - south outputs (``seg_*``, ``evt_*``)
      - 5.22 ns
      - 6.65 and 5.30 ns
-     - 1.057 ns (``seg_valid``)
+     - 0.566 ns (``seg_valid``)
 
 The budgets after rebudget were derived from the flat timing of run top-eco-a and applied once, for the staging,
 range delete and register bus ports in that order on the north edge, and for the merge and activation ports on the
 south edge (Partition port budgets from flat timing). The flat slack is that of the worst instance, ``u_slice3``,
-in mode func at the slow corner in the release run (top-release, ``make flat-rebudget``).
+in mode func at the slow corner in the release run (top-release-1.1, ``make flat-rebudget``).
+
+The flow, synthesis included, reads the constraints without a sign-off mode. It times the functional clocks with
+``scan_en`` free, so that the shift paths are timed too and get their hold repair, and with ``test_mode`` held at 0.
+``test_mode`` only selects the reset bypasses, which both sign-off modes hold static, so timing its paths at the
+functional period would repair paths that no mode checks. In release 1.0 the flow left it free, and the routed top
+showed -1.343 ns before its ECO stage on paths from ``test_mode`` to the partitions' ``rst_n`` pins (run record
+"Release 1.0"). In release 1.1 the ECO stage's timing repair started from -0.271 ns on a clock gate of the merge
+(top-release-1.1).
 
 Floorplan
 ---------
@@ -710,7 +718,7 @@ placement. Each partition has four chains on ``clk``. The top has five chains, o
 partition input with the RTL. Chain 4 holds the ``pclk`` flops alone, so no chain crosses between the clocks. No chain
 ends on the first stage of a synchroniser, so that stage drives no scan output and keeps its short path to the
 second stage. The scan shift simulation of the routed layouts in the release run (``make scan-shift-slice
-scan-shift-top``, runs slice-release and top-release) measures 852 flops in each partition chain, and 6,230, 6,230,
+scan-shift-top``, runs slice-release-1.1 and top-release-1.1) measures 852 flops in each partition chain, and 6,230, 6,230,
 6,230, 6,231 and 110 in top chains 0 to 4.
 
 Size
@@ -842,7 +850,8 @@ The centre column holds the scheduler SRAMs (0.301 mm²) and the top's own cells
 1.15, where the ratio counts the cells alone over the column's area less the SRAMs. Counted as the partition counts
 it, with the SRAMs in both terms, the column is about 65% full. With 993,671 um² of top cells after scan replacement (run top-aspect-a) over the core height of 1,527.12 um,
 it is 1,444.80 um wide on the site grid. The channel between the two partitions on each side is 40 um, which the
-site grid places at 39.84 um, and each end of the strip keeps a margin of 20 um.
+site grid places at 39.84 um, and each end of the strip keeps a margin of 20 um. The outline script sizes the column
+from each synthesis, and the release 1.1 layout has a column of 1,443.84 um (top-release-1.1).
 
 Strip width
 ~~~~~~~~~~~
@@ -850,7 +859,8 @@ Strip width
 The strip's core is C + 4 W + 2 x 40 um + 2 x 20 um with the column width C and the partition width W, so
 1,444.80 + 4 x 1,295.52 + 80 + 40 = 6,746.88 um, and the strip is 6,762.24 x 1,542.24 um (10,428,997 um²) with its
 7.68 um insets. That is 4.38:1. The strip is narrower than 4.5:1 at the height of its goal because it fills 97%
-of the goal area, and the two outlines stay within both die-area goals.
+of the goal area, and the two outlines stay within both die-area goals. The release 1.1 strip is 6,761.28 x
+1,542.24 um (10,427,516 um², 4.38:1, top-release-1.1).
 
 Die-area goals
 ~~~~~~~~~~~~~~

@@ -215,7 +215,9 @@ The power check (``--only power``, run pbench-power at commit 209a5fe, on the ro
 as it stood) accepts the workload and its window. It annotates 100% of 58,429 pins and gives 35.85 mW over
 69,568 ns, of which 15.23 mW is the SRAMs'. The partition's run of the release (slice-release) gave 23.35 mW on
 slice 0's share of the top's workload. The top counts each partition with its own run's power, so the top's power
-and IR drop rise when both levels are run again, which was not done here.
+and IR drop rise when both levels are run again. The release 1.1 run did so: 35.57 mW for the partition
+(slice-release-1.1), and 192.4 mW with 0.675% and 0.682% of static IR drop for the top (top-release-1.1), against
+143.6 mW, 0.603% and 0.598% in release 1.0.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
