@@ -38,6 +38,8 @@ top-release           olot_tm   8ba7476             sign-off, OPEN         +0.19
 top-release-ir        olot_tm   ddd29f2             power and IR only      -                   -               -                       not recorded      not run           IR 0.603% VDD, 0.599% VSS
 slice-credit-a        qm_slice  28b7764             sign-off, timing only  +0.425              0               +0.105 (fast)           not recorded      not run           test_mode held at 0 in the flow's mode
 top-credit-a          olot_tm   92596f3             sign-off, timing only  +0.090 (func)       0               +0.107 (func)           not recorded      not run           on slice-credit-a's views
+slice-release-1.1     qm_slice  4d3f153             sign-off, PASS         +0.425              0               +0.105 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.5%
+top-release-1.1       olot_tm   4d3f153             sign-off, OPEN         +0.090 (func)       0               +0.107 (func)           not recorded      0 (main rules)    6761 x 1542 um die, 57,483 cells
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -65,3 +67,6 @@ Records
 * "Packet rate" covers the bench and probe runs of the credit reservation change and of its attempts, which have
   no row in the table, and slice-credit-a and top-credit-a, the layouts of that change with ``test_mode`` held at 0
   in the flow's own mode, checked for timing only.
+* "Release 1.1" covers slice-release-1.1 and top-release-1.1, the runs of ``make signoff`` from a clean checkout of
+  release 1.1, with the sign-off command's release runs on the same build (excerpts in ``qm_slice_signoff.txt`` and
+  ``olot_tm_signoff.txt``).
