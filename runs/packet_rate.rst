@@ -13,28 +13,30 @@ Cause
 
 The cycle-cause probe (``make throughput-causes``, ``tests/throughput/``) gives every carrier-cycle of the window of
 carriers 0 and 1 one cause, taken from the scheduler's own terms in priority order, and every egress cycle one
-state. Its segment counts repeat the bench's figures to three decimals. The two columns give the same window of
-10,000 cycles on the RTL of release 1.0 and with the change below (both ``+seed=1``). A grant needed a free credit of
-``TURN_BUDGET`` in the first column and needs one maximum packet in the second.
+state. It runs the top bench in the simulator, and its segment counts repeat that run's cycles-a-segment figures to
+three decimals. The two columns give the same window of 10,000 cycles at ``+seed=1`` on the RTL of release 1.0
+(3.250 cycles a segment in and 3.880 out in the simulator) and with the change below (2.668 and 3.198). A grant
+needed a free credit of ``TURN_BUDGET`` in the first column and needs one maximum packet in the second. The sign-off
+command's bench, which runs in Verilator with its own random streams, gives 3.256 and 3.894, and 2.636 and 3.157.
 
 ==================================================  ==============  ==============  ===============
 cause, carrier-cycles of carriers 0 and 1           release 1.0     this change     share after
 ==================================================  ==============  ==============  ===============
-grant candidate issued                              1,285           1,586           7.9%
-two turns outstanding                               2,966           9,939           49.7%
-grant in the scheduler's stages 0 to 2              3,855           4,753           23.8%
-free credit under what a grant needs                10,287          3,128           15.6%
-free credit short with a reservation on its way     1,225           15              0.1%
-issue slot taken by another operation               357             575             2.9%
-no grantable class, or class pointer moving         25              4               0.0%
+grant candidate issued                              1,289           1,564           7.8%
+two turns outstanding                               3,056           10,097          50.5%
+grant in the scheduler's stages 0 to 2              3,866           4,692           23.5%
+free credit under what a grant needs                10,254          3,103           15.5%
+free credit short with a reservation on its way     1,227           12              0.1%
+issue slot taken by another operation               287             528             2.6%
+no grantable class, or class pointer moving         21              4               0.0%
 ==================================================  ==============  ==============  ===============
 
 ============================================  ============  ============
 egress cycle                                  release 1.0   this change
 ============================================  ============  ============
-beat sent                                     5,137         6,337
-no beat, a turn open and nothing buffered     4,373         3,644
-no beat, no turn open                         490           19
+beat sent                                     5,157         6,256
+no beat, a turn open and nothing buffered     4,259         3,736
+no beat, no turn open                         584           8
 ============================================  ============  ============
 
 The free credit was under ``TURN_BUDGET`` in half of the carrier-cycles. A turn reserved its whole budget of 128
@@ -60,7 +62,7 @@ turn end, which frees the turn's slot, and its returned credit, which reaches th
 carriers now have two turns outstanding in half of their cycles. A turn holds its slot from its grant through the
 grant-to-egress latency of 8 cycles, its 4 beats and the turn end's return to the scheduler, about 19 cycles for 2
 segments, so two turns of a carrier give at most about 0.21 segment a cycle and two carriers about 0.42, 2.4 cycles
-a segment. At the egress port, a turn is open and nothing is buffered in 36% of the cycles.
+a segment. At the egress port, a turn is open and nothing is buffered in 37% of the cycles.
 
 Results
 -------
@@ -137,7 +139,7 @@ Open and unchecked
 * The workload's seed-1 figures, which the goals judge, went from 2.141 and 2.122 to 2.219 and 2.187, although the
   mean over 12 seeds is unchanged to within 0.007.
 * The attempts and the seed means were measured on private Verilator builds of the bench with a copy of the sign-off
-  command's cell and macro models, and not in the simulator. The probe runs in Verilator only.
+  command's cell and macro models, and not in the simulator. The probe runs in the simulator only.
 * The deadlock argument for the early ``seg_go`` attempt was not model-checked.
 * No run reads ``CREDIT_FREE`` while the free credit is negative (design review, row C5), and no run counts how
   often a ``CREDIT_LIMIT`` write met a grant candidate on its way.

@@ -57,4 +57,4 @@ CAUSES_SEED ?= 1
 
 .PHONY: throughput-causes
 throughput-causes:
-	python3 tests/throughput/causes.py --test $(CAUSES_TEST) --seed $(CAUSES_SEED)
+	SIM_EXE=$(SIM_EXE) python3 tests/throughput/causes.py --simulator "$(SIMULATE)" --test $(CAUSES_TEST) --seed $(CAUSES_SEED)

@@ -2,6 +2,7 @@
 import argparse
 import json
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -57,32 +58,22 @@ def bench_window(test):
     return (int(call.group(1)), int(call.group(2))), None
 
 
-def build():
-    design = json.loads((ROOT / "designs/olot_tm.json").read_text())
-    BUILD.mkdir(parents=True, exist_ok=True)
-    sources = model_files(design["macros"]) + [str(ROOT / "tests/latency/clock_gate_cell.sv")]
-    sources += [str(ROOT / f) for f in design["files"] + design["bench"]["files"]] + [str(PROBE)]
-    command = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique", "+define+FUNCTIONAL",
-               "-Irtl", "-Itb", "--top-module", "olot_tm_tb", "--prefix", "Vbench", "-o", "bench",
-               "--output-split", "20000", "--output-split-cfuncs", "1000", "-Mdir", str(BUILD / "obj")] + sources
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    (BUILD / "build.log").write_text(result.stdout + result.stderr)
-    return result.returncode == 0
-
-
-def simulate(test, seed, window):
+def simulate(simulator, test, seed, window):
     design = json.loads((ROOT / "designs/olot_tm.json").read_text())
     period = design["clocks"][0]["period_ns"]
     settle, length = window
-    command = [str(BUILD / "obj/bench"), f"+verilator+seed+{seed}", f"+test={test}", f"+seed={seed}",
-               f"+period_ns={period}", f"+causes_settle={settle}", f"+causes_window={length}"]
+    sources = model_files(design["macros"]) + [str(ROOT / "tests/latency/clock_gate_cell.sv")]
+    sources += [str(ROOT / f) for f in design["files"] + design["bench"]["files"]] + [str(PROBE)]
+    command = shlex.split(simulator) + ["--zero-delay", "--top", "olot_tm_tb", "--threads", "3"] + sources
+    command += [f"+test={test}", f"+seed={seed}", f"+period_ns={period}", f"+causes_settle={settle}",
+                f"+causes_window={length}"]
+    BUILD.mkdir(parents=True, exist_ok=True)
     try:
         run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=1200)
     except subprocess.TimeoutExpired:
         return None
     (BUILD / f"{test}_seed{seed}.log").write_text(run.stdout + run.stderr)
-    return run.stdout + run.stderr
+    return run.stdout + run.stderr, run.returncode
 
 
 def judge(text, window):
@@ -155,8 +146,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--test", default="small_packets")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--reuse", action="store_true", help="run the bench built by the last call")
-    parser.add_argument("--log", help="judge a saved run log instead of building and simulating")
+    parser.add_argument("--simulator", default="bash tools/simulate.sh", help="command that runs the simulator")
+    parser.add_argument("--log", help="judge a saved run log instead of simulating")
     args = parser.parse_args()
     started = time.monotonic()
     (BUILD / "causes.txt").unlink(missing_ok=True)
@@ -169,13 +160,13 @@ def main():
     if args.log:
         text = Path(args.log).read_text()
     else:
-        if not (args.reuse and (BUILD / "obj/bench").exists()):
-            if not build():
-                print(f"FAIL throughput causes: the simulator build failed, see {BUILD / 'build.log'}")
-                return 1
-        text = simulate(args.test, args.seed, window)
-        if text is None:
+        run = simulate(args.simulator, args.test, args.seed, window)
+        if run is None:
             print("FAIL throughput causes: the run timed out")
+            return 1
+        text, status = run
+        if status != 0:
+            print(f"FAIL throughput causes: the simulator exited with {status}, see {BUILD}")
             return 1
 
     result, problems = judge(text, window)
