@@ -13,8 +13,8 @@ Cause
 
 The cycle-cause probe (``make throughput-causes``, ``tests/throughput/``) gives every carrier-cycle of the window of
 carriers 0 and 1 one cause, taken from the scheduler's own terms in priority order, and every egress cycle one
-state. It runs the top bench in the simulator, and its segment counts repeat that run's cycles-a-segment figures to
-three decimals. The two columns give the same window of 10,000 cycles at ``+seed=1`` on the RTL of release 1.0
+state. It runs the top bench in the simulator (runner of commit a00174f), and its segment counts repeat that run's
+figures to three decimals. The two columns give the same window of 10,000 cycles at ``+seed=1`` on the RTL of release 1.0
 (3.250 cycles a segment in and 3.880 out in the simulator) and with the change below (2.668 and 3.198). A grant
 needed a free credit of ``TURN_BUDGET`` in the first column and needs one maximum packet in the second. The sign-off
 command's bench, which runs in Verilator with its own random streams, gives 3.256 and 3.894, and 2.636 and 3.157.
