@@ -416,7 +416,7 @@ The change that lets a grant reserve ``TURN_BUDGET`` or the free credit where th
 one maximum packet (OLOT-TM specification, Carrier credit), was reviewed before its RTL in the same way, from the
 requirements and the specification alone, with the cases of a carrier's credit at and around the thresholds, a
 lowered ``CREDIT_LIMIT``, a maximum packet after small ones on a carrier short of credit, a core reset in the middle
-of a turn and a range delete racing a turn. Rows C1 to C9 are the findings. The reviewer found no fault in the core
+of a turn and a range delete racing a turn. Rows C1 to C9 are the findings. The review found no fault in the core
 reset and range delete cases, nor in the latency bound, the shaper ceiling or the slice's dequeue share under
 contention. The result column is read from the top's sign-off bench (``signoff run signoff/olot_tm.toml --only
 design,bench,mutants``) and the partition's on commit 70c25b9, all at seed 1, from ``make model``, and from the
