@@ -86,8 +86,10 @@ The workload at seed 1 is slower, while its mean over seeds 1 to 12 barely moves
 and 2.166 after). A second turn of the carrier is now granted with less than ``TURN_BUDGET`` and ends on its budget
 sooner. The backlog figures also moved because the line-rate run's earlier phases changed. The top's mutants stay
 at 27 of 30 and 18 of 20 in control logic.
-The latency check (``tests/latency/check_latency.py``) gives 8 cycles from grant to
-the first egress beat for every slice and carrier, against the bound of 9, as before.
+Synthesis gives 39,964 cells for the top's own logic in the release 1.1 run, against 40,383 in release 1.0, with
+this change and ``test_mode`` held at 0 in the flow's mode together, and 11,053 for the partition in both. The two
+effects on the top were not separated. The latency check (``tests/latency/check_latency.py``) gives 8 cycles from
+grant to the first egress beat for every slice and carrier, against the bound of 9, as before.
 
 Attempts
 --------
