@@ -248,12 +248,19 @@ module olot_tm_tb;
   always @(posedge pclk) apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
   always @(posedge presetn) apb_power_on <= 1'b0;
 
+  // set when rst_n falls with pready high, for the next pclk edge only
+  bit pready_at_core_reset = 1'b0;
+
   always @(posedge pclk) begin
     if (model != null && !finished) begin
       // core registers answer only once initialisation has ended, ID and STATUS at any time
-      if (psel && penable && pready === 1'b1 && paddr[15:3] != 13'd0 && (!rst_n || init_count < INIT_CYCLES))
+      // Initialisation ends at the first clk edge with in_tready high. A pready already high when rst_n falls
+      // cannot be taken back, so that access completes at the next pclk edge.
+      if (psel && penable && pready === 1'b1 && paddr[15:3] != 13'd0 && !pready_at_core_reset &&
+          (!rst_n || init_count < INIT_CYCLES || !ready_seen))
         model.error($sformatf("APB access to core register %h completed %0d cycles after the core reset", paddr,
                               rst_n ? init_count : 0));
+      pready_at_core_reset <= 1'b0;
       if (!presetn && pready === 1'b1 && (apb_reset_edges >= 1 || !apb_power_on))
         model.error("pready high during the APB reset");
       if (presetn && (pready === 1'bx || pslverr === 1'bx) && psel) model.error("pready or pslverr unknown");
@@ -737,6 +744,7 @@ module olot_tm_tb;
   endfunction
 
   task automatic core_reset_assert();
+    pready_at_core_reset = (pready === 1'b1);
     rst_n = 1'b0;
     core_resets++;
     gen_on = 1'b0;
@@ -1085,6 +1093,96 @@ module olot_tm_tb;
       check_counters($sformatf("reset_core round %0d", round));
       test_mode = 1'b0;
     end
+    core_reset_register_cuts();
+  endtask
+
+  // rst_n in each clk cycle of a core register access, from the setup phase to past its undisturbed end
+  // A read is made of a value written before the reset, so that an answer from before the reset and one from after
+  // initialisation differ. The ports-closed check fails an access that completes in between.
+  task automatic core_reset_register_cuts();
+    logic [15:0] addresses[2];
+    logic [31:0] reset_values[2];
+    logic [31:0] written_values[2];
+    string names[2];
+    int early;
+    addresses = '{REG_TURN_BUDGET + 16'(4 * 3), slice_reg(3, FLOW_LIMIT)};
+    names = '{"TURN_BUDGET[3]", "FLOW_LIMIT of slice 3"};
+    reset_values = '{128, 256};
+    written_values = '{89, 300};
+    gen_defaults();
+    early = 0;
+    foreach (addresses[r]) begin
+      for (int operation = 0; operation < 2; operation++) begin
+        for (int cut = 0; cut <= 30; cut++) begin
+          logic [31:0] data;
+          logic [31:0] value;
+          logic [31:0] expected;
+          bit access_error;
+          bit access_aborted;
+          bit answered_before;
+          realtime assert_time;
+          realtime ready_time;
+          realtime done_time;
+          bit high_at_assert;
+          if (operation == 1) apb_write(addresses[r], written_values[r]);
+
+          access_done = 1'b0;
+          fork
+            begin
+              apb_access(operation == 0, addresses[r], written_values[r], data, access_error, access_aborted);
+              access_done_time = apb_last_done;
+              access_done = 1'b1;
+            end
+          join_none
+          wait (apb_select === 1'b1);
+          if (cut > 0) begin
+            repeat (cut) @(posedge clk);
+            #(model.range(1, 7) * clk_period_ns / 8.0);
+          end
+          assert_time = $realtime;
+          high_at_assert = (pready === 1'b1);
+          core_reset_assert();
+          #(4.0 * clk_period_ns);
+          core_reset_release();
+
+          // initialisation ends at the first clk edge with in_tready high
+          for (int waited = 0; waited < INIT_CYCLES + 300 && in_tready !== 1'b1; waited++) @(posedge clk);
+          ready_time = $realtime;
+          wait (access_done);
+          done_time = access_done_time;
+          if (access_aborted) begin
+            model.error($sformatf("%s of %s with rst_n in clk cycle %0d did not complete",
+                                  operation == 0 ? "write" : "read", names[r], cut));
+            continue;
+          end
+
+          // an access answered before the reset, or whose pready was high when rst_n fell, keeps that answer
+          answered_before = (done_time < assert_time) || (high_at_assert && done_time <= assert_time + pclk_period_ns);
+          if (answered_before) early++;
+          if (model.verbose > 0)
+            $display("reset_core: rst_n in clk cycle %0d of a %s of %s, pready %b then, completed %0.1f ns after the assertion, %0.1f ns after initialisation",
+                     cut, operation == 0 ? "write" : "read", names[r], high_at_assert, done_time - assert_time,
+                     done_time - ready_time);
+          if (access_error)
+            model.error($sformatf("%s of %s with rst_n in clk cycle %0d: pslverr", operation == 0 ? "write" : "read",
+                                  names[r], cut));
+          if (operation == 1) begin
+            expected = answered_before ? written_values[r] : reset_values[r];
+            if (data !== expected)
+              model.error($sformatf("read of %s with rst_n in clk cycle %0d returned %h, expected %h", names[r], cut,
+                                    data, expected));
+          end
+          expected = (operation == 0 && !answered_before) ? written_values[r] : reset_values[r];
+          apb_read(addresses[r], value);
+          if (value !== expected)
+            model.error($sformatf("%s reads %h after a %s with rst_n in clk cycle %0d, expected %h", names[r], value,
+                                  operation == 0 ? "write" : "read", cut, expected));
+          if (value !== reset_values[r]) apb_write(addresses[r], reset_values[r]);
+        end
+      end
+    end
+    $display("reset_core: %0d accesses to TURN_BUDGET[3] and FLOW_LIMIT of slice 3 cut by rst_n, %0d answered before it",
+             4 * 31, early);
   endtask
 
   // 3. APB reset alone in each pclk cycle of a core access
@@ -1183,6 +1281,113 @@ module olot_tm_tb;
     for (int q = 0; q < 32; q++) apb_write(REG_SHAPER_BURST + 16'(4 * q), 4096);
     drain();
     check_counters("reset_apb");
+    apb_reset_register_cuts();
+  endtask
+
+  // presetn in each pclk cycle of an access to a register of every slice, a top register and FLOW_QUANTUM
+  // A hung access is reported after 600 pclk cycles, and every core access after it would hang as well, so the
+  // sweep stops there.
+  task automatic apb_reset_register_cuts();
+    logic [15:0] addresses[SLICES + 2];
+    logic [31:0] highest[SLICES + 2];
+    logic [31:0] lowest[SLICES + 2];
+    logic [31:0] reset_values[SLICES + 2];
+    string names[SLICES + 2];
+    int flow;
+    int cuts;
+    bit hung;
+    for (int s = 0; s < SLICES; s++) begin
+      addresses[s] = slice_reg(s, FLOW_LIMIT);
+      names[s] = $sformatf("FLOW_LIMIT of slice %0d", s);
+      lowest[s] = 257;
+      highest[s] = 511;
+      reset_values[s] = 256;
+    end
+    addresses[SLICES] = REG_TURN_BUDGET;
+    names[SLICES] = "TURN_BUDGET[0]";
+    lowest[SLICES] = 64;
+    highest[SLICES] = 255;
+    reset_values[SLICES] = 128;
+    addresses[SLICES + 1] = REG_FLOW_QUANTUM;
+    names[SLICES + 1] = "FLOW_QUANTUM";
+    lowest[SLICES + 1] = 1;
+    highest[SLICES + 1] = 255;
+    reset_values[SLICES + 1] = 128;
+    flow = make_flow(2, 5, 1, 3);
+    apb_write(REG_FLOW_SELECT, flow);
+    apb_timeout = 600;
+    cuts = 0;
+    hung = 1'b0;
+
+    foreach (addresses[r]) begin
+      logic [31:0] held;
+      logic [31:0] value;
+      int duration;
+      realtime start;
+
+      // length of an undisturbed access to this register
+      @(posedge pclk);
+      start = $realtime;
+      apb_read(addresses[r], held);
+      duration = int'(($realtime - start) / pclk_period_ns);
+      if (held !== reset_values[r]) model.error($sformatf("%s reads %h before the APB reset sweep", names[r], held));
+
+      for (int offset = 0; offset <= duration + 1 && !hung; offset++) begin
+        for (int operation = 0; operation < 2 && !hung; operation++) begin
+          logic [31:0] written;
+          bit error;
+          bit aborted;
+          do written = 32'(model.range(lowest[r], highest[r]));
+          while (written == held);
+          access_done = 1'b0;
+          fork
+            begin
+              logic [31:0] data;
+              bit access_error;
+              bit access_aborted;
+              apb_access(operation == 0, addresses[r], written, data, access_error, access_aborted);
+              if (!access_aborted && operation == 1 && data !== held)
+                model.error($sformatf("read of %s completed before the APB reset returned %h, expected %h", names[r],
+                                      data, held));
+              access_done = 1'b1;
+            end
+          join_none
+          @(posedge pclk);
+          repeat (offset) @(posedge pclk);
+          #(model.range(1, 9) * pclk_period_ns / 10.0);
+          apb_reset_pulse();
+          wait (access_done);
+          cuts++;
+
+          // the next core access completes
+          apb_access(1'b0, REG_TURN_BUDGET + 16'(4 * 3), '0, value, error, aborted);
+          if (aborted) begin
+            model.error($sformatf("no core access completes after presetn in pclk cycle %0d of a %s of %s (%h)",
+                                  offset, operation == 0 ? "write" : "read", names[r], addresses[r]));
+            hung = 1'b1;
+            break;
+          end
+          if (value !== turn_budget[3])
+            model.error($sformatf("TURN_BUDGET[3] reads %h after an APB reset, expected %h", value, turn_budget[3]));
+          if (addresses[r] == REG_FLOW_QUANTUM) apb_expect(REG_FLOW_SELECT, flow, "FLOW_SELECT after an APB reset");
+
+          // the old or the new value
+          apb_read(addresses[r], value);
+          if (operation == 0 && value !== held && value !== written)
+            model.error($sformatf("write of %s cut by presetn in pclk cycle %0d left %h, expected %h or %h", names[r],
+                                  offset, value, held, written));
+          if (operation == 1 && value !== held)
+            model.error($sformatf("%s reads %h after a read cut by presetn in pclk cycle %0d, expected %h", names[r],
+                                  value, offset, held));
+          held = value;
+        end
+      end
+      if (hung) break;
+      apb_write(addresses[r], reset_values[r]);
+    end
+    if (!hung) apb_write(REG_FLOW_SELECT, 0);
+    apb_timeout = 2000;
+    $display("reset_apb: %0d accesses to slice and top registers cut by presetn", cuts);
   endtask
 
   // 4. both resets together from a random state
