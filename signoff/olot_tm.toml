@@ -119,13 +119,13 @@ reason = "the bridge's four-phase request and acknowledge, and the core's initia
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
-reason = "held steady by the bridge from before the request rises until the acknowledge falls, and taken by the core only once the synchronised request is high"
+reason = "loaded by the bridge only at the edge that raises the request and not reset, so steady whenever the synchronised request can be high (presetn outlasts the request's fall through the synchroniser); copied by the core into its own registers when it starts the access"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_rdata", "u_registers.response_error"]
 to = ["u_apb.prdata", "u_apb.pslverr"]
-reason = "held steady by the core while the acknowledge is high, and taken by the bridge only once the synchronised acknowledge is high"
+reason = "loaded by the core before it raises the acknowledge and held until the request has fallen, and not reset, so rst_n cannot change them; taken by the bridge only while the synchronised acknowledge is high, whose synchroniser the core reset clears at once"
 
 # resets
 [[crossing]]

@@ -3,6 +3,7 @@ module apb_bridge
 (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        core_rst_n,
 
   input  logic [15:2] paddr,
   input  logic        psel,
@@ -44,10 +45,19 @@ module apb_bridge
   logic        local_start;
   logic        local_return;
   logic [31:0] local_rdata;
+  logic        access_write;
+  logic [15:2] access_addr;
+  logic [15:0] access_wdata;
+  logic        acknowledge_rst_n;
+  logic        raise;
+
+  // The core reset clears the acknowledge synchronizer at once, so that no access completes on an acknowledge that
+  // the reset has taken back. Its release is harmless, because the acknowledge is low until initialisation ends.
+  assign acknowledge_rst_n = presetn && core_rst_n;
 
   sync_2ff u_acknowledge_sync (
     .clk  (pclk),
-    .rst_n(presetn),
+    .rst_n(acknowledge_rst_n),
     .d    (acknowledge),
     .q    (acknowledge_sync)
   );
@@ -100,17 +110,32 @@ module apb_bridge
   // ID and STATUS are answered here, so that they can be read while the core is in reset or initialising. A write
   // to them is ignored like any read-only register. The STATUS answer waits until the synchronizer has settled.
   assign local_start = (paddr_q[15:3] == 13'd0);
-  assign local_return = (request_addr[13:1] == 13'd0);
-  assign local_rdata = request_addr[0] ? {31'd0, init_done_sync} : BLOCK_ID;
+  assign local_return = (access_addr[15:3] == 13'd0);
+  assign local_rdata = access_addr[2] ? {31'd0, init_done_sync} : BLOCK_ID;
+
+  // request fields
+  // They change only at the edge that raises the request and are left out of the reset, so they are steady
+  // whenever the core can see the request. presetn lasts longer than the request takes to fall through the
+  // core's synchronizer, so an abandoned request is low there before the next one rises.
+  assign raise = ((state == IDLE) && start && !(local_start && settled[1]) && !acknowledge_sync && settled[1]) ||
+                 ((state == RETURN) && settled[1] && !local_return && !acknowledge_sync);
+
+  always_ff @(posedge pclk) begin
+    if (raise) begin
+      request_write <= (state == IDLE) ? pwrite_q : access_write;
+      request_addr <= (state == IDLE) ? paddr_q : access_addr;
+      request_wdata <= (state == IDLE) ? pwdata_q : access_wdata;
+    end
+  end
 
   // four-phase handshake: a new request waits until the last acknowledge has fallen
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       state <= IDLE;
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= 14'd0;
-      request_wdata <= 16'd0;
+      access_write <= 1'b0;
+      access_addr <= 14'd0;
+      access_wdata <= 16'd0;
       prdata <= 32'd0;
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -118,9 +143,9 @@ module apb_bridge
       case (state)
         IDLE: begin
           if (start) begin
-            request_write <= pwrite_q;
-            request_addr <= paddr_q;
-            request_wdata <= pwdata_q;
+            access_write <= pwrite_q;
+            access_addr <= paddr_q;
+            access_wdata <= pwdata_q;
             if (local_start && settled[1]) begin
               prdata <= paddr_q[2] ? {31'd0, init_done_sync} : BLOCK_ID;
               pready <= 1'b1;

@@ -484,6 +484,7 @@ module olot_tm (
   apb_bridge u_apb (
     .pclk          (pclk),
     .presetn       (apb_rst_n),
+    .core_rst_n    (core_rst_n),
     .paddr         (paddr[15:2]),
     .psel          (psel),
     .penable       (penable),

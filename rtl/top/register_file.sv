@@ -44,8 +44,9 @@ module register_file
   input  logic [3:0][15:0]  csr_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     WAIT_FLOW,
     WAIT_SLICE,
     ACKNOWLEDGED
@@ -55,6 +56,9 @@ module register_file
   logic        request_sync;
   logic        start;
   logic [15:0] address;
+  logic        access_write;
+  logic [13:0] access_addr;
+  logic [15:0] access_wdata;
   logic [3:0]  csr_rvalid_q;
   logic [15:0] csr_rdata_q [4];
 
@@ -65,9 +69,23 @@ module register_file
     .q    (request_sync)
   );
 
-  // request fields come from the other clock and are stable while the synchronized request is high
-  assign address = {request_addr, 2'b00};
+  // The request fields come from the other clock. The bridge changes them only as it raises the request, so they
+  // are steady while the synchronized request is high, and they are copied when the access starts.
   assign start = (state == IDLE) && request_sync && !acknowledge && init_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr <= 14'd0;
+      access_wdata <= 16'd0;
+    end else if (start) begin
+      access_write <= request_write;
+      access_addr <= request_addr;
+      access_wdata <= request_wdata;
+    end
+  end
+
+  assign address = {access_addr, 2'b00};
 
   // address decode
   logic       hit_oversize;
@@ -113,7 +131,7 @@ module register_file
 
   logic write_access;
 
-  assign write_access = start && request_write;
+  assign write_access = (state == DECODE) && access_write;
 
   // class registers, one clock gate each
   // the gates stay open during reset, so that the reset also reaches these
@@ -149,7 +167,7 @@ module register_file
       if (!rst_n) begin
         quantum <= 12'(CLASS_QUANTUM_RESET);
       end else begin
-        quantum <= request_wdata[11:0];
+        quantum <= access_wdata[11:0];
       end
     end
 
@@ -157,7 +175,7 @@ module register_file
       if (!rst_n) begin
         rate <= 16'd0;
       end else begin
-        rate <= request_wdata[15:0];
+        rate <= access_wdata[15:0];
       end
     end
 
@@ -165,7 +183,7 @@ module register_file
       if (!rst_n) begin
         burst <= 16'(SHAPER_BURST_RESET);
       end else begin
-        burst <= request_wdata[15:0];
+        burst <= access_wdata[15:0];
       end
     end
 
@@ -178,8 +196,8 @@ module register_file
   logic [9:0] limit_written;
   logic [7:0] budget_written;
 
-  assign limit_written = request_wdata[9:0];
-  assign budget_written = (request_wdata[7:0] < 8'(TURN_BUDGET_MIN)) ? 8'(TURN_BUDGET_MIN) : request_wdata[7:0];
+  assign limit_written = access_wdata[9:0];
+  assign budget_written = (access_wdata[7:0] < 8'(TURN_BUDGET_MIN)) ? 8'(TURN_BUDGET_MIN) : access_wdata[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,14 +293,12 @@ module register_file
   logic read_deficit;
   logic abandoned;
 
-  assign flow_access = hit_flow_quantum || (hit_flow_deficit && !request_write);
+  assign flow_access = hit_flow_quantum || (hit_flow_deficit && !access_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
       flow_request <= 1'b0;
       flow_write <= 1'b0;
       flow_select <= 10'd0;
@@ -317,39 +333,32 @@ module register_file
       case (state)
         IDLE: begin
           if (start) begin
-            if (hit_select && request_write) begin
-              flow_select <= request_wdata[9:0];
-            end
-            if (flow_access) begin
-              flow_request <= 1'b1;
-              flow_write <= request_write;
-              flow_write_quantum <= request_wdata[7:0];
-              read_deficit <= hit_flow_deficit;
-              state <= WAIT_FLOW;
-            end else if (hit_slice) begin
-              csr_valid[slice_index] <= 1'b1;
-              csr_write <= request_write;
-              csr_addr <= slice_register[3:0];
-              csr_wdata <= request_wdata[15:0];
-              state <= WAIT_SLICE;
-            end else begin
-              acknowledge <= 1'b1;
-              response_rdata <= request_write ? 32'd0 : local_rdata;
-              response_error <= !hit_any;
-              state <= ACKNOWLEDGED;
-            end
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (hit_select && access_write) begin
+            flow_select <= access_wdata[9:0];
+          end
+          if (flow_access) begin
+            flow_request <= 1'b1;
+            flow_write <= access_write;
+            flow_write_quantum <= access_wdata[7:0];
+            read_deficit <= hit_flow_deficit;
+            state <= WAIT_FLOW;
+          end else if (hit_slice) begin
+            csr_valid[slice_index] <= 1'b1;
+            csr_write <= access_write;
+            csr_addr <= slice_register[3:0];
+            csr_wdata <= access_wdata[15:0];
+            state <= WAIT_SLICE;
+          end else begin
+            acknowledge <= 1'b1;
+            state <= ACKNOWLEDGED;
           end
         end
         WAIT_FLOW: begin
           if (flow_done) begin
-            response_error <= 1'b0;
-            if (flow_write) begin
-              response_rdata <= 32'd0;
-            end else if (read_deficit) begin
-              response_rdata <= {18'd0, flow_deficit};
-            end else begin
-              response_rdata <= {24'd0, flow_quantum};
-            end
             if (abandoned || !request_sync) begin
               state <= IDLE;
             end else begin
@@ -360,8 +369,6 @@ module register_file
         end
         WAIT_SLICE: begin
           if (csr_rvalid_q[slice_index]) begin
-            response_error <= 1'b0;
-            response_rdata <= csr_write ? 32'd0 : {16'd0, csr_rdata_q[slice_index]};
             if (abandoned || !request_sync) begin
               state <= IDLE;
             end else begin
@@ -380,6 +387,29 @@ module register_file
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The response is left out of the core reset, so that a reset cannot change it while the bridge samples it. The
+  // bridge takes it only while the synchronized acknowledge is high, and the core reset clears that synchronizer.
+  always_ff @(posedge clk) begin
+    if (state == DECODE && !flow_access && !hit_slice) begin
+      response_rdata <= access_write ? 32'd0 : local_rdata;
+      response_error <= !hit_any;
+    end
+    if (state == WAIT_FLOW && flow_done) begin
+      response_error <= 1'b0;
+      if (flow_write) begin
+        response_rdata <= 32'd0;
+      end else if (read_deficit) begin
+        response_rdata <= {18'd0, flow_deficit};
+      end else begin
+        response_rdata <= {24'd0, flow_quantum};
+      end
+    end
+    if (state == WAIT_SLICE && csr_rvalid_q[slice_index]) begin
+      response_error <= 1'b0;
+      response_rdata <= csr_write ? 32'd0 : {16'd0, csr_rdata_q[slice_index]};
     end
   end
 
