@@ -764,12 +764,16 @@ module scheduler
   logic signed [3:0][11:0]  credit_step;
   logic [3:0]               step_granted;
   logic [3:0][7:0]          step_budget;
+  logic [3:0][9:0]          step_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_step <= '0;
       step_granted <= '0;
       step_budget <= '0;
+      for (int c = 0; c < 4; c++) begin
+        step_limit[c] <= 10'(CREDIT_LIMIT_RESET);
+      end
     end else begin
       for (int c = 0; c < 4; c++) begin
         logic signed [11:0] step;
@@ -784,6 +788,8 @@ module scheduler
           step = step + 12'($signed(limit_delta));
         end
         credit_step[c] <= step;
+        // a pulse is judged against the limit that belongs to the credit it is added to
+        step_limit[c] <= credit_limit[c];
         step_granted[c] <= grant3_valid && (grant3_carrier == 2'(c));
         step_budget[c] <= grant3_budget;
       end
@@ -807,7 +813,7 @@ module scheduler
         stepped = 12'(credit[c]) + credit_step[c];
         stepped_plus = 11'(12'(credit[c]) + credit_step[c] + 12'sd1);
         credit_overflow[c] <= 1'b0;
-        if (eg_credit_q[c] && init_done && (stepped < $signed({2'd0, credit_limit[c]}))) begin
+        if (eg_credit_q[c] && init_done && (stepped < $signed({2'd0, step_limit[c]}))) begin
           credit[c] <= stepped_plus;
         end else begin
           credit[c] <= stepped[10:0];
@@ -833,12 +839,21 @@ module scheduler
     end
   end
 
+  // A lower CREDIT_LIMIT takes its difference off the free credit at once, so a candidate issued behind a
+  // reservation may then lack the credit of a grant. It is dropped at stage 2, which the assertion allows.
   for (genvar c = 0; c < 4; c++) begin : g_reservation
+    logic limit_lowered;
+
+    assign limit_lowered = limit_write && (limit_carrier == 2'(c)) && limit_delta[10];
+
     reservation_single: assert property (@(posedge clk) disable iff (!rst_n)
                                          !(grant3_valid && (grant3_carrier == 2'(c)) && step_granted[c]));
     credit_behind_reservation: assert property (@(posedge clk) disable iff (!rst_n)
                                                 $past(issue.valid && (issue.kind == OP_GRANT) &&
-                                                      (carrier_pick == 2'(c)) && reservation_pending[c], 3)
+                                                      (carrier_pick == 2'(c)) && reservation_pending[c], 3) &&
+                                                !($past(limit_lowered, 1) || $past(limit_lowered, 2) ||
+                                                  $past(limit_lowered, 3) || $past(limit_lowered, 4) ||
+                                                  $past(limit_lowered, 5) || $past(limit_lowered, 6))
                                                 |-> credit_ok[c]);
   end
 
