@@ -64,6 +64,7 @@ check scan_shift_rejects_bad make scan-shift-rejects-bad SCAN_SLICE_DB="$placed_
 check four_state make four-state
 check four_state_rejects_bad make four-state-rejects-bad
 check flat_rebudget_rejects_bad make flat-rebudget-rejects-bad
+check flat_check_rejects_bad make flat-check-rejects-bad
 check levels_report_rejects_bad make levels-report-rejects-bad
 check budget_table_rejects_unparsed fails python3 flow/common/budget_table.py \
   --sdc olot_tm:func:tests/cases/budget_unparsed.sdc --out "$log_dir/budget_unparsed.csv"

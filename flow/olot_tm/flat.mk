@@ -26,7 +26,8 @@ FLAT_SESSION = FLAT_LEFS="$(FLAT_LEFS)" FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_SOURCE=$(FLAT_TOP_DB) FLAT_PARTITION_SOURCE=$(FLAT_SLICE_DB)
 FLAT_REBUDGET = python3 flow/olot_tm/rebudget.py --sdc constraints/qm_slice.sdc
 
-.PHONY: flat-netlists flat-timing flat-rebudget flat-timing-rejects-bad flat-rebudget-rejects-bad
+.PHONY: flat-netlists flat-timing flat-rebudget flat-timing-rejects-bad flat-rebudget-rejects-bad \
+  flat-check-rejects-bad
 
 # netlists, written afresh from the databases on every call
 flat-netlists:
@@ -39,7 +40,7 @@ flat-netlists:
 	  $(PNR_CMD) -threads $(FLAT_THREADS) flow/olot_tm/flat_netlist.tcl > $(FLAT_BUILD)/qm_slice_netlist.log 2>&1 \
 	  || (tail -20 $(FLAT_BUILD)/qm_slice_netlist.log; exit 1)
 
-# one report for each mode and corner, and the summary of their worst slacks
+# one report for each mode and corner, and the summary of their worst slacks, which must not be negative
 flat-timing: flat-netlists
 	for corner in $(FLAT_CORNERS); do \
 	  spef=$$(case $$corner in slow) echo $(FLAT_SLICE_SPEF_slow);; fast) echo $(FLAT_SLICE_SPEF_fast);; esac); \
@@ -62,8 +63,8 @@ flat-timing: flat-netlists
 	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	    sed -n '/^section table$$/{n;p;}' $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
 	  done; done; } > $(FLAT_BUILD)/summary.txt
-	test $$(grep -cE '^(func|shift) ' $(FLAT_BUILD)/summary.txt) -eq 4
 	cat $(FLAT_BUILD)/summary.txt
+	python3 flow/olot_tm/flat_check.py $(FLAT_BUILD)/summary.txt
 
 # proposed partition port budgets from mode func at the slow corner of the last flat timing
 flat-rebudget:
@@ -106,3 +107,13 @@ flat-rebudget-rejects-bad:
 	python3 flow/olot_tm/rebudget.py --sdc $(FLAT_BUILD)/rejects/qm_slice_unparsed.sdc \
 	  --flat $(FLAT_BUILD)/rejects/flat_ports_mended.rpt --out $(FLAT_BUILD)/rejects/unparsed_sdc.rst; \
 	  test $$? -eq 3
+
+# The slack check must fail on a summary with a negative setup slack and on one that lacks a row.
+flat-check-rejects-bad:
+	mkdir -p $(FLAT_BUILD)/rejects
+	python3 flow/olot_tm/flat_check.py tests/cases/flat_summary_negative.txt; test $$? -eq 1
+	sed '/^shift  fast/d' tests/cases/flat_summary_negative.txt > $(FLAT_BUILD)/rejects/flat_summary_short.txt
+	python3 flow/olot_tm/flat_check.py $(FLAT_BUILD)/rejects/flat_summary_short.txt; test $$? -eq 3
+	sed 's/^func   slow    -0.200/func   slow     0.200/' tests/cases/flat_summary_negative.txt \
+	  > $(FLAT_BUILD)/rejects/flat_summary_met.txt
+	python3 flow/olot_tm/flat_check.py $(FLAT_BUILD)/rejects/flat_summary_met.txt
