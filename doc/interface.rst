@@ -78,6 +78,8 @@ Ingress is AXI4-Stream. A beat transfers when ``in_tvalid`` and ``in_tready`` ar
   zero. A packet that breaks this rule is dropped whole and counted in ``DROP_MALFORMED``.
 * ``in_tuser`` is read on the first beat of a packet and ignored on the others.
 * A packet of more than 2,048 bytes is dropped whole and counted in ``DROP_OVERSIZE``. Its beats are still accepted.
+* A packet that is both oversize and malformed is counted once, in the counter of the rule that its first failing
+  beat breaks, and in ``DROP_MALFORMED`` when both rules fail on the same beat.
 * A packet is stored whole or not at all. The slice also drops a packet, and counts it in its ``DROP_PACKETS``, when
   its free list runs out during the packet or when the flow would hold more than ``FLOW_LIMIT`` segments.
 * A dropped packet leaves no trace on egress, and its segments return to the free list.
@@ -99,9 +101,13 @@ deleted. The rules at a meeting with other requests:
 * A delete and a turn on the same flow are served by the slice in the order in which they reach its flow table.
   Which one goes first is free. The outcome is always one of the two orders.
 * A delete leaves the flow listed in its class queue, so an emptied flow stays listed until a turn finds it empty.
+* A delete takes the flow as it stands when the delete reaches the flow table, so it can take packets linked after
+  the request was accepted.
 * Deleted segments are counted in the slice's ``DEL_SEGMENTS``.
 
-``dis_ready`` is low during reset and initialisation and while the request before is still held.
+``dis_ready`` is low during reset and initialisation and while the request before is still held. It means that
+the distributor can take a request, not that the delete before has been carried out. The slice carries out each
+delete after the turn in service on its flow has ended, and walks the flow at about two cycles a segment.
 
 Egress
 ~~~~~~
@@ -122,12 +128,42 @@ The rules the framer can rely on:
 APB
 ~~~
 
-APB3 on ``pclk``. Every access takes at least two ``pclk`` cycles after the setup phase. Registers of the core
-are reached through a request and acknowledge handshake across to ``clk``, so an access to them holds ``pready``
-low for about 4 ``pclk`` cycles, and until the core has left reset and finished initialisation. ``ID`` and
-``STATUS`` are answered by the bridge itself, with ``STATUS`` bit 0 taken through a two-stage synchroniser, so
-they can be read while the core is in reset. An address with no register completes with ``pslverr`` high, reads 0
-and writes nothing. Bit fields not named read 0.
+APB3 on ``pclk``. Every access takes at least two ``pclk`` cycles after the setup phase, and ``pclk`` may stop
+between accesses. ``ID`` and ``STATUS`` are answered by the bridge itself, with ``STATUS`` bit 0 taken through a
+two-stage synchroniser, so they can be read while the core is in reset. Every other address, including one with no
+register, is reached through a request and acknowledge handshake across to ``clk``, and its access holds ``pready``
+low until the core has left reset and finished initialisation. An address with no register then completes with
+``pslverr`` high, reads 0 and writes nothing. Bit fields not named read 0.
+
+Once initialisation has ended, an access to a core register takes at most the number of ``pclk`` cycles below,
+counted from its setup phase to the cycle in which ``pready`` is high. Each count takes the request through the
+synchroniser into ``clk`` in at most three ``clk`` cycles and the acknowledge back in at most three ``pclk``
+cycles, with one ``pclk`` cycle for the bridge to start the request and one to raise ``pready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - register
+     - ``pclk`` cycles
+     - time in the core
+   * - top registers but ``FLOW_QUANTUM`` and ``FLOW_DEFICIT``
+     - 9
+     - 5 ``clk`` cycles: synchroniser, start and answer
+   * - slice registers
+     - 13
+     - 15 ``clk`` cycles, with the slice's answer within 8 and its boundary registers
+   * - ``FLOW_QUANTUM`` (read and write), ``FLOW_DEFICIT`` (read)
+     - 477
+     - 1,083 ``clk`` cycles, as below
+
+The scheduler's flow memory takes turn ends, relists and activations ahead of a register access, and a register
+access ahead of grants, one operation a cycle. While the access waits no turn is granted, so it waits behind at
+most 8 turn ends (two outstanding turns for each carrier), 32 relists (the 16 that the relist queue holds, and at
+most two for each of those turn ends) and 1,032 activations (each of the 1,024 flows once, and once more for a flow
+that one of those turn ends empties). Ingress links at most one packet a cycle, so the activations can keep the
+access waiting for that long, 1,072 ``clk`` cycles in all, and the access takes six more through the flow memory's
+pipeline. A typical access to a top register takes 7 ``pclk`` cycles.
 
 Registers
 ---------
@@ -146,7 +182,7 @@ address               name                 access  reset       function
 0x0020 + 4c           TURN_BUDGET          RW      128         most segments reserved for one turn of carrier c, 8 bits; a value under 64 is stored as 64
 0x0030 + 4c           CREDIT_FREE          RO      256         free credit of carrier c, 10 bits; reads 0 while the free credit is negative after a lower CREDIT_LIMIT
 0x0040                CREDIT_OVERFLOW      RO      0           credit pulses ignored, 16 bits, wraps
-0x0100 + 4q           CLASS_QUANTUM        RW      2048        bytes added to class queue q's deficit each round, 12 bits
+0x0100 + 4q           CLASS_QUANTUM        RW      2048        bytes added to class queue q's deficit each round, 12 bits; 0 stops the class, whose packets stay stored until a quantum above 0 is written
 0x0180 + 4q           SHAPER_RATE          RW      0           bytes added to class queue q's token bucket every 64 cycles, 16 bits; 0 turns the shaper off
 0x0200 + 4q           SHAPER_BURST         RW      4096        largest token count of class queue q, 16 bits
 0x0400                FLOW_SELECT          RW      0           flow ID for the two registers below, 10 bits
@@ -156,7 +192,9 @@ address               name                 access  reset       function
 ====================  ===================  ======  ==========  ===============================================================================================
 
 c is a carrier (0 to 3) and q a class queue (0 to 31, which is ``flow[4:0]``). Counters and status are read as
-they stand, and a write to a read-only register is ignored without an error.
+they stand, and a write to a read-only register is ignored without an error. A write keeps as many low bits of
+``pwdata`` as the register holds and drops the others. ``TURN_BUDGET`` judges a value under 64 on bits 7:0 alone,
+and ``FLOW_QUANTUM`` reads back 0 after a write of 0.
 ``FLOW_QUANTUM`` and ``FLOW_DEFICIT`` are read from and written to the scheduler's flow memory. A write to
 ``FLOW_QUANTUM`` takes effect from the flow's next round.
 
@@ -187,17 +225,28 @@ reset          minimum length     effect
 Both resets are asserted asynchronously and released through a two-stage synchroniser in their own clock
 domain. After ``rst_n`` is released, the block initialises its memories for 512 cycles (slices write their free
 lists and flow tables in 256 cycles, the scheduler clears its flow memory). Until then ``in_tready`` and
-``dis_ready`` are low, ``eg_tvalid`` is low, ``eg_credit`` is ignored, and ``STATUS`` reads 0. The first beat can be
-accepted in the first cycle after ``STATUS`` bit 0 becomes 1.
+``dis_ready`` are low, ``eg_tvalid`` is low, and ``STATUS`` reads 0. The first beat can be accepted in the first
+cycle after ``STATUS`` bit 0 becomes 1. ``in_tready`` and ``dis_ready`` are first high at the 517th rising edge of
+``clk`` after ``rst_n`` rises, so a transfer can be offered from then. ``STATUS`` is read in the other clock domain
+and cannot mark that edge. ``eg_credit`` is counted from the cycle before the one in which ``in_tready`` and
+``dis_ready`` are first high, and a pulse in an earlier cycle is ignored.
 
 ``rst_n`` must be shared with the interface logic of the MAC and the framer. The MAC restarts on a packet boundary,
 and the framer restarts its credit count and buffer with the block. A packet partly accepted when ``rst_n``
 is asserted is lost whole.
 
-An APB access to a core register that is in progress when ``rst_n`` is asserted completes after initialisation.
-It may be carried out twice, which no register notices, because every register write is idempotent. An APB access in
-progress when ``presetn`` is asserted is abandoned, and a core write that it started may still take effect.
-After ``presetn`` the bridge starts no core access until the acknowledge from the core has fallen.
+An APB access to a core register that is in progress when ``rst_n`` is asserted completes after initialisation,
+with the answer that the core gives then: a read returns the register's value after the reset, and a write is
+carried out after initialisation. It may be carried out twice, which no register notices, because every register
+write is idempotent. One access completes at the assertion instead: an access whose ``pready`` is already high when
+``rst_n`` is asserted, or rises at a ``pclk`` edge within the few nanoseconds that the assertion takes to reach the
+bridge, has taken the core's answer before the reset. A read then returns the value before the reset, and a write
+was carried out before the reset, which then returns the register to its reset value.
+
+An APB access in progress when ``presetn`` is asserted is abandoned, and a core write that it started may still
+take effect. The register that it writes then holds the old or the new value, and no other register changes.
+After ``presetn`` the bridge starts no core access until the acknowledge from the core has fallen, and the next
+access completes as usual.
 
 Partition ports
 ---------------
@@ -258,7 +307,7 @@ port                        dir   width  edge   function
 ``seg_end_bytes``           out   14     south  bytes sent in the turn
 ``seg_end_segments``        out   8      south  segments sent in the turn
 ``seg_end_deficit``         out   14     south  remaining allowance, two's complement
-``seg_end_empty``           out   1      south  the flow has no complete packet left
+``seg_end_empty``           out   1      south  the turn sent every packet linked before its flow table read
 ``seg_end_budget``          out   1      south  the turn ended because its budget could not cover a packet
 ``seg_credit``              in    1      south  one merge input word freed
 ``evt_valid``               out   1      south  activation
@@ -308,9 +357,10 @@ unless the carrier's next turn is on the same slice. The path from a turn end at
 slice is at least one register longer than the path of ``seg_go`` to that slice, so a slice never takes a
 ``seg_go`` that belonged to an ended turn for a new one. The merge checks this with an assertion.
 
-A turn ends when its flow holds no complete packet (``seg_end_empty``), when the allowance is no longer positive,
-or when the budget is under 64 segments while the allowance is still positive and the flow holds a complete
-packet (``seg_end_budget``). The two flags are never set together. The turn end
+A turn ends when it has sent every packet that was linked to its flow before the turn's flow table read
+(``seg_end_empty``), when the allowance is no longer positive, or when the budget is under 64 segments while the
+allowance is still positive and such a packet is left (``seg_end_budget``). The two flags are never set together.
+Packets linked to the flow during a turn that ends empty are activated again at its end. The turn end
 travels on the turn's last word. A turn that sends nothing ends with a word of ``seg_keep`` 0, which is sent only
 once ``seg_go`` marks the turn current. The merge passes no beat for that word to egress.
 
@@ -328,8 +378,9 @@ Activations (``evt_*``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a packet's last segment is linked to a flow whose listed bit is clear, the slice sets the bit and sends one
-``evt_valid`` pulse. Only a turn end with ``seg_end_empty`` clears it. A flow is therefore in the scheduler's
-lists, or in a turn, exactly while its listed bit is set.
+``evt_valid`` pulse. Only a turn end with ``seg_end_empty`` clears it. When packets were linked to the flow during
+that turn, the bit stays set instead and the slice sends an activation with the turn end. A flow is therefore in
+the scheduler's lists, or in a turn, exactly while its listed bit is set.
 
 Scheduling
 ----------
@@ -391,8 +442,8 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
    * - enqueue and dequeue wanting the same data SRAM slot of a slice
      - Enqueue wins while its lead count is under 64, and dequeue wins otherwise.
      - ``test=line_rate``: under lasting contention each side must move a segment in at most 4.4 cycles on
-       average, and a stored packet must start on egress within 200 cycles of its last beat while packets arrive
-       behind it.
+       average, and a stored packet that is the oldest of its flow must start on egress within 200 cycles of its
+       last beat while packets arrive behind it. The packets behind it in one flow wait for it.
    * - write and read of one entry of a two-port table (256x16, 256x32, scheduler flow memory)
      - The read returns the new value, forwarded.
      - Not checked directly. A stale read would show as a lost, cut or misordered packet in the scoreboard of a
@@ -453,10 +504,19 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
        ports, so only whole packets and flow order are checked.
    * - APB access to a core register during core reset or initialisation
      - ``ID`` and ``STATUS`` answer. Other registers hold ``pready`` low until initialisation has ended. An access
-       in progress at the reset completes after initialisation and may be carried out twice.
-     - ``test=reset_core``, and in every run the testbench fails a core register access that completes within
-       512 cycles of the release of ``rst_n``.
+       in progress at the reset completes after initialisation and may be carried out twice. An access whose
+       ``pready`` is already high at the assertion completes with the answer from before the reset.
+     - ``test=reset_core``: ``rst_n`` in each of the first 31 ``clk`` cycles of a read and of a write of
+       ``TURN_BUDGET[3]`` and of ``FLOW_LIMIT`` of slice 3. A read must return the reset value, and a write must
+       read back after initialisation. In every run the testbench fails a core register access that completes
+       from the assertion of ``rst_n`` until ``in_tready`` first rises, other than one whose ``pready`` was already
+       high at the assertion.
    * - ``presetn`` during an APB access
-     - The access is abandoned. A core write that it had started may still take effect.
-     - ``test=reset_apb``: ``presetn`` in each ``pclk`` cycle of a core write and of a core read. The written
-       register must hold the old or the new value.
+     - The access is abandoned. A core write that it had started may still take effect, and no other register
+       changes. The next access completes.
+     - ``test=reset_apb``: ``presetn`` in each ``pclk`` cycle of a core write and of a core read of
+       ``CLASS_QUANTUM``, and then of a read and a write of ``FLOW_LIMIT`` of every slice, of ``TURN_BUDGET[0]``
+       and of ``FLOW_QUANTUM``. The written register must hold the old or the new value, and the next access must
+       complete within 600 ``pclk`` cycles. Decoding an address that a reset clears bit by bit is a hazard of
+       silicon that simulation cannot show, and is held off by design (OLOT-TM specification, Clocks, resets and
+       modes).

@@ -164,8 +164,9 @@ Listed bit
 ~~~~~~~~~~
 
 Each flow entry has a listed bit. It is set, and one activation is sent, when a packet is linked to a flow whose bit
-is clear. Only a turn end with ``seg_end_empty`` clears it. A flow is therefore in the lists of the scheduler, or in a
-turn, while its bit is set and only then, and it cannot be appended to a class queue twice.
+is clear. Only a turn end with ``seg_end_empty`` clears it, and only when no packet was linked to the flow during the
+turn. Otherwise the bit stays set and the turn end sends an activation. A flow is therefore in the lists of the
+scheduler, or in a turn, while its bit is set and only then, and it cannot be appended to a class queue twice.
 
 Turns
 ~~~~~
@@ -180,9 +181,11 @@ end negative, and the shortfall is carried into the next turn as deficit. Each d
 segment together with its data. The next pointer is back in a register two cycles later, in time for the next slot,
 so back-to-back segments of one flow need no extra cycle.
 
-A turn ends when the flow has no complete packet left (``seg_end_empty``), when the allowance is no longer positive,
-or when the remaining budget cannot cover a maximum packet while the allowance is still positive and the flow
-still holds a complete packet (``seg_end_budget``). An empty end takes precedence, so the two flags are never set
+A turn ends empty (``seg_end_empty``) when it has sent every packet that was linked to the flow before the turn's
+flow table read, even if packets were linked during the turn. Those packets are activated again at the turn end, and
+the scheduler clears the flow's remaining deficit and lists it at the tail of its class queue. A turn also ends when
+the allowance is no longer positive, or when the remaining budget cannot cover a maximum packet while the allowance
+is still positive and one of those packets is left (``seg_end_budget``). An empty end takes precedence, so the two flags are never set
 together. The turn end travels on the last word of the turn. A turn that sends nothing ends with a
 data-less word (``seg_keep`` 0), which is sent only once ``seg_go`` marks the turn current.
 
@@ -230,7 +233,8 @@ closes, so flows come round in the order their visits began and a flow whose vis
 budget still gets one quantum a round.
 
 The quantum ratio holds only between flows that stay backlogged, which means that none of them ends a turn empty
-over the interval. Each round then gives every such flow its quantum. A turn that is not ended by its budget stops
+over the interval. A flow stays backlogged only while it holds, at each turn start, what that turn can send, so a
+flow fed at about its service rate ends turns empty and loses part of its quantum. Each round then gives every such flow its quantum. A turn that is not ended by its budget stops
 at the first packet boundary at which the allowance is no longer positive, so it leaves a deficit between zero and
 minus one largest packet. Over an interval of n rounds a backlogged flow therefore sends n times its quantum to
 within one quantum and one largest packet. A flow that ends a turn empty is removed and its unused allowance
@@ -273,6 +277,9 @@ while the one before it is still outstanding can hold the candidates of the carr
 earlier turn have returned from the framer, but such a turn has been granted ahead of the chain by more than that
 wait when the framer returns credit within 12 cycles.
 
+These rates assume a class quantum of at least the packet length. With a class quantum below the packet length
+as well, the rate is not specified.
+
 The bench run ``test=small_packets`` checks the egress of this case against 15.25 cycles a segment. It measures
 7.126 cycles a segment at seed 1, between that bound and the best rate of 4.5.
 
@@ -282,7 +289,8 @@ Class DRR and shapers
 Within a carrier the eight classes are served by deficit round robin with ``CLASS_QUANTUM``. A class whose
 ``SHAPER_RATE`` is not 0 is served only while its token bucket is not negative. The bucket gains ``SHAPER_RATE``
 bytes every 64 cycles up to ``SHAPER_BURST`` and is charged the bytes of each turn end. The charge comes after the
-turn, so a bucket can fall below zero by up to one turn.
+turn, so a bucket can fall below zero by up to one turn. A class with no listed flow at the end of a round loses its
+deficit, and gets its quantum when a flow of it is listed again.
 
 The shaper is a ceiling and promises no minimum rate. Over any interval of t cycles a shaped class sends at most
 ``SHAPER_BURST`` plus ``SHAPER_RATE`` for each of the t/64 refills and one more, plus two turns, one that overdraws
@@ -477,7 +485,11 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`
 signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast corner.
 
 The APB bridge reaches the core registers through a request and acknowledge handshake. Request and acknowledge each
-pass a two-stage synchroniser, and the address and data are held stable while the handshake is in progress.
+pass a two-stage synchroniser. The bridge loads the request's address and data only at the edge that raises the
+request and leaves them out of its reset, and the core copies them into its own registers when it starts the access,
+so neither reset can change what the core decodes. The core's response registers are left out of the core reset,
+and the core reset clears the bridge's acknowledge synchroniser at once, so the bridge never completes an access on
+an acknowledge that a core reset has taken back.
 
 Resets
 ~~~~~~
@@ -496,8 +508,9 @@ cycles leave it two cycles of margin.
 A reset of the core alone clears the slices, the scheduler, the merge, the segmenter and the core registers, and
 all stored packets are lost. The APB bridge keeps running and holds core accesses until initialisation has ended. An
 access that was in progress when ``rst_n`` was asserted completes after initialisation and may be carried out twice,
-which is harmless because register writes are idempotent. Configuration registers return to their reset values
-and must be written again.
+which is harmless because register writes are idempotent. Only an access whose ``pready`` is already high at the
+assertion completes then, with the answer from before the reset. Configuration registers return to their reset
+values and must be written again.
 
 A reset of the APB domain alone clears the bridge. The core keeps running with its registers and traffic. An access
 in progress is abandoned, and a core write that it had already started may still take effect.
@@ -518,18 +531,24 @@ runs apply after power-on lasts exactly four cycles of its clock.
        its flow, with traffic, an APB access and, in four of them, random deletes in flight. The reference model
        drops what was stored and checks all traffic after the reset. ``ID`` and ``STATUS`` (0) are read during
        initialisation, a core access in progress completes only after it, and registers written before the
-       reset read their reset values.
+       reset read their reset values. Then ``rst_n`` is asserted in each of the first 31 ``clk`` cycles of a read
+       and of a write of ``TURN_BUDGET[3]`` and of ``FLOW_LIMIT`` of slice 3, from the drive of the setup phase.
+       Unless its ``pready`` was high at the assertion, the access must complete after initialisation, a read
+       with the reset value and a write that then reads back.
    * - ``presetn`` alone in mid-traffic
      - ``test=reset_apb``
      - ``presetn`` falls in each ``pclk`` cycle of a core write and of a core read, at a random point of the
        cycle, while traffic and range deletes run. The reference model checks the traffic, the slice counters
-       are read back at the end, and an abandoned write leaves the old or the new value.
+       are read back at the end, and an abandoned write leaves the old or the new value. Then, without traffic,
+       ``presetn`` falls in each ``pclk`` cycle of a read and of a write of ``FLOW_LIMIT`` of every slice, of
+       ``TURN_BUDGET[0]`` and of ``FLOW_QUANTUM``, each followed by an access that must complete within 600
+       ``pclk`` cycles, and the written register must hold the old or the new value.
    * - first transfer after ``rst_n``
      - ``test=reset_core``, ``test=reset_both``
      - An ingress beat and a range delete are offered from the release. ``in_tready`` and ``dis_ready`` must
        first be high at the same edge, with both transfers taken there. One ``eg_credit`` pulse a cycle is given
-       from the release, and ``CREDIT_OVERFLOW`` must count every pulse from the cycle after ``STATUS`` bit 0
-       becomes 1 and none from before it. ``STATUS`` must not read 1 before
+       from the release, and ``CREDIT_OVERFLOW`` must count every pulse from the cycle before the one in which
+       ``in_tready`` and ``dis_ready`` are first high, and none from before it. ``STATUS`` must not read 1 before
        ``in_tready`` has risen.
    * - first transfer after ``presetn``
      - ``test=reset_apb``, ``test=reset_both``
@@ -543,14 +562,16 @@ runs apply after power-on lasts exactly four cycles of its clock.
      - every run
      - The testbench fails a run in which ``in_tready``, ``dis_ready`` or ``eg_tvalid`` is high at a ``clk`` edge
        from the assertion of ``rst_n`` until 512 cycles after its release, ``pready`` is high during ``presetn``,
-       or an access to a core register completes in that window of ``rst_n``. The power-on resets are judged
-       from their second edge, because a simulation from random register values may see a synchronised reset
-       already low and its flops reset only at the first edge.
+       or an access to a core register completes from the assertion of ``rst_n`` until the first edge with
+       ``in_tready`` high, other than one whose ``pready`` was already high at the assertion. The power-on
+       resets are judged from their second edge, because a simulation from random register values may see a
+       synchronised reset already low and its flops reset only at the first edge.
 
-The scheduler drops ``eg_credit`` at its input register until initialisation has ended, so that a pulse in the
-last cycle of initialisation, which would otherwise reach the count after the end, is ignored as well. A slice's grant
-register (``deq_valid``) left without reset is not seen at the top's ports, because the scheduler's grant
-is cleared by the same reset at the same time. The partition's own testbench fails on it in run ``test=reset``.
+The scheduler drops ``eg_credit`` at its input register until initialisation has ended, and counts it from the
+cycle before the one in which ``in_tready`` and ``dis_ready`` are first high. A pulse in an earlier cycle is
+ignored. A framer pulses only for segments received since the reset, so a legal framer has no pulse to lose
+there. A slice's grant register (``deq_valid``) left without reset is not seen at the top's ports, because the
+scheduler's grant is cleared by the same reset at the same time. The partition's own testbench fails on it in run ``test=reset``.
 
 Initialisation
 ~~~~~~~~~~~~~~

@@ -804,8 +804,8 @@ module scheduler
         credit[c] <= 11'(CREDIT_LIMIT_RESET);
       end
     end else begin
-      // a pulse in the last cycle of initialisation reaches the count after init_done has risen, so it is
-      // dropped at the input register
+      // A pulse counts from the cycle in which init_done is first high, the cycle before in_tready and dis_ready
+      // are first high. An earlier pulse is dropped at this register.
       eg_credit_q <= eg_credit & {4{init_done}};
       for (int c = 0; c < 4; c++) begin
         logic signed [11:0] stepped;
