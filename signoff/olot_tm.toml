@@ -137,6 +137,13 @@ reason = "rst_n is asserted asynchronously and released through the core's two-s
 
 [[crossing]]
 scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+to = ["u_apb.u_acknowledge_sync.stage1", "u_apb.u_acknowledge_sync.stage2"]
+modes = ["func"]
+reason = "the core reset clears the bridge's acknowledge synchroniser at once, so that no access completes on an acknowledge that the reset has taken back; its release is harmless, because the acknowledge and both stages are low from the assertion until an access after initialisation"
+
+[[crossing]]
+scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
 modes = ["func"]
