@@ -2108,6 +2108,47 @@ module olot_tm_tb;
     framer_hold[0] = 1'b0;
     wait_quiet();
 
+    // a lower CREDIT_LIMIT written while the framer returns a segment in every cycle
+    // The held segments are all due once the hold ends, so the framer returns one a cycle from then on. Each write
+    // lands well inside that run of pulses, so a pulse follows it in the next cycle.
+    begin
+      int lowered[6];
+      int delays[6];
+      lowered = '{125, 66, 105, 119, 117, 100};
+      delays = '{0, 3, 7, 11, 16, 20};
+      foreach (lowered[round]) begin
+        int ids[$];
+        int waited;
+        int left;
+        framer_hold[0] = 1'b1;
+        ids = '{send(make_flow(0, 6, 0, 2), 62 * 32), send(make_flow(1, 6, 0, 3), 62 * 32)};
+        wait_ingress_done(ids);
+        waited = 0;
+        while (framer_occupancy[0] < 124 && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(100);
+        apb_expect(REG_CREDIT_FREE, 132, "CREDIT_FREE of carrier 0 with 124 segments held");
+        @(posedge clk);
+        framer_hold[0] = 1'b0;
+        wait_cycles(delays[round]);
+        apb_write(REG_CREDIT_LIMIT, lowered[round]);
+        credit_limit[0] = lowered[round];
+        left = framer_occupancy[0];
+        if (left < 16)
+          model.error($sformatf("CREDIT_LIMIT %0d written with only %0d segments left to return", lowered[round],
+                                left));
+        wait_quiet();
+        apb_expect(REG_CREDIT_FREE, lowered[round],
+                   $sformatf("CREDIT_FREE of carrier 0 after CREDIT_LIMIT %0d among credit pulses", lowered[round]));
+        apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected % 65536,
+                   $sformatf("CREDIT_OVERFLOW after CREDIT_LIMIT %0d among credit pulses", lowered[round]));
+        $display("oversize: CREDIT_LIMIT 256 lowered to %0d with %0d segments still to return", lowered[round], left);
+        set_credit_limit(0, 256);
+      end
+    end
+
     // credit pulses over CREDIT_LIMIT
     framer_extra[1] = 5;
     framer_extra[3] = 3;
