@@ -2802,6 +2802,49 @@ module olot_tm_tb;
     foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 128);
     apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_a & 31)), 2048);
     apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_b & 31)), 2048);
+
+    // CREDIT_LIMIT lowered while a grant's reservation is on its way
+    // Three one-segment packets reach empty flows of carrier 2 together, so the second grant candidate is issued
+    // behind the first grant's reservation. The free credit of 150 covers both at TURN_BUDGET 64. A write that takes
+    // the limit down to 85 above what the framer holds is started a little later in each round, so some land between
+    // that candidate's issue and its grant.
+    begin
+      int flows[3];
+      int held;
+      logic [31:0] value;
+      gen_defaults();
+      flows = '{make_flow(0, 3, 2, 1), make_flow(1, 3, 2, 1), make_flow(2, 3, 2, 1)};
+      apb_write(REG_TURN_BUDGET + 16'(4 * 2), 64);
+      framer_hold[2] = 1'b1;
+      for (int round = 0; round < 40; round++) begin
+        int waited;
+        held = framer_occupancy[2];
+        value = held + 150;
+        if (value > framer_limit[2]) framer_limit[2] = value;
+        apb_write(REG_CREDIT_LIMIT + 16'(4 * 2), value);
+        wait_cycles(20);
+        foreach (flows[k]) void'(send(flows[k], 1 + 8 * k));
+        wait_cycles(round);
+        held = framer_occupancy[2];
+        value = held + 85;
+        apb_write(REG_CREDIT_LIMIT + 16'(4 * 2), value);
+        credit_limit[2] = value;
+        waited = 0;
+        while ((!mac_idle() || model.carrier_backlog[2] != 0) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(20);
+      end
+      $display("one_carrier: CREDIT_LIMIT of carrier 2 written 80 times, last %0d with %0d segments held", value,
+               framer_occupancy[2]);
+      framer_hold[2] = 1'b0;
+      wait_quiet();
+      apb_expect(REG_CREDIT_FREE + 16'(4 * 2), value, "CREDIT_FREE of carrier 2 after the CREDIT_LIMIT writes");
+      apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected % 65536, "CREDIT_OVERFLOW after the CREDIT_LIMIT writes");
+      apb_write(REG_TURN_BUDGET + 16'(4 * 2), 128);
+      set_credit_limit(2, 256);
+    end
     check_counters("one_carrier");
   endtask
 
