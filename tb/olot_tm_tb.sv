@@ -2313,6 +2313,47 @@ module olot_tm_tb;
     framer_hold[0] = 1'b0;
     wait_quiet();
 
+    // a lower CREDIT_LIMIT written while the framer returns a segment in every cycle
+    // The held segments are all due once the hold ends, so the framer returns one a cycle from then on. Each write
+    // lands well inside that run of pulses, so a pulse follows it in the next cycle.
+    begin
+      int lowered[6];
+      int delays[6];
+      lowered = '{125, 66, 105, 119, 117, 100};
+      delays = '{0, 3, 7, 11, 16, 20};
+      foreach (lowered[round]) begin
+        int ids[$];
+        int waited;
+        int left;
+        framer_hold[0] = 1'b1;
+        ids = '{send(make_flow(0, 6, 0, 2), 62 * 32), send(make_flow(1, 6, 0, 3), 62 * 32)};
+        wait_ingress_done(ids);
+        waited = 0;
+        while (framer_occupancy[0] < 124 && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(100);
+        apb_expect(REG_CREDIT_FREE, 132, "CREDIT_FREE of carrier 0 with 124 segments held");
+        @(posedge clk);
+        framer_hold[0] = 1'b0;
+        wait_cycles(delays[round]);
+        apb_write(REG_CREDIT_LIMIT, lowered[round]);
+        credit_limit[0] = lowered[round];
+        left = framer_occupancy[0];
+        if (left < 16)
+          model.error($sformatf("CREDIT_LIMIT %0d written with only %0d segments left to return", lowered[round],
+                                left));
+        wait_quiet();
+        apb_expect(REG_CREDIT_FREE, lowered[round],
+                   $sformatf("CREDIT_FREE of carrier 0 after CREDIT_LIMIT %0d among credit pulses", lowered[round]));
+        apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected % 65536,
+                   $sformatf("CREDIT_OVERFLOW after CREDIT_LIMIT %0d among credit pulses", lowered[round]));
+        $display("oversize: CREDIT_LIMIT 256 lowered to %0d with %0d segments still to return", lowered[round], left);
+        set_credit_limit(0, 256);
+      end
+    end
+
     // credit pulses over CREDIT_LIMIT
     framer_extra[1] = 5;
     framer_extra[3] = 3;
@@ -2966,6 +3007,49 @@ module olot_tm_tb;
     foreach (gen_flows[i]) set_flow_quantum(gen_flows[i], 128);
     apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_a & 31)), 2048);
     apb_write(REG_CLASS_QUANTUM + 16'(4 * (flow_b & 31)), 2048);
+
+    // CREDIT_LIMIT lowered while a grant's reservation is on its way
+    // Three one-segment packets reach empty flows of carrier 2 together, so the second grant candidate is issued
+    // behind the first grant's reservation. The free credit of 150 covers both at TURN_BUDGET 64. A write that takes
+    // the limit down to 85 above what the framer holds is started a little later in each round, so some land between
+    // that candidate's issue and its grant.
+    begin
+      int flows[3];
+      int held;
+      logic [31:0] value;
+      gen_defaults();
+      flows = '{make_flow(0, 3, 2, 1), make_flow(1, 3, 2, 1), make_flow(2, 3, 2, 1)};
+      apb_write(REG_TURN_BUDGET + 16'(4 * 2), 64);
+      framer_hold[2] = 1'b1;
+      for (int round = 0; round < 40; round++) begin
+        int waited;
+        held = framer_occupancy[2];
+        value = held + 150;
+        if (value > framer_limit[2]) framer_limit[2] = value;
+        apb_write(REG_CREDIT_LIMIT + 16'(4 * 2), value);
+        wait_cycles(20);
+        foreach (flows[k]) void'(send(flows[k], 1 + 8 * k));
+        wait_cycles(round);
+        held = framer_occupancy[2];
+        value = held + 85;
+        apb_write(REG_CREDIT_LIMIT + 16'(4 * 2), value);
+        credit_limit[2] = value;
+        waited = 0;
+        while ((!mac_idle() || model.carrier_backlog[2] != 0) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(20);
+      end
+      $display("one_carrier: CREDIT_LIMIT of carrier 2 written 80 times, last %0d with %0d segments held", value,
+               framer_occupancy[2]);
+      framer_hold[2] = 1'b0;
+      wait_quiet();
+      apb_expect(REG_CREDIT_FREE + 16'(4 * 2), value, "CREDIT_FREE of carrier 2 after the CREDIT_LIMIT writes");
+      apb_expect(REG_CREDIT_OVERFLOW, credit_overflow_expected % 65536, "CREDIT_OVERFLOW after the CREDIT_LIMIT writes");
+      apb_write(REG_TURN_BUDGET + 16'(4 * 2), 128);
+      set_credit_limit(2, 256);
+    end
     check_counters("one_carrier");
   endtask
 
