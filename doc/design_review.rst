@@ -4,7 +4,9 @@ Design review
 The plan of OLOT-TM was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Rows R1 to R13 are the faults found, all fixed in the plan. The decisions
 that followed changed the architecture and were reviewed in the same way, and rows S1 to S5 give those cases with
-their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze and mended since. Rows P1
+their outcome. Row F1 is a fault of the RTL found by the partition bench after RTL freeze and mended since, and
+rows F2 to F7 are faults of the top's RTL and of the flat timing check found after release 1.1 and mended since.
+Rows P1
 to P6 come from the review of the reshaped floorplan (OLOT-TM specification, Floorplan), worked from the
 requirements and the specification alone, and rows C1 to C9 from the review of the credit reservation change that
 follows them. The plan as it stands is the OLOT-TM specification. Bench runs are named
@@ -17,7 +19,8 @@ every bench test with the bench's delete, oversize, line-rate and turn-budget ph
 and figures for each test, so each cell states them once. No bench log of the continuous-integration flow was
 available. A pass means that the scoreboard and the bench's checks found no error and that none of the RTL's
 assertions in the merge, scheduler and segmenter fired. The logs do not count how often a case was reached. Layout
-rows take their figures from the run records named in the cell.
+rows take their figures from the run records named in the cell. Rows F2 to F7 take theirs from the simulator runs
+of the run record "Register accesses under resets", before and after each mend.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +238,83 @@ rows take their figures from the run records named in the cell.
        closure run's figures. The partition's coverage and mutant run passes all eight partition bench runs and
        catches 26 of 30 mutants. Setup slack at sign-off is +0.148 ns and hold +0.092 ns (run slice-f1-b, run record
        "Delete and turn fix of qm_slice").
+   * - F2
+     - ``presetn`` falls in ``pclk`` cycle 3, 4 or 5 of an access to a register of slice 1, 2 or 3, after the
+       register file has sent ``csr_valid``. The register file took the slice index from the bridge's request
+       address in every cycle, and ``presetn`` clears that address, so the index fell to 0 while the slice
+       answered. The file waited for ever, and every later core access hung until ``rst_n``.
+     - high
+     - Mended in commit ba978df. The register file copies the request into its own registers when the access
+       starts and uses only the copy, and the bridge no longer resets the request fields.
+     - ``test=reset_apb``: ``presetn`` in each ``pclk`` cycle of a read and a write of ``FLOW_LIMIT`` of every
+       slice, of ``TURN_BUDGET[0]`` and of ``FLOW_QUANTUM``, each followed by an access that must complete within
+       600 ``pclk`` cycles
+     - Before the mend the run fails at its first hang: "APB access to 002c: no pready after 601 pclk cycles"
+       after ``presetn`` in cycle 3 of a write of ``FLOW_LIMIT`` of slice 1. After it the run passes with 140 cuts
+       at seeds 1 to 3.
+   * - F3
+     - ``presetn`` falls in the core cycle in which the synchronised request starts an access. The core decoded
+       the request fields in that cycle, and their clear reaches the core's flops bit by bit within one core
+       period, so a write of ``CLASS_QUANTUM[7]`` (0x011C) with 1,000 can be decoded as 0x001C and write
+       ``CREDIT_LIMIT[3]`` with 1,000, above the framer's buffer.
+     - high
+     - Mended in commit ba978df. The bridge loads the request fields only at the edge that raises the request and
+       leaves them out of its reset. ``presetn`` lasts at least four ``pclk`` cycles, longer than the request
+       takes to fall through the core's synchroniser, so the fields are steady whenever the core can start an
+       access. The crossing entry of the fields gives this as its reason.
+     - none in simulation, which clears every bit at once. The sign-off's crossing check sees the structure of a
+       qualified crossing but not the stability of the data.
+     - not checked by a run
+   * - F4
+     - ``rst_n`` is asserted for 4 ``clk`` cycles, 9 to 14 cycles after the setup phase of a read of
+       ``TURN_BUDGET[3]``, after the acknowledge has risen and before the bridge has seen it. ``rst_n`` cleared the
+       acknowledge and the response while the bridge's acknowledge synchroniser still carried a 1, so the access
+       completed during the reset with a read of 0, and a write completed there was undone by the reset.
+     - high
+     - Mended in commit ba978df. The core reset clears the bridge's acknowledge synchroniser at once, and the
+       response registers are left out of the core reset. The interface manual states the one access that still
+       completes at the assertion: one whose ``pready`` is already high.
+     - ``test=reset_core``: ``rst_n`` in each of the first 31 ``clk`` cycles of a read and a write of
+       ``TURN_BUDGET[3]`` and of ``FLOW_LIMIT`` of slice 3, and the ports-closed check of every run
+     - Before the mend the run fails with 38 errors, among them "read of TURN_BUDGET[3] with rst_n in clk cycle 9
+       returned 00000000, expected 00000080" and "TURN_BUDGET[3] reads 00000080 after a write with rst_n in clk
+       cycle 9, expected 00000059". After it the run passes at seeds 1 to 3, and at seed 1 nine of the 124 cuts
+       completed at the assertion with ``pready`` already high.
+   * - F5
+     - ``CREDIT_LIMIT[0]`` is written below the free credit while the framer returns a segment every cycle. The
+       pulse of the cycle after the write was compared with the new limit while the credit did not yet hold the
+       difference, so it was ignored and counted in ``CREDIT_OVERFLOW``, and one segment of credit was lost for
+       good.
+     - medium
+     - Mended in commit 939cebe. Each pulse is compared with the limit delayed as the write's difference is, so
+       with the limit that belongs to the credit it is added to.
+     - ``test=oversize``: six rounds in which the framer holds 124 segments of carrier 0 and then returns one a
+       cycle, with ``CREDIT_LIMIT[0]`` written to 125, 66, 105, 119, 117 and 100 among the returns. At the drain
+       ``CREDIT_FREE[0]`` must equal the limit and ``CREDIT_OVERFLOW`` must not have moved.
+     - Before the mend the run fails with 20 errors at seeds 1 to 3, the first "CREDIT_FREE of carrier 0 after
+       CREDIT_LIMIT 125 among credit pulses (0030) reads 0000007c, expected 0000007d". After it the run passes at
+       seeds 1 to 3.
+   * - F6
+     - A legal ``CREDIT_LIMIT`` write that lowers the limit between a grant candidate issued behind a reservation
+       and its grant. The assertion ``credit_behind_reservation`` took ``credit_ok`` three cycles after such a
+       candidate as an invariant and failed, while the candidate was rightly dropped at stage 2.
+     - low
+     - Mended in commit 939cebe. The assertion leaves out a candidate with a write that lowers the limit in the
+       six cycles before its check. The logic is unchanged.
+     - ``test=one_carrier``: 40 rounds on carrier 2 at ``TURN_BUDGET`` 64 with the framer holding every segment,
+       each sending three one-segment packets to empty flows of one class between writes of 150 and 85 segments
+       above what the framer holds, the second write one cycle later in each round
+     - Before the mend the assertion fails at each of seeds 1 to 12. After it no assertion fails at seeds 1 to
+       12, and ``CREDIT_FREE[2]`` returns to ``CREDIT_LIMIT[2]``.
+   * - F7
+     - A flat timing run of the top with its partitions at -0.2 ns setup slack in mode func at the slow corner.
+       ``make flat-timing`` only counted the summary's rows, so it passed, and so did ``make signoff``.
+     - medium
+     - Mended in commit 5c2a729. ``make flat-timing`` fails when the setup or hold WNS of any mode and corner is
+       below 0 ns, or when a row is missing or cannot be read.
+     - landing check ``flat_check_rejects_bad``: a summary at -0.200 ns, one without its shift row at the fast
+       corner, and the mended summary
+     - The check fails the first two and passes the third.
    * - P1
      - The centre column's width follows from its cells at 60% utilisation with the SRAMs left out of the ratio.
        Counted as the partition counts it (cells plus SRAMs over the core), the column would be 1,576.32 um wide,
