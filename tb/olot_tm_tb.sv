@@ -1105,7 +1105,9 @@ module olot_tm_tb;
     logic [31:0] written_values[2];
     string names[2];
     int early;
-    addresses = '{REG_TURN_BUDGET + 16'(4 * 3), slice_reg(3, FLOW_LIMIT)};
+    // element by element, since Verilator zeroes the function calls of an assignment pattern to a fixed array
+    addresses[0] = REG_TURN_BUDGET + 16'(4 * 3);
+    addresses[1] = slice_reg(3, FLOW_LIMIT);
     names = '{"TURN_BUDGET[3]", "FLOW_LIMIT of slice 3"};
     reset_values = '{128, 256};
     written_values = '{89, 300};
@@ -3018,7 +3020,7 @@ module olot_tm_tb;
       int held;
       logic [31:0] value;
       gen_defaults();
-      flows = '{make_flow(0, 3, 2, 1), make_flow(1, 3, 2, 1), make_flow(2, 3, 2, 1)};
+      foreach (flows[k]) flows[k] = make_flow(k, 3, 2, 1);
       apb_write(REG_TURN_BUDGET + 16'(4 * 2), 64);
       framer_hold[2] = 1'b1;
       for (int round = 0; round < 40; round++) begin
