@@ -840,20 +840,26 @@ module scheduler
   end
 
   // A lower CREDIT_LIMIT takes its difference off the free credit at once, so a candidate issued behind a
-  // reservation may then lack the credit of a grant. It is dropped at stage 2, which the assertion allows.
+  // reservation may then lack the credit of a grant. It is dropped at stage 2, which the assertion allows for six
+  // cycles after such a write. The history is a register of its own, because the sign-off bench's simulator misread
+  // $past deeper than three cycles here, and it has no load outside the assertion.
   for (genvar c = 0; c < 4; c++) begin : g_reservation
-    logic limit_lowered;
+    logic [5:0] lowered_recent;
 
-    assign limit_lowered = limit_write && (limit_carrier == 2'(c)) && limit_delta[10];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lowered_recent <= 6'd0;
+      end else begin
+        lowered_recent <= {lowered_recent[4:0], limit_write && (limit_carrier == 2'(c)) && limit_delta[10]};
+      end
+    end
 
     reservation_single: assert property (@(posedge clk) disable iff (!rst_n)
                                          !(grant3_valid && (grant3_carrier == 2'(c)) && step_granted[c]));
     credit_behind_reservation: assert property (@(posedge clk) disable iff (!rst_n)
                                                 $past(issue.valid && (issue.kind == OP_GRANT) &&
                                                       (carrier_pick == 2'(c)) && reservation_pending[c], 3) &&
-                                                !($past(limit_lowered, 1) || $past(limit_lowered, 2) ||
-                                                  $past(limit_lowered, 3) || $past(limit_lowered, 4) ||
-                                                  $past(limit_lowered, 5) || $past(limit_lowered, 6))
+                                                (lowered_recent == 6'd0)
                                                 |-> credit_ok[c]);
   end
 
