@@ -299,13 +299,14 @@ of the run record "Register accesses under resets", before and after each mend.
        and its grant. The assertion ``credit_behind_reservation`` took ``credit_ok`` three cycles after such a
        candidate as an invariant and failed, while the candidate was rightly dropped at stage 2.
      - low
-     - Mended in commit 939cebe. The assertion leaves out a candidate with a write that lowers the limit in the
-       six cycles before its check. The logic is unchanged.
+     - Mended in commits 939cebe and 08aab11. The assertion leaves out a candidate with a write that lowers the
+       limit in the six cycles before its check, kept in a history register with no other load. The logic is
+       unchanged.
      - ``test=one_carrier``: 40 rounds on carrier 2 at ``TURN_BUDGET`` 64 with the framer holding every segment,
        each sending three one-segment packets to empty flows of one class between writes of 150 and 85 segments
        above what the framer holds, the second write one cycle later in each round
      - Before the mend the assertion fails at each of seeds 1 to 12. After it no assertion fails at seeds 1 to
-       12, and ``CREDIT_FREE[2]`` returns to ``CREDIT_LIMIT[2]``.
+       12 in either simulator, and ``CREDIT_FREE[2]`` returns to ``CREDIT_LIMIT[2]``.
    * - F7
      - A flat timing run of the top with its partitions at -0.2 ns setup slack in mode func at the slow corner.
        ``make flat-timing`` only counted the summary's rows, so it passed, and so did ``make signoff``.

@@ -474,8 +474,16 @@ leaves at the ports, and a run does not show that it hit the meeting unless the 
      - ``test=list_race``: six writes between 64 and 255 at random times while carrier 0 sends, then the drain.
    * - ``CREDIT_LIMIT`` write while credit of the carrier is spent and returned
      - The difference is added to the free credit in the cycle of the write, together with the grant or turn
-       end and the ``eg_credit`` pulse of that cycle.
+       end and the ``eg_credit`` pulse of that cycle. A pulse is ignored only when it would take the free credit
+       over the limit that holds in the cycle in which it is added. A grant candidate that meets a lower limit
+       before its grant is dropped.
      - ``test=list_race``: six writes between 256 and 600 at random times while carrier 0 sends, then the drain.
+       ``test=oversize``: six writes of 66 to 125 to an idle carrier 0, 0 to 20 cycles after the framer starts
+       returning 124 held segments one a cycle. ``CREDIT_FREE`` must then equal the limit and ``CREDIT_OVERFLOW``
+       must not move. ``test=one_carrier``: 80 writes on carrier 2 that take the limit 150 and then 85 segments
+       above what the framer holds, the second one cycle later in each round, while three one-segment packets
+       reach empty flows of one class, so that some land between a candidate issued behind a reservation and its
+       grant. No assertion may fire, and the credit must come back whole.
    * - ``eg_credit`` pulse in the cycle of a grant or of a turn end on its carrier
      - Both apply.
      - The drain of every run with traffic (``test=workload`` and others). A lost or doubled pulse would leave

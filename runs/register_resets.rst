@@ -41,14 +41,16 @@ whenever the core can start an access. The core reset now clears the bridge's ac
 together with ``presetn``, and the response registers are left out of the core reset, so an access in progress
 keeps its request and completes after initialisation. The scheduler delays each carrier's limit as it delays the
 write's difference and compares each pulse with the delayed limit. The assertion leaves out a candidate with a
-lowering write in the six cycles before its check. ``flow/olot_tm/flat_check.py`` fails ``make flat-timing`` on a
+lowering write in the six cycles before its check, which it keeps in a six-bit history register.
+``flow/olot_tm/flat_check.py`` fails ``make flat-timing`` on a
 negative setup or hold WNS in any mode and corner.
 
 Bench
 -----
 
 The runs below were made in the simulator of ``tools/`` (``tools/simulate.sh``, zero delay) with the top's bench of
-commit d5937fe, once with the top's RTL of release 1.1 (``rtl/top`` of commit d5c02aa) and once with the mended RTL.
+commit 08aab11, once with the top's RTL of release 1.1 (``rtl/top`` of commit d5c02aa) and once with the mended RTL
+of that commit.
 The bench reports an assertion of the RTL as an error of the simulator, which fails the run; the bench's own last
 line cannot show it.
 
@@ -71,7 +73,21 @@ First lines on the RTL of release 1.1 at seed 1::
   ERROR 377513.0 ns: CREDIT_OVERFLOW after CREDIT_LIMIT 125 among credit pulses (0040) reads 00000001, expected 00000000
   ERROR: rtl/top/scheduler.sv:839: [ProcAssertFail] concurrent assertion failed
 
-On the mended RTL all twelve runs pass at seed 1 in this simulator. At seed 1, 9 of the 124 ``rst_n`` cuts met a
+On the mended RTL all twelve runs pass at seed 1 in this simulator.
+
+The sign-off command builds the bench with Verilator, and two of its readings differ from this simulator's. A
+function call inside an assignment pattern to a fixed-size array came out as 0 there, so the ``rst_n`` sweep wrote
+address 0 instead of ``FLOW_LIMIT`` of slice 3 and read back the ``ID`` (a dry run of the landing checks at commit
+d5937fe failed ``test=reset_core`` with "FLOW_LIMIT of slice 3 reads 4f4c0001"), and the race phase of
+``test=one_carrier`` sent to flow 0 twice instead of its three flows. Both now assign element by element. With the
+three flows in place, Verilator fired ``credit_behind_reservation`` on the mended RTL at 758,827 ns of
+``test=one_carrier``, although a write lowering the limit by 65 had come four cycles before the check, which the
+assertion's ``$past(..., 4)`` term should have seen. A private build with a probe in the scheduler showed the write
+and the candidate where expected. The assertion now keeps the six-cycle history of such writes in a register of its
+own, with no load outside the assertion, and the sign-off bench then passes all twelve runs at seed 1
+(``signoff run signoff/olot_tm.toml --only design,bench`` at commit 08aab11). Its build passes the four runs of
+the table at the same seeds as above, with no assertion failure, and fails the same four with the top's RTL of
+release 1.1 (reset_core, reset_apb, oversize and the assertion in one_carrier, at seed 1). At seed 1, 9 of the 124 ``rst_n`` cuts met a
 ``pready`` already high at the assertion and completed with the answer from before the reset, 49 completed before
 the assertion and the rest after initialisation. The ``presetn`` sweep stops at the first hang, because every later
 core access would hang as well, so on the old RTL it reports slice 1 alone.
