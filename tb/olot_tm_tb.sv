@@ -629,6 +629,7 @@ module olot_tm_tb;
   int apb_last_wait = 0;
   realtime apb_last_done = 0;
   bit apb_at_release = 1'b0;
+  bit apb_back_to_back = 1'b0;
   realtime apb_release_time = 0;
   realtime apb_setup_time = 0;
 
@@ -649,6 +650,14 @@ module olot_tm_tb;
       apb_enable = 1'b0;
       wait (presetn === 1'b1);
       apb_release_time = $realtime;
+    end else if (apb_back_to_back) begin
+      // setup phase in the cycle right after the last access completed, with no idle cycle
+      apb_back_to_back = 1'b0;
+      paddr = address;
+      pwrite = write;
+      pwdata = data;
+      apb_select = 1'b1;
+      apb_enable = 1'b0;
     end else begin
       @(posedge pclk);
       #(drive_delay_ns);
@@ -2387,6 +2396,53 @@ module olot_tm_tb;
 
   // 11. register map
 
+  // pairs of core accesses with no idle cycle between them, so that the second meets the acknowledge of the first
+  // still high in the bridge
+  task automatic back_to_back_accesses();
+    logic [15:0] first[6];
+    logic [15:0] second[6];
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] value;
+    first[0] = REG_CLASS_QUANTUM + 16'(4 * 9);
+    second[0] = REG_CLASS_QUANTUM + 16'(4 * 10);
+    first[1] = REG_SHAPER_BURST + 16'(4 * 3);
+    second[1] = slice_reg(2, FLOW_LIMIT);
+    first[2] = slice_reg(1, FLOW_LIMIT);
+    second[2] = REG_CLASS_QUANTUM + 16'(4 * 11);
+    first[3] = REG_TURN_BUDGET + 16'(4 * 1);
+    second[3] = REG_SHAPER_BURST + 16'(4 * 4);
+    first[4] = REG_CLASS_QUANTUM + 16'(4 * 12);
+    second[4] = REG_FLOW_SELECT;
+    first[5] = REG_FLOW_SELECT;
+    second[5] = REG_CLASS_QUANTUM + 16'(4 * 13);
+    for (int round = 0; round < 24; round++) begin
+      int k;
+      k = round % 6;
+      first_data = 32'(model.range(64, 255));
+      second_data = 32'(model.range(64, 255));
+      if (second_data == first_data) second_data = first_data + 1;
+      repeat (round % 4) @(posedge pclk);
+      #(model.range(0, 9) * pclk_period_ns / 10.0);
+      apb_write(first[k], first_data);
+      apb_back_to_back = 1'b1;
+      apb_write(second[k], second_data);
+      apb_back_to_back = 1'b1;
+      apb_read(second[k], value);
+      if (value !== second_data)
+        model.error($sformatf("back-to-back write of %h with %h read back %h", second[k], second_data, value));
+      apb_expect(first[k], first_data, "first of two back-to-back writes");
+    end
+    // reset values again
+    for (int q = 9; q <= 13; q++) apb_write(REG_CLASS_QUANTUM + 16'(4 * q), 2048);
+    apb_write(REG_SHAPER_BURST + 16'(4 * 3), 4096);
+    apb_write(REG_SHAPER_BURST + 16'(4 * 4), 4096);
+    apb_write(slice_reg(1, FLOW_LIMIT), 256);
+    apb_write(slice_reg(2, FLOW_LIMIT), 256);
+    apb_write(REG_TURN_BUDGET + 16'(4 * 1), 128);
+    apb_write(REG_FLOW_SELECT, 0);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     int unmapped[$];
@@ -2429,6 +2485,7 @@ module olot_tm_tb;
       apb_expect(slice_reg(s, FREE_SEGMENTS), 256, "FREE_SEGMENTS");
       for (int r = ENQ_PACKETS; r <= DEL_SEGMENTS; r++) apb_expect(slice_reg(s, r), 0, "slice counter");
     end
+    back_to_back_accesses();
 
     // widths of read-write fields, and bits 1:0 of the address
     apb_write(REG_CLASS_QUANTUM + 16'h0C + 16'h3, 32'hFFFF_FFFF);
