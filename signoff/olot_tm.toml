@@ -42,15 +42,15 @@ sources.VDD = [
   ["TopMetal2", 1.00, 942.06], ["TopMetal2", 1.00, 987.06], ["TopMetal2", 1.00, 1032.06], ["TopMetal2", 1.00, 1077.06],
   ["TopMetal2", 1.00, 1122.06], ["TopMetal2", 1.00, 1167.06], ["TopMetal2", 1.00, 1212.06], ["TopMetal2", 1.00, 1257.06],
   ["TopMetal2", 1.00, 1302.06], ["TopMetal2", 1.00, 1347.06], ["TopMetal2", 1.00, 1392.06], ["TopMetal2", 1.00, 1437.06],
-  ["TopMetal2", 1.00, 1482.06], ["TopMetal2", 1.00, 1527.06], ["TopMetal2", 6760.28, 42.06], ["TopMetal2", 6760.28, 87.06],
-  ["TopMetal2", 6760.28, 132.06], ["TopMetal2", 6760.28, 177.06], ["TopMetal2", 6760.28, 222.06], ["TopMetal2", 6760.28, 267.06],
-  ["TopMetal2", 6760.28, 312.06], ["TopMetal2", 6760.28, 357.06], ["TopMetal2", 6760.28, 402.06], ["TopMetal2", 6760.28, 447.06],
-  ["TopMetal2", 6760.28, 492.06], ["TopMetal2", 6760.28, 537.06], ["TopMetal2", 6760.28, 582.06], ["TopMetal2", 6760.28, 627.06],
-  ["TopMetal2", 6760.28, 672.06], ["TopMetal2", 6760.28, 717.06], ["TopMetal2", 6760.28, 762.06], ["TopMetal2", 6760.28, 807.06],
-  ["TopMetal2", 6760.28, 852.06], ["TopMetal2", 6760.28, 897.06], ["TopMetal2", 6760.28, 942.06], ["TopMetal2", 6760.28, 987.06],
-  ["TopMetal2", 6760.28, 1032.06], ["TopMetal2", 6760.28, 1077.06], ["TopMetal2", 6760.28, 1122.06], ["TopMetal2", 6760.28, 1167.06],
-  ["TopMetal2", 6760.28, 1212.06], ["TopMetal2", 6760.28, 1257.06], ["TopMetal2", 6760.28, 1302.06], ["TopMetal2", 6760.28, 1347.06],
-  ["TopMetal2", 6760.28, 1392.06], ["TopMetal2", 6760.28, 1437.06], ["TopMetal2", 6760.28, 1482.06], ["TopMetal2", 6760.28, 1527.06],
+  ["TopMetal2", 1.00, 1482.06], ["TopMetal2", 1.00, 1527.06], ["TopMetal2", 6779.00, 42.06], ["TopMetal2", 6779.00, 87.06],
+  ["TopMetal2", 6779.00, 132.06], ["TopMetal2", 6779.00, 177.06], ["TopMetal2", 6779.00, 222.06], ["TopMetal2", 6779.00, 267.06],
+  ["TopMetal2", 6779.00, 312.06], ["TopMetal2", 6779.00, 357.06], ["TopMetal2", 6779.00, 402.06], ["TopMetal2", 6779.00, 447.06],
+  ["TopMetal2", 6779.00, 492.06], ["TopMetal2", 6779.00, 537.06], ["TopMetal2", 6779.00, 582.06], ["TopMetal2", 6779.00, 627.06],
+  ["TopMetal2", 6779.00, 672.06], ["TopMetal2", 6779.00, 717.06], ["TopMetal2", 6779.00, 762.06], ["TopMetal2", 6779.00, 807.06],
+  ["TopMetal2", 6779.00, 852.06], ["TopMetal2", 6779.00, 897.06], ["TopMetal2", 6779.00, 942.06], ["TopMetal2", 6779.00, 987.06],
+  ["TopMetal2", 6779.00, 1032.06], ["TopMetal2", 6779.00, 1077.06], ["TopMetal2", 6779.00, 1122.06], ["TopMetal2", 6779.00, 1167.06],
+  ["TopMetal2", 6779.00, 1212.06], ["TopMetal2", 6779.00, 1257.06], ["TopMetal2", 6779.00, 1302.06], ["TopMetal2", 6779.00, 1347.06],
+  ["TopMetal2", 6779.00, 1392.06], ["TopMetal2", 6779.00, 1437.06], ["TopMetal2", 6779.00, 1482.06], ["TopMetal2", 6779.00, 1527.06],
 ]
 sources.VSS = [
   ["TopMetal2", 1.00, 19.56], ["TopMetal2", 1.00, 64.56], ["TopMetal2", 1.00, 109.56], ["TopMetal2", 1.00, 154.56],
@@ -61,15 +61,15 @@ sources.VSS = [
   ["TopMetal2", 1.00, 919.56], ["TopMetal2", 1.00, 964.56], ["TopMetal2", 1.00, 1009.56], ["TopMetal2", 1.00, 1054.56],
   ["TopMetal2", 1.00, 1099.56], ["TopMetal2", 1.00, 1144.56], ["TopMetal2", 1.00, 1189.56], ["TopMetal2", 1.00, 1234.56],
   ["TopMetal2", 1.00, 1279.56], ["TopMetal2", 1.00, 1324.56], ["TopMetal2", 1.00, 1369.56], ["TopMetal2", 1.00, 1414.56],
-  ["TopMetal2", 1.00, 1459.56], ["TopMetal2", 1.00, 1504.56], ["TopMetal2", 6760.28, 19.56], ["TopMetal2", 6760.28, 64.56],
-  ["TopMetal2", 6760.28, 109.56], ["TopMetal2", 6760.28, 154.56], ["TopMetal2", 6760.28, 199.56], ["TopMetal2", 6760.28, 244.56],
-  ["TopMetal2", 6760.28, 289.56], ["TopMetal2", 6760.28, 334.56], ["TopMetal2", 6760.28, 379.56], ["TopMetal2", 6760.28, 424.56],
-  ["TopMetal2", 6760.28, 469.56], ["TopMetal2", 6760.28, 514.56], ["TopMetal2", 6760.28, 559.56], ["TopMetal2", 6760.28, 604.56],
-  ["TopMetal2", 6760.28, 649.56], ["TopMetal2", 6760.28, 694.56], ["TopMetal2", 6760.28, 739.56], ["TopMetal2", 6760.28, 784.56],
-  ["TopMetal2", 6760.28, 829.56], ["TopMetal2", 6760.28, 874.56], ["TopMetal2", 6760.28, 919.56], ["TopMetal2", 6760.28, 964.56],
-  ["TopMetal2", 6760.28, 1009.56], ["TopMetal2", 6760.28, 1054.56], ["TopMetal2", 6760.28, 1099.56], ["TopMetal2", 6760.28, 1144.56],
-  ["TopMetal2", 6760.28, 1189.56], ["TopMetal2", 6760.28, 1234.56], ["TopMetal2", 6760.28, 1279.56], ["TopMetal2", 6760.28, 1324.56],
-  ["TopMetal2", 6760.28, 1369.56], ["TopMetal2", 6760.28, 1414.56], ["TopMetal2", 6760.28, 1459.56], ["TopMetal2", 6760.28, 1504.56],
+  ["TopMetal2", 1.00, 1459.56], ["TopMetal2", 1.00, 1504.56], ["TopMetal2", 6779.00, 19.56], ["TopMetal2", 6779.00, 64.56],
+  ["TopMetal2", 6779.00, 109.56], ["TopMetal2", 6779.00, 154.56], ["TopMetal2", 6779.00, 199.56], ["TopMetal2", 6779.00, 244.56],
+  ["TopMetal2", 6779.00, 289.56], ["TopMetal2", 6779.00, 334.56], ["TopMetal2", 6779.00, 379.56], ["TopMetal2", 6779.00, 424.56],
+  ["TopMetal2", 6779.00, 469.56], ["TopMetal2", 6779.00, 514.56], ["TopMetal2", 6779.00, 559.56], ["TopMetal2", 6779.00, 604.56],
+  ["TopMetal2", 6779.00, 649.56], ["TopMetal2", 6779.00, 694.56], ["TopMetal2", 6779.00, 739.56], ["TopMetal2", 6779.00, 784.56],
+  ["TopMetal2", 6779.00, 829.56], ["TopMetal2", 6779.00, 874.56], ["TopMetal2", 6779.00, 919.56], ["TopMetal2", 6779.00, 964.56],
+  ["TopMetal2", 6779.00, 1009.56], ["TopMetal2", 6779.00, 1054.56], ["TopMetal2", 6779.00, 1099.56], ["TopMetal2", 6779.00, 1144.56],
+  ["TopMetal2", 6779.00, 1189.56], ["TopMetal2", 6779.00, 1234.56], ["TopMetal2", 6779.00, 1279.56], ["TopMetal2", 6779.00, 1324.56],
+  ["TopMetal2", 6779.00, 1369.56], ["TopMetal2", 6779.00, 1414.56], ["TopMetal2", 6779.00, 1459.56], ["TopMetal2", 6779.00, 1504.56],
 ]
 
 [[macro]]
