@@ -281,7 +281,7 @@ These rates assume a class quantum of at least the packet length. With a class q
 as well, the rate is not specified.
 
 The bench run ``test=small_packets`` checks the egress of this case against 15.25 cycles a segment. It measures
-7.126 cycles a segment at seed 1, between that bound and the best rate of 4.5.
+6.719 cycles a segment at seed 1 (top-release-1.2), between that bound and the best rate of 4.5.
 
 Class DRR and shapers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -487,7 +487,9 @@ signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hol
 The APB bridge reaches the core registers through a request and acknowledge handshake. Request and acknowledge each
 pass a two-stage synchroniser. The bridge loads the request's address and data only at the edge that raises the
 request and leaves them out of its reset, and the core copies them into its own registers when it starts the access,
-so neither reset can change what the core decodes. The core's response registers are left out of the core reset,
+so neither reset can change what the core decodes. A ``presetn`` lasts at least four ``pclk`` cycles (80 ns), longer
+than an abandoned request takes to fall through the core's synchroniser (three ``clk`` cycles, 26 ns), so the core
+sees the request low before the bridge can raise the next one with new fields. The core's response registers are left out of the core reset,
 and the core reset clears the bridge's acknowledge synchroniser at once, so the bridge never completes an access on
 an acknowledge that a core reset has taken back.
 
@@ -579,7 +581,8 @@ Initialisation
 After ``rst_n`` is released the block initialises its memories for 512 cycles. The slices write their free lists and
 flow tables in 256 cycles, and the scheduler clears its flow memory in 512. Until initialisation has ended,
 ``in_tready`` and ``dis_ready`` are low, ``eg_tvalid`` is low, ``eg_credit`` is ignored and APB accesses to core
-registers hold ``pready`` low. When it ends each slice issues its ``SEG_FIFO_WORDS`` staging credits, and the first
+registers hold ``pready`` low. It ends in the cycle before ``in_tready`` and ``dis_ready`` are first high, which is
+the first cycle in which ``eg_credit`` counts. When it ends each slice issues its ``SEG_FIFO_WORDS`` staging credits, and the first
 beat can be accepted in the cycle after ``STATUS`` bit 0 becomes 1. The port behaviour is specified in OLOT-TM
 interface, Resets and initialisation.
 
@@ -587,7 +590,7 @@ Timing plan
 -----------
 
 The scheduler grant reaches the first egress beat in 8 cycles when nothing contends, against the bound of 9. The
-release run measured 8 cycles for every slice and carrier (top-release-1.1, grant-to-egress latency check).
+release run measured 8 cycles for every slice and carrier (top-release-1.2, grant-to-egress latency check).
 
 .. list-table::
    :header-rows: 1
@@ -659,15 +662,15 @@ first flat timing with extracted parasitics across both levels, the budgets are 
 The budgets after rebudget were derived from the flat timing of run top-eco-a and applied once, for the staging,
 range delete and register bus ports in that order on the north edge, and for the merge and activation ports on the
 south edge (Partition port budgets from flat timing). The flat slack is that of the worst instance, ``u_slice3``,
-in mode func at the slow corner in the release run (top-release-1.1, ``make flat-rebudget``).
+in mode func at the slow corner in the release run (top-release-1.2, ``make flat-rebudget``).
 
 The flow, synthesis included, reads the constraints without a sign-off mode. It times the functional clocks with
 ``scan_en`` free, so that the shift paths are timed too and get their hold repair, and with ``test_mode`` held at 0.
 ``test_mode`` only selects the reset bypasses, which both sign-off modes hold static, so timing its paths at the
 functional period would repair paths that no mode checks. In release 1.0 the flow left it free, and the routed top
 showed -1.343 ns before its ECO stage on paths from ``test_mode`` to the partitions' ``rst_n`` pins (run record
-"Release 1.0"). In release 1.1 the ECO stage's timing repair started from -0.271 ns on a clock gate of the merge
-(top-release-1.1).
+"Release 1.0"). In release 1.2 the ECO stage's timing repair started from -0.051 ns and ended at +0.113 ns
+(top-release-1.2).
 
 Floorplan
 ---------
@@ -739,8 +742,8 @@ placement. Each partition has four chains on ``clk``. The top has five chains, o
 partition input with the RTL. Chain 4 holds the ``pclk`` flops alone, so no chain crosses between the clocks. No chain
 ends on the first stage of a synchroniser, so that stage drives no scan output and keeps its short path to the
 second stage. The scan shift simulation of the routed layouts in the release run (``make scan-shift-slice
-scan-shift-top``, runs slice-release-1.1 and top-release-1.1) measures 852 flops in each partition chain, and 6,230, 6,230,
-6,230, 6,231 and 110 in top chains 0 to 4.
+scan-shift-top``, runs slice-release-1.2 and top-release-1.2) measures 852 flops in each partition chain, and 6,248, 6,248,
+6,248, 6,249 and 141 in top chains 0 to 4.
 
 Size
 ----
@@ -872,7 +875,7 @@ The centre column holds the scheduler SRAMs (0.301 mm²) and the top's own cells
 it, with the SRAMs in both terms, the column is about 65% full. With 993,671 um² of top cells after scan replacement (run top-aspect-a) over the core height of 1,527.12 um,
 it is 1,444.80 um wide on the site grid. The channel between the two partitions on each side is 40 um, which the
 site grid places at 39.84 um, and each end of the strip keeps a margin of 20 um. The outline script sizes the column
-from each synthesis, and the release 1.1 layout has a column of 1,443.84 um (top-release-1.1).
+from each synthesis, and the release 1.2 layout has a column of 1,462.56 um (top-release-1.2).
 
 Strip width
 ~~~~~~~~~~~
@@ -880,8 +883,8 @@ Strip width
 The strip's core is C + 4 W + 2 x 40 um + 2 x 20 um with the column width C and the partition width W, so
 1,444.80 + 4 x 1,295.52 + 80 + 40 = 6,746.88 um, and the strip is 6,762.24 x 1,542.24 um (10,428,997 um²) with its
 7.68 um insets. That is 4.38:1. The strip is narrower than 4.5:1 at the height of its goal because it fills 97%
-of the goal area, and the two outlines stay within both die-area goals. The release 1.1 strip is 6,761.28 x
-1,542.24 um (10,427,516 um², 4.38:1, top-release-1.1).
+of the goal area, and the two outlines stay within both die-area goals. The release 1.2 strip is 6,780.00 x
+1,542.24 um (10,456,387 um², 4.40:1, top-release-1.2).
 
 Die-area goals
 ~~~~~~~~~~~~~~

@@ -40,6 +40,10 @@ slice-credit-a        qm_slice  28b7764             sign-off, timing only  +0.42
 top-credit-a          olot_tm   92596f3             sign-off, timing only  +0.090 (func)       0               +0.107 (func)           not recorded      not run           on slice-credit-a's views
 slice-release-1.1     qm_slice  4d3f153             sign-off, PASS         +0.425              0               +0.105 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.5%
 top-release-1.1       olot_tm   4d3f153             sign-off, OPEN         +0.090 (func)       0               +0.107 (func)           not recorded      0 (main rules)    6761 x 1542 um die, 57,483 cells
+top-regs-a            olot_tm   5c2a729             sign-off, timing only  +0.180 (func)       0               +0.096 (func)           not recorded      not run           6780 x 1542 um die, on its own build's partition
+slice-release-1.2     qm_slice  08aab11             sign-off, PASS         +0.425              0               +0.105 (fast)           not recorded      0                 1295.5 x 1194.5 um die, 52.5%
+top-release-1.2       olot_tm   08aab11             sign-off, OPEN         +0.180 (func)       0               +0.096 (func)           not recorded      0 (main rules)    6780 x 1542 um die, 58,925 cells
+top-release-1.2-ir    olot_tm   3f028b9             IR check only          not run             not run         not run                 not recorded      not run           top-release-1.2's build, its own feed points
 ====================  ========  ==================  =====================  ==================  ==============  ======================  ================  ================  ========================================
 
 Records
@@ -70,3 +74,9 @@ Records
 * "Release 1.1" covers slice-release-1.1 and top-release-1.1, the runs of ``make signoff`` from a clean checkout of
   release 1.1, with the sign-off command's release runs on the same build (excerpts in ``qm_slice_signoff.txt`` and
   ``olot_tm_signoff.txt``).
+* "Register accesses under resets" covers top-regs-a, the top laid out with the mended bridge, register file and
+  scheduler, checked for structure, crossings, electrical and slack, with the bench runs of the mends, which have no
+  row in the table.
+* "Release 1.2" covers slice-release-1.2 and top-release-1.2, the runs of ``make signoff`` from a clean checkout of
+  release 1.2, with the sign-off command's release runs on the same build (excerpts in ``qm_slice_signoff.txt`` and
+  ``olot_tm_signoff.txt``), and top-release-1.2-ir, its IR drop with feed points written from its own layout.

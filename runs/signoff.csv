@@ -1,37 +1,37 @@
 name,figure,value
-olot_tm,bench_class_share_ratio,1.954
-olot_tm,bench_cycles,28838
+olot_tm,bench_class_share_ratio,1.972
+olot_tm,bench_cycles,28851
 olot_tm,bench_egress_cycles_per_segment,2.187
 olot_tm,bench_egress_one_carrier_cycles_per_segment,2.863
-olot_tm,bench_flow_share_ratio,2.821
+olot_tm,bench_flow_share_ratio,3.007
 olot_tm,bench_ingress_cycles_per_segment,2.219
-olot_tm,bench_line_rate_backlog_egress_cycles_per_segment,4.024
-olot_tm,bench_line_rate_backlog_ingress_cycles_per_segment,3.973
-olot_tm,bench_line_rate_backlog_longest_egress_gap,99
+olot_tm,bench_line_rate_backlog_egress_cycles_per_segment,4.055
+olot_tm,bench_line_rate_backlog_ingress_cycles_per_segment,3.951
+olot_tm,bench_line_rate_backlog_longest_egress_gap,129
 olot_tm,bench_line_rate_contended_egress_cycles_per_segment,4
 olot_tm,bench_line_rate_contended_ingress_cycles_per_segment,4
 olot_tm,bench_line_rate_idle_cycles_per_beat,1
-olot_tm,bench_one_carrier_share_ratio,2.047
-olot_tm,bench_packet_rate_egress_cycles_per_segment,3.157
-olot_tm,bench_packet_rate_ingress_cycles_per_segment,2.636
-olot_tm,bench_shaped_class_share_of_rate,1.011
-olot_tm,bench_small_quantum_egress_cycles_per_segment,6.704
-olot_tm,bench_small_quantum_ingress_cycles_per_segment,4.858
+olot_tm,bench_one_carrier_share_ratio,2.053
+olot_tm,bench_packet_rate_egress_cycles_per_segment,3.186
+olot_tm,bench_packet_rate_ingress_cycles_per_segment,2.669
+olot_tm,bench_shaped_class_share_of_rate,0.998
+olot_tm,bench_small_quantum_egress_cycles_per_segment,6.719
+olot_tm,bench_small_quantum_ingress_cycles_per_segment,4.843
 olot_tm,bench_workload_window_end_ns,239485
 olot_tm,bench_workload_window_start_ns,30780.8
-olot_tm,cell_area_um2,1.14298e+06
-olot_tm,core_area_um2,1.03018e+07
-olot_tm,die_area_um2,1.04275e+07
-olot_tm,excepted_endpoints,6856
+olot_tm,cell_area_um2,1.15541e+06
+olot_tm,core_area_um2,1.03304e+07
+olot_tm,die_area_um2,1.04564e+07
+olot_tm,excepted_endpoints,300
 olot_tm,exceptions,12
-olot_tm,hold_slack_ns,0.106563
+olot_tm,hold_slack_ns,0.095963
 olot_tm,max_delays_ns,68.695
 olot_tm,period_ns,8.695
-olot_tm,power_mw,192.431
-olot_tm,setup_slack_ns,0.089597
-olot_tm,synth_cells,39964
-olot_tm,timed_endpoints,58820
-olot_tm,wire_length_um,6.83142e+06
+olot_tm,power_mw,192.718
+olot_tm,setup_slack_ns,0.180318
+olot_tm,synth_cells,40995
+olot_tm,timed_endpoints,59310
+olot_tm,wire_length_um,7.16847e+06
 qm_slice,bench_workload_window_end_ns,85599.1
 qm_slice,bench_workload_window_start_ns,16031.1
 qm_slice,cell_area_um2,338063
