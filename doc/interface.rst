@@ -78,8 +78,13 @@ Ingress is AXI4-Stream. A beat transfers when ``in_tvalid`` and ``in_tready`` ar
   zero. A packet that breaks this rule is dropped whole and counted in ``DROP_MALFORMED``.
 * ``in_tuser`` is read on the first beat of a packet and ignored on the others.
 * A packet of more than 2,048 bytes is dropped whole and counted in ``DROP_OVERSIZE``. Its beats are still accepted.
+  This size rule fails on a packet's 128th beat when that beat is not its last, and on every beat after it: a
+  well-formed packet that goes on past 128 beats is longer than 2,048 bytes, so the rule does not wait for the beat
+  that carries the 2,049th byte. A packet of 128 full beats and a last beat with ``in_tkeep`` 0 therefore fails the
+  size rule on its 128th beat and is counted in ``DROP_OVERSIZE``.
 * A packet that is both oversize and malformed is counted once, in the counter of the rule that its first failing
-  beat breaks, and in ``DROP_MALFORMED`` when both rules fail on the same beat.
+  beat breaks, and in ``DROP_MALFORMED`` when both rules fail on the same beat. A bad ``in_tkeep`` on the 128th beat
+  or before counts in ``DROP_MALFORMED``; one on the 129th beat or later counts in ``DROP_OVERSIZE``.
 * A packet is stored whole or not at all. The slice also drops a packet, and counts it in its ``DROP_PACKETS``, when
   its free list runs out during the packet or when the flow would hold more than ``FLOW_LIMIT`` segments.
 * A dropped packet leaves no trace on egress, and its segments return to the free list.
@@ -176,8 +181,8 @@ address               name                 access  reset       function
 ====================  ===================  ======  ==========  ===============================================================================================
 0x0000                ID                   RO      0x4F4C0001  identification, answered in the APB domain
 0x0004                STATUS               RO      0           bit 0: initialisation done, answered in the APB domain
-0x0008                DROP_OVERSIZE        RO      0           packets dropped over 2,048 bytes, 16 bits, wraps
-0x000C                DROP_MALFORMED       RO      0           packets dropped for a bad ``in_tkeep``, 16 bits, wraps
+0x0008                DROP_OVERSIZE        RO      0           packets dropped by the size rule of Ingress, 16 bits, wraps
+0x000C                DROP_MALFORMED       RO      0           packets dropped by the ``in_tkeep`` rule of Ingress, 16 bits, wraps
 0x0010 + 4c           CREDIT_LIMIT         RW      256         framer buffer of carrier c in segments, 10 bits; a write adds the difference to the free credit
 0x0020 + 4c           TURN_BUDGET          RW      128         most segments reserved for one turn of carrier c, 8 bits; a value under 64 is stored as 64
 0x0030 + 4c           CREDIT_FREE          RO      256         free credit of carrier c, 10 bits; reads 0 while the free credit is negative after a lower CREDIT_LIMIT
