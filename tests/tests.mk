@@ -58,3 +58,17 @@ CAUSES_SEED ?= 1
 .PHONY: throughput-causes
 throughput-causes:
 	SIM_EXE=$(SIM_EXE) python3 tests/throughput/causes.py --simulator "$(SIMULATE)" --test $(CAUSES_TEST) --seed $(CAUSES_SEED)
+
+# the sustained workload over many seeds, each run held to the figure of OLOT-TM integration, Flow IDs; a
+# measurement, not part of the sign-off or CI
+SEEDS_FIRST ?= 1
+SEEDS_LAST ?= 100000
+SEEDS_JOBS ?= 8
+SEEDS_BOUND ?= 2.44
+SEEDS_BUILD := $(TESTS_BUILD)/workload_seeds
+
+.PHONY: throughput-seeds
+throughput-seeds:
+	signoff run signoff/olot_tm.toml --only design,bench --out $(SEEDS_BUILD)/signoff -j $(SEEDS_JOBS)
+	python3 tests/throughput/workload_seeds.py --bench $(SEEDS_BUILD)/signoff/bench/obj/bench \
+	  --first $(SEEDS_FIRST) --last $(SEEDS_LAST) --jobs $(SEEDS_JOBS) --bound $(SEEDS_BOUND) --out $(SEEDS_BUILD)
