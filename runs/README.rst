@@ -58,7 +58,8 @@ Records
 * "Closure run" covers slice-closure and top-closure, the sign-off of both levels from a clean checkout (excerpts
   in ``qm_slice_signoff.txt`` and ``olot_tm_signoff.txt`` at commit 9ae6c24).
 * "Throughput of the sustained workload" covers the bench's workload before and after the credit-loop changes,
-  and "Handover buffer at the merge (not adopted)" the later attempts on the slot rule and the turn handover.
+  "Handover buffer at the merge (not adopted)" the later attempts on the slot rule and the turn handover, and
+  "Workload over 100,000 seeds" the run workload-seeds, a bench run with no row in the table.
 * "Flow and class shares of the registers run across seeds" covers the registers run's misses at seeds 5, 6, 10,
   20 and 24, which are bench runs and have no row in the table.
 * "Partition bench of qm_slice" covers the partition's own bench, its mutant and coverage runs and the delete

@@ -130,8 +130,9 @@ Workload over seeds
 -------------------
 
 The top's sign-off bench build of top-release-1.2 ran ``test=workload`` at seeds 1 to 12, in cycles a segment. The
-largest figures, 2.219 in (seeds 1 and 7) and 2.219 out (seed 7), are those that the README and the integration
-notes give as holding for this traffic at every seed. The means are 2.159 in and 2.166 out.
+largest figures, 2.219 in (seeds 1 and 7) and 2.219 out (seed 7), were given at this release as holding for this
+traffic at every seed, which runs at more seeds showed to be false (run record "Throughput of the sustained
+workload", section "Workload over 100,000 seeds"). The means are 2.159 in and 2.166 out.
 
 ====  ==========  ==========
 seed  in          out

@@ -237,3 +237,71 @@ one carrier at about 2.84, against a bound of about 2.5 that the slot structure 
 handover with one carrier, one packet per flow and a buffer of one word only. Counterexamples C6 and C7 of the model
 have no directed bench case, and no bench phase aims a range delete at an owner with words in the handover buffer.
 Coverage, mutants, synthesis, timing and the four-state simulation were not run on the change.
+
+Workload over 100,000 seeds
+===========================
+
+Until this run the integration notes and the README gave the largest figure of the workload over seeds 1 to 12,
+2.219 cycles a segment each way, as one that holds for its traffic at every seed. This run measured the spread of
+the workload over many seeds to set a figure that a single run keeps at any seed. Neither the RTL nor the bench was
+changed for it.
+
+Run
+---
+
+The top's sign-off bench was built on commit b539c94 (``signoff run signoff/olot_tm.toml --only design,bench -j 8``).
+Its bench item passed 16 of 16 checks and gave 2.219 in and 2.187 out at seed 1, as in top-release-1.2; the RTL and
+the workload test are those of release 1.2, and the bench differs from it only in ``test=registers``.
+``tests/throughput/workload_seeds.py`` then ran ``test=workload`` on that build at seeds 1 to 100,000, 14 runs at a
+time on 15 cores, in 53 minutes, with a bound of 2.41, the figure first drawn from seeds 1 to 10,000. All 100,000 runs
+ended with BENCH PASS and printed both figures, and none was above 2.41. Seeds 1 to 10,000 had been run before on the
+bench build of top-release-1.2 with a shell loop and gave the same figures to three decimals at every seed. The two
+steps ran as separate commands with these settings; ``make throughput-seeds`` runs the same two steps with 8 runs at a
+time and the bound 2.44, and ``make throughput-seeds SEEDS_LAST=24`` ran end to end on the same tree and passed, with
+none of its 24 runs above 2.44.
+
+=================  ===============  ===============  ============  =====================
+seeds              largest in       largest out      mean in, out  standard deviation
+=================  ===============  ===============  ============  =====================
+1 to 12            2.219 (seed 1)   2.219 (seed 7)   2.159, 2.166  0.040, 0.039
+1 to 100           2.220 (24)       2.225 (87)       2.153, 2.164  0.031, 0.032
+1 to 1,000         2.247 (650)      2.277 (650)      2.151, 2.162  0.033, 0.032
+1 to 10,000        2.304 (1130)     2.308 (1130)     2.150, 2.161  0.034, 0.033
+1 to 100,000       2.327 (28027)    2.339 (28027)    2.150, 2.161  0.033, 0.032
+=================  ===============  ===============  ============  =====================
+
+The least figures were 2.035 in (seed 30525) and 2.049 out (seed 4777). Runs of the 100,000 above a figure, in or
+out:
+
+======  =============  ========  =========
+figure  in or out      in        out
+======  =============  ========  =========
+2.219   4,853          2,423     4,434
+2.25    725            329       653
+2.28    66             24        57
+2.30    16             5         14
+2.32    1              1         1
+======  =============  ========  =========
+
+Figure
+------
+
+The figure given for any seed is 2.44 cycles a segment in and out: the largest of the 100,000 runs, 2.339 out at
+seed 28027, with a margin of 0.1 added and rounded up. The margin is about three standard deviations of the runs.
+Above 2.25 the number of runs over a figure fell about tenfold for each 0.03 cycle; were that to go on, a run above
+2.44 would come less often than once in 10^8 runs, which is an extrapolation and was not measured. The figure holds
+for the traffic of OLOT-TM integration, Flow IDs, and is not a worst case of the design for other traffic.
+
+Checks of the sweep
+-------------------
+
+The sweep was seen to fail on bad input. On the bench build of top-release-1.2 at seeds 1 to 12 with a bound of
+2.2 it failed and listed seeds 1 (2.219 in, 2.187 out), 7 (2.219, 2.219) and 12 (2.178, 2.203). It failed with no
+bench executable at the given path, and at every seed with a stand-in executable that printed both figures but no
+BENCH PASS, and with one whose ingress figure line did not hold a number.
+
+Open
+----
+
+The figure rests on random runs and is not a bound proven for the design. The sustained workload's goal of 2.0
+stays open as ``signoff/pending`` lists it, and the sign-off judges the seed-1 figures.
